@@ -228,7 +228,8 @@ both high. ``ntf_valid`` and ``ntf_data`` hold until taken. ``ntf_ready`` may st
      - zero
 
 Within one slice, notifications leave in the order in which they were raised. Between slices the order is
-free; the top serves the slices round robin.
+free; the top serves four slices round robin in each half of the die and the two halves round robin, so
+under saturation each slice gets one eighth of the port.
 
 Connection state
 ----------------
@@ -399,7 +400,9 @@ The slave takes a write when ``axi_awvalid`` and ``axi_wvalid`` are both high: i
 and ``axi_wready`` together for one cycle, then offers ``axi_bvalid`` until ``axi_bready``. It takes a read
 with ``axi_arready`` for one cycle and offers ``axi_rvalid`` until ``axi_rready``. It holds one transaction
 of each kind at a time. Where a write and a read can both be taken in one cycle, the write is taken first and
-the read in a later cycle, so a read of the same register returns the written value.
+the read in a later cycle, so a read of the same register returns the written value. Address bits 1:0 are
+ignored. A write to a read-only register answers ``OKAY`` and changes nothing. ``COUNTER_CLEAR`` acts only
+with ``axi_wstrb[0]`` set.
 
 Conflicts and ordering
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -420,7 +423,7 @@ Conflicts and ordering
    * - A configuration write during traffic
      - Headers sampled before the write is taken use the old value. Headers sampled 8 or more cycles after
        the cycle in which ``axi_bvalid`` rises use the new value. Headers between may use either, each
-       field separately.
+       field separately. ``TICK_DIV`` is compared as a bound, so a lowered value takes effect at once.
    * - An AXI read and write together
      - The write is taken first (above).
    * - A BIST start with headers arriving
@@ -456,19 +459,25 @@ Resets
 While the core is in reset no header is processed or counted, ``echo_valid`` and ``ntf_valid`` are low, and
 counters read zero. While the AXI interface is in reset ``axi_awready``, ``axi_wready``, ``axi_arready``,
 ``axi_bvalid`` and ``axi_rvalid`` are low, even while ``axi_aclk`` is stopped, and a transaction under way is
-dropped. The slave takes transfers from the fifth rising edge of ``axi_aclk`` after ``axi_rst_n`` rises. A
-core reset during a BIST run ends it without a result. A core reset never starts BIST: the core takes the TAP's
-request as already seen.
+dropped. The slave samples requests from the fifth rising edge of ``axi_aclk`` after ``axi_rst_n`` rises,
+so the first transfer completes at the sixth at the earliest. Until six ``clk`` cycles after the ``clk``-side
+copy of the AXI reset is released, the slices see the reset values of the configuration and counter clears
+are ignored, because the AXI registers may not yet have had a clock edge. A core reset during a BIST run ends
+it without a result. A core reset never starts BIST: the core takes the TAP's request as already seen.
 
-``axi_aclk`` runs unless both resets are asserted. After both are released it starts within four ``clk``
-cycles of the first release; its phase against ``clk`` depends on that release.
+``axi_aclk`` runs unless both resets are asserted. After both have been asserted together, its first rising
+edge comes at the fifth ``clk`` edge after the first release; its phase against ``clk`` depends on that
+release.
 
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1: the state machine is clocked on the rising edge of ``tck``, ``tdo`` changes on
+The TAP follows IEEE 1149.1 (its state machine and instructions are described in He, Zhang and He,
+"JTAG interface programming in embedded systems", sections 2.3 and 2.4): the state machine is clocked on the rising edge of ``tck``, ``tdo`` changes on
 the falling edge, and ``tdo_en`` is high during Shift-IR and Shift-DR. The instruction register is 5 bits and
-captures ``5'b00001``. Test-Logic-Reset selects ``IDCODE``. Codes not listed select ``BYPASS``.
+captures ``5'b00001``. Test-Logic-Reset, entered by ``trst_n`` or by ``tms``, selects ``IDCODE`` and clears ``BIST_CTRL``. Codes
+not listed select ``BYPASS``. The instruction and ``BIST_CTRL`` change at the rising ``tck`` edge that leaves
+Update-IR or Update-DR.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +512,8 @@ engines take the macros. When every engine has finished, the fail map is latched
 flag is cleared and traffic resumes while the request stays high. Done clears when the request falls. A fall
 of the request during a run aborts it: the engines stop, every valid flag is cleared and traffic resumes,
 with done clear. The fail map holds until the next start. No notification is raised while BIST holds the
-slices; notifications already raised still leave. The status is read through ``BIST_STATUS``; the fail map
+slices; notifications already raised still leave. The top waits 16 cycles from the stop of steering before
+it hands the macros over. The fail map is cleared at each start, so an aborted run leaves it zero. The status is read through ``BIST_STATUS``; the fail map
 is valid once done is seen.
 
 Slice ports
@@ -568,7 +578,9 @@ adds the slice number to the connection in echoes and notifications.
      - scan
 
 The slice samples a header at edge 0 and presents its echo after edge 6, so its echo is sampled by the top
-at edge 7. Its time counter is cleared by ``reset`` and the header's time is the counter's value when the
+at edge 7. The slice takes its configuration inputs at its boundary and uses them no later than 5 edges after
+the header's edge 0, because the top delivers a new value to the slice pins 7 edges after ``axi_bvalid``
+rises. Its time counter is cleared by ``reset`` and the header's time is the counter's value when the
 header is sampled. While ``bist_run`` is high the slice stops its flush, waits until its last write-back has
 landed, and runs March C- once; ``bist_done`` then rises and ``bist_fail`` holds the result. When
 ``bist_run`` falls the slice clears every valid flag at that edge, stops its engine, clears ``bist_done`` and

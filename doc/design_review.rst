@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again later, by working concrete
+cases through it. Each row gives the failing case found, its severity, the fix taken into the plan and the
+test or run that covers it. Runs are the testbench's ``+test=`` names; sign-off items are named as the
+sign-off command reports them.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1. ``axi_clk`` is made inside the block and its phase depends on the reset release, so a master on
+       its own ``clk`` / 2 is one ``clk`` period off about half the time, with about -0.1 ns of input slack.
+     - serious
+     - The divided clock is forwarded on ``axi_aclk`` from the AXI registers' branch; the master runs on it
+       and the AXI ports are timed against it at its pin.
+     - sign-off port budgets against ``axi_aclk``; ``reset_axi`` (AXI master on ``axi_aclk``, resets
+       released in each ``clk`` phase, an access in the first ``axi_clk`` cycle after release)
+   * - R2. With both resets asserted the divider is held and the AXI registers see no edge, so their
+       outputs keep random values; a hold taken from the ``axi_clk`` synchronizer would deadlock.
+     - serious
+     - ``axi_rst_n`` is synchronized on ``clk`` too, the divider is held only by both ``clk``-side resets,
+       and the AXI transfer outputs are forced low by the asynchronously asserted synchronizer output.
+     - ``reset_min`` (random start, both resets at least length, AXI outputs low); ``reset_axi``
+       (``axi_rst_n`` released first with ``rst_n`` held for 1,000 cycles, then a write and a read);
+       sign-off crossings
+   * - R3. BIST takes the macros from live traffic; the flush reads March patterns as entries; a start left
+       set restarts BIST after every core reset.
+     - serious
+     - Steering and flush stop and the pipelines drain before the engines take the macros; no notification
+       while BIST runs; valid flags cleared at the end; a core reset takes the request as already seen.
+     - ``bist_pass`` (a header every cycle to every slice across start and end, ``ntf_valid`` low during
+       BIST); ``reset_core`` (request left set, ``rst_n`` pulse, a header in the first cycle after)
+   * - R4. Registering ``ntf_ready`` before use loses or repeats notifications.
+     - serious
+     - A standard skid buffer at the east edge whose output register loads from ``ntf_ready`` at the pin.
+     - ``backpressure`` (random ready, patterns 0,1,1 and 1,0, a 10,000-cycle hold, each notification
+       exactly once); func setup at SS on the ``ntf_ready`` path
+   * - R5. A coalescer decision after the loop lets a second header one or two cycles behind raise a
+       duplicate notification.
+     - serious
+     - The decision is made inside the update loop, with the interval test computed against both candidate
+       notify times.
+     - ``forward`` (second header at every distance from 1 to 6, one notification); the bench assertion
+       that no two notifications of one connection are less than an interval apart
+   * - R6. Counting only chain nets made the top's scan wiring pass 4 %, while the 128 feeds alone are at
+       least 37 mm.
+     - serious
+     - Scan wiring counts every net that serves only scan in a level; the top's expected miss is listed.
+     - the project's scan wiring script on the routed top (not run yet: the top is not routed)
+   * - R7. The top's drop share did not close at the block's power density.
+     - serious, estimated
+     - Checkerboard bumps fed as points; 2.0 % for the top and 0.4 % for a slice; M8 and M9 for power only,
+       sized by an early drop run.
+     - early drop run of the top grid; sign-off ``ir`` of every full top run (not run yet)
+   * - R8. The slice outline gave 60 % before the tree and repair grew the cells.
+     - minor
+     - The outline is sized for routed area.
+     - the floorplan check on the placed slice (utilization)
+   * - R9. The strips and channels had no well taps, because the stock tap command skips short rows.
+     - serious
+     - The floorplan script places a tap in every row segment.
+     - ``signoff run --early`` on the placed top (tap rule)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1. A TAP reset after an odd number of BIST runs flips a toggle request back, and the core starts
+       BIST in live traffic.
+     - serious
+     - The request is a level: a rise starts a run and a fall ends or aborts it. A core reset still loads the
+       core's copy from the synchronizer.
+     - ``tap_reset`` (``trst_n`` after a completed run leaves traffic alone; a fall during a run aborts)
+   * - S2. The asynchronous assertion of a reset synchronizer changes synchronous-reset inputs inside their
+       setup window, so configuration bits seen by the slices may clear in different cycles.
+     - serious
+     - Each synchronizer output passes two plain registers on its clock, and every synchronous reset and the
+       divider hold come from those; the AXI outputs are forced low by either copy.
+     - ``reset_axi`` (all configuration bits change in one cycle); sign-off crossings (reset scheme).
+       RTL simulation cannot show metastability; the structure is what removes it.
+   * - S3. Turning a macro by 90 degrees to face a logic band is not manufacturable in a FinFET process, and
+       no check sees it because the macro has no GDS.
+     - serious
+     - The upright arrangement is the base floorplan: one row of five mirrored pairs, pins facing a channel.
+     - the project's floorplan check (macro orientation only R0, R180, MX or MY)
+   * - S4. The 16-bit notify time wraps, so a notification due after a long gap, or a new connection's first
+       one, is held back for up to an interval.
+     - serious
+     - A clear valid flag counts as elapsed, and an operation that finds the interval elapsed and sends
+       nothing writes back ``now`` minus the interval.
+     - ``flush`` (a gap beyond 65,536 ticks; a new connection's first mark)
+   * - S5. The scan outputs of the slices could share the ``bist_fail`` wires during shift, and scan inputs
+       the configuration wires, to bring the top's scan wiring share under 4 %.
+     - serious
+     - Not taken yet. The top's scan wiring share stays on the pending list with its cause until it is
+       measured on a routed top and the sharing is weighed against the slice's pins and timing view.
+     - the project's scan wiring script on the routed top (not run yet)

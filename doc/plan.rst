@@ -1,0 +1,335 @@
+Choiseul-CNA design plan
+========================
+
+Choiseul-CNA is the receive congestion-notification aggregator of an 800 Gb/s RDMA NIC. The NIC sprays each
+connection over many paths, and the block tells the senders which paths are congested. Every parsed receive
+header updates the mark and trim estimates of its connection's paths, returns an echo with the coolest path
+to the ACK generator, and may raise a notification for the transmit scheduler. The block is built in ASAP7
+for a 1.25 GHz core clock, because 800 Gb/s of minimum frames is 1.19 Gpps and one connection can carry the
+whole port. The ports, formats and registers are specified in the Choiseul-CNA interface document; this plan
+gives the structure, the clocking, the floorplan and the budgets behind them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Contents
+     - Planned cells
+     - Macros
+   * - slice
+     - ``cna_slice``
+     - 256 connections, estimator lanes, forwarding, coalescer, picker, flush, BIST engine
+     - 35,000
+     - 10 ``fakeregfile_128x64``
+   * - top
+     - ``cna_top``
+     - steering, time base, echo merge, notification merge, AXI4-Lite registers and counters, clocks and
+       resets, TAP, BIST controller
+     - 30,000 own
+     - 8 slices
+
+The slice is hardened once and placed eight times. The top instantiates it with no parameter override, so
+nothing in a slice depends on its position, and the top adds the slice number to echoes and notifications.
+The sizing parameter ``PATHS`` is 16 (allowed range 6 to 24). A path word is 16 x ``PATHS`` bits in
+2 x ceil(16 x ``PATHS`` / 64) macros of two 128-row banks, so the slice keeps ten macros for ``PATHS`` from
+13 to 16. The notification's bitmap field stays 32 bits at every setting.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk``
+     - port, west edge
+     - 0.8 ns (func, bist), 10 ns (shift, capture)
+     - slices, steering, merge, counters, BIST engines and controller
+   * - ``axi_clk``
+     - ``clk`` divided by two, created on the buffer after the divider register
+     - 1.6 ns
+     - AXI4-Lite slave and configuration registers
+   * - ``axi_aclk``
+     - output port, forwarded from the AXI registers' branch
+     - 1.6 ns
+     - the AXI master outside
+   * - ``tck``
+     - port, north edge
+     - 20 ns, asynchronous
+     - TAP
+
+``axi_clk`` is synchronous to ``clk``, so paths between them are timed normally. Its phase depends on
+which reset is released first, so the block forwards it on ``axi_aclk`` and the AXI ports are timed against
+that forwarded clock at its pin. In shift and capture a clock mux selected by ``test_mode`` clocks the AXI
+registers from ``clk``.
+
+Each reset is asserted asynchronously into a two-stage synchronizer and then passes two plain registers on
+its clock. Every synchronous reset and the divider hold come from the plain copies, so the assertion of a
+reset reaches the logic at a clock edge and never inside a setup window. ``axi_rst_n`` is synchronized on
+both ``axi_clk`` and ``clk``. The divider is held only while both ``clk``-side copies are asserted, so either
+reset alone leaves ``axi_clk`` running, and whichever is released first restarts it while the AXI
+synchronizer is still asserted, which gives the AXI registers their reset edges. The AXI transfer outputs are
+forced low by the asynchronously asserted AXI synchronizer output as well, so they are low while
+``axi_aclk`` is stopped. Logic uses synchronous resets only, because no ASAP7 scan flip-flop has an
+asynchronous reset. The least reset lengths are 16 ``clk`` cycles: two synchronizer stages, two plain
+registers, the per-slice reset copy and the eleven pipeline stages that must be cleared fit within them with
+margin, and for ``axi_rst_n`` they give eight ``axi_clk`` edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``test_mode``
+     - ``scan_en``
+     - Timed
+   * - ``func``
+     - 0.8 ns
+     - 0
+     - 0
+     - functional paths, BIST paths idle by case analysis
+   * - ``bist``
+     - 0.8 ns
+     - 0
+     - 0
+     - BIST engines to and from every macro at speed
+   * - ``shift``
+     - 10 ns
+     - 1
+     - 1
+     - scan shift and lockup latches
+   * - ``capture``
+     - 10 ns
+     - 1
+     - free
+     - functional paths at the tester's clock
+
+Slice pipeline
+--------------
+
+Cycle numbers count from the edge that captures the header at the slice boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Work in the cycle before it
+   * - 0
+     - ``in``
+     - header and tick from the top; a flush takes an idle slot
+   * - 1
+     - (macro)
+     - read address to the ten macros
+   * - 2
+     - ``rd``
+     - path word, coalescer entry and the entry's valid flag registered
+   * - 3
+     - ``prep``
+     - forwarding select from older operations, decay shift, increment decode, coalescer decision inputs
+   * - 4
+     - ``upd``
+     - decay and count of every lane and the coalescer decision: the one-cycle loop
+   * - 5
+     - ``pick``
+     - first half of the coolest-path tree; the macros sample the write-back of ``upd``
+   * - 6
+     - ``out``
+     - second half of the tree; echo and notification formed
+
+An operation k cycles behind another of the same connection reads the macros at edge 1 + k and so sees the
+write of edge 5 only for k of 5 or more. Forwarding covers k = 1 to 4: at k = 1 the loop selects the ``upd``
+register itself, and at k = 2, 3 and 4 ``prep`` selects ``upd`` or one of two write-back history registers,
+youngest first. The last-update time travels with the word, so every case's decay shift is known in
+``prep``. The loop is then a 2:1 mux, an 8-bit right shift by 0 to 8 and an 8-bit saturating add in each
+lane, and its select, shift and increment registers are copied per macro column so that no broadcast wire
+lies in it. The coalescer decides inside the loop, so the ``upd`` entry already holds the decision and a
+second header one or two cycles behind cannot raise a duplicate notification. ``prep`` computes the interval
+test against the forwarded notify time and against the time of the operation one cycle ahead, and the loop
+selects with that operation's notify bit. The credit counter is updated every cycle and ``prep`` registers
+whether one and whether two credits are free.
+
+Top datapath and echo latency
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Place
+     - Work
+   * - n
+     - west edge, middle
+     - ``hdr_`` input register
+   * - n + 1
+     - west strip, beside each slice
+     - steering decode, per-slice valid and tick
+   * - n + 2 to n + 8
+     - slice
+     - ``in`` to ``out``
+   * - n + 9
+     - east strip
+     - per-half echo OR and slice number
+   * - n + 10
+     - east edge, middle
+     - ``echo_`` output register
+
+The receiver samples the echo at edge n + 11, so the latency is 11 cycles against the limit of 15, and is
+the same for every slice because every spine stage has the same depth for every slice. Four spare cycles
+remain for a stage that placement shows to be needed. Notifications leave each slice through a two-entry
+skid buffer in the east strip, then a round-robin arbiter and an output skid buffer at the east edge. The
+output register loads when ``ntf_ready`` is high or ``ntf_valid`` is low, so ``ntf_ready`` drives its load
+enable straight from the pin within 800 - 440 - 25 = 335 ps. Only the ready toward the arbiter is
+registered.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fact
+     - Value
+   * - macro
+     - ``fakeregfile_128x64``, one read and one write port, both clocked by ``clk``
+   * - size
+     - 8.36 x 33.6 um, signal pins on M4 along one 33.6 um edge
+   * - timing
+     - clock to read data 218 ps, setup and hold 50 ps, typical view only (10 % derate; figures are
+       estimates)
+   * - views
+     - LEF and Liberty from the kit, the project's own simulation model, no GDS (a black box for DRC and LVS)
+   * - per slice
+     - 8 path-word macros (4 columns x 2 banks) and 2 coalescer macros (2 banks)
+
+Each macro sits behind a wrapper with the BIST input mux and the read comparator, and its read data is
+registered next to its pin edge. The macros stand upright (R0 or MY), never turned by 90 degrees, because
+the transistors of a FinFET process have one fixed gate direction.
+
+Floorplan
+---------
+
+The slice's ten macros stand in one row across the middle of the slice as five pairs, the four path-word
+columns from west to east and the coalescer pair at the east end. In each pair bank 0 is mirrored (MY, pins
+east) and bank 1 upright (R0, pins west), so both face a pin channel between them, and the column's four
+lanes are placed in that channel and in the rows above and below it. Every lane's loop then stays within one
+stripe about 30 um wide. Headers enter on the west and echoes and notifications leave on the east, as the
+data flows. The backs of neighbouring pairs abut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First value
+     - Derivation
+   * - slice
+     - 150 x 70 um
+     - 35,000 cells x 0.11 um\ :sup:`2` x 1.15 for tree and repair / 0.63 = 7,030 um\ :sup:`2`, plus
+       2,809 um\ :sup:`2` of macros, about 9,840 um\ :sup:`2`; 70 um is the 33.6 um macro row with about
+       18 um of rows above and below
+   * - pin channel
+     - about 13 um
+     - (150 - 10 x 8.36) / 5
+   * - die
+     - 163 x 646 um, 3.96:1
+     - 8 slices of 70 um, 7 channels of 8 um and a 30 um north band; 150 um plus the strips
+   * - channels between slices
+     - 8 um
+     - at most 10 um
+   * - west strip
+     - 5 um
+     - header spine, steering registers
+   * - east strip
+     - 8 um
+     - echo spine, notification skid buffers
+   * - north band
+     - 30 um
+     - AXI, configuration, counters, TAP, BIST controller, scan ports
+
+A slice's utilization is its routed standard-cell area over its core area less the macros, so the outline
+allows for the growth from the scan netlist to routing (8 to 24 % on this kit). The slices stand in one
+column, header side west and echo side east, as the ports do. Slice pins: ``clk``, ``reset``, ``tick`` and
+``hdr_`` on the west edge, ``echo_`` and ``ntf_`` on the east edge, configuration, BIST and scan pins on the
+north edge, on M4 to M6. The top's signals cross the slices only on M7, which is vertical, and cross the die
+from west to east only in the channels. The rows of the strips and channels are too short for the stock tap
+command, so the floorplan script places a tap in every row segment itself.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside the block
+     - Left inside at 0.8 ns
+   * - header in
+     - 320 ps
+     - 480 ps less 25 ps uncertainty to the port register
+   * - echo out
+     - 360 ps
+     - 415 ps from the output register
+   * - notification out, ``ntf_ready`` in
+     - 440 ps
+     - 335 ps each
+   * - AXI4-Lite
+     - 800 ps of 1.6 ns, against ``axi_aclk`` at its pin
+     - 775 ps
+   * - TAP, scan
+     - 40 % of the period
+     - 60 % less uncertainty
+
+The slice's own budgets follow from its neighbours at the top: headers come from the steering register
+beside its west edge and echoes go to the merge register in the east strip. They are given in the slice's
+constraints with their derivation.
+
+Clock and power structure
+-------------------------
+
+``clk`` enters at the middle of the west edge. A trunk runs north and south in the west strip on M7, with one
+buffer in each channel, and taps each slice's ``clk`` pin. Branches in the channels and a second trunk in the
+east strip clock the top's registers, whose leaf clusters are delayed to the slices' mean register arrival,
+read from the slice's timing view, so the registers on both sides of each boundary see the same edge. The
+macros' clock pins hang on the register tree.
+
+The slice grid has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its power pins. The top grid
+has M7, M8 and M9 straps over the whole die, M7 joined to every slice's M6 straps. M8 and M9 carry no signal.
+Bumps lie at a 50 um pitch over the block with VDD and VSS alternating as a checkerboard, so each rail's
+nearest own bump is 71 um away, and sign-off feeds each rail only at its bumps. The drop target of 3 % at
+1.25 times the workload's power is 2.4 % at the workload's power, shared as 2.0 % for the top's grid and
+0.4 % inside a slice, because the two levels' drops add. At about 250 mW on 0.1 mm\ :sup:`2` (the macros
+alone 160 mW at the estimated 2.0 mW each) the upper grid is sized by an early drop run of the top.
+
+Test
+----
+
+Each level has eight scan chains, balanced within 2 % of one another in length, stitched in placement
+order after global placement: 72 at the boundary. Flip-flops are swapped for ``SDFHx*`` after the
+floorplan. The TAP, the reset synchronizers and the divider are not scanned. A chain that crosses between the
+``clk`` and ``axi_clk`` branches gets a ``DLLx1`` lockup latch, and every slice chain ends in one before its
+``scan_out``. Clock gates are ``ICGx*`` cells behind a wrapper with the test enable driven by ``scan_en``.
+Scan wiring is counted per level as the routed length of every net that serves only scan in that level, the
+top's 128 feeds between the north scan ports and the slices included. Those feeds are at least 37 mm, because
+the scan ports are on the north edge and the slices are stacked down the 4:1 outline, against an estimated
+0.4 to 0.5 m of top wiring, so the top is expected to miss the 4 % target at about 9 %.
+
+BIST runs March C- (10 operations per row) over each slice's ten macros in parallel at 1.25 GHz, about 1,300
+cycles. The TAP's request is a level: a rise starts a run and a fall during a run aborts it, so a TAP reset
+cannot start BIST, and a core reset takes the request as already seen, so it cannot either.
+
+Risks
+-----
+
+- The update loop and its forwarding mux sit between macros that crowd the lanes.
+- The echo latency is fixed, so the spines down the tall outline cannot borrow stages.
+- Hold in shift across the slice boundary, and BIST wiring to every macro.
+- The top's drop depends mainly on the upper grid's strap width and the bump feed, and the macro power is an
+  estimate.
+- The top's scan wiring share, as noted under Test.
