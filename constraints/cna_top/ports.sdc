@@ -1,0 +1,81 @@
+# boundary drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# budgets count from the registers' mean clock arrival, the AXI ports' from the forwarded clock's pin
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set axi [list -clock axi_aclk]
+set tap [at_mean_arrival tck]
+
+# 40 % of the tester's period at every port in shift and capture
+if {$at_speed} {
+  set hdr_in 320
+  set echo_out 360
+  set ntf_out 440
+  set ready_in 440
+  set axi_in 800
+  set axi_out 800
+} else {
+  set hdr_in 4000
+  set echo_out 4000
+  set ntf_out 4000
+  set ready_in 4000
+  set axi_in 4000
+  set axi_out 4000
+}
+set scan_budget [expr {0.4 * $clk_period}]
+set tap_budget [expr {0.4 * $tck_period}]
+
+# header
+set header [get_ports {hdr_valid hdr_data[*]}]
+set_input_delay {*}$outside -max $hdr_in $header
+set_input_delay {*}$outside -min 0 $header
+
+# echo
+set echo [get_ports {echo_valid echo_data[*]}]
+set_output_delay {*}$outside -max $echo_out $echo
+set_output_delay {*}$outside -min 0 $echo
+
+# notification
+set notification [get_ports {ntf_valid ntf_data[*]}]
+set_output_delay {*}$outside -max $ntf_out $notification
+set_output_delay {*}$outside -min 0 $notification
+set_input_delay {*}$outside -max $ready_in [get_ports ntf_ready]
+set_input_delay {*}$outside -min 0 [get_ports ntf_ready]
+
+# scan and test control
+set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set own_chains {}
+set slice_chains {}
+for {set chain 0} {$chain < 72} {incr chain} {
+  if {$chain < 8} {
+    lappend own_chains "scan_out\[$chain\]"
+  } else {
+    lappend slice_chains "scan_out\[$chain\]"
+  }
+}
+set_output_delay {*}$outside -max $scan_budget [get_ports $own_chains]
+set_output_delay {*}$outside -min 0 [get_ports $own_chains]
+
+# each slice chain ends in a lockup latch that opens on the falling edge, so its scan_out counts from that edge
+set_output_delay {*}$outside -clock_fall -max $scan_budget [get_ports $slice_chains]
+set_output_delay {*}$outside -clock_fall -min 0 [get_ports $slice_chains]
+
+# AXI4-Lite
+set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready
+                           axi_arvalid axi_araddr[*] axi_rready}]
+set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid
+                            axi_rdata[*] axi_rresp[*]}]
+set_input_delay {*}$axi -max $axi_in $axi_inputs
+set_input_delay {*}$axi -min 0 $axi_inputs
+set_output_delay {*}$axi -max $axi_out $axi_outputs
+set_output_delay {*}$axi -min 0 $axi_outputs
+
+# TAP, with tdo from the falling edge to the master's next rising edge
+set_input_delay {*}$tap -max $tap_budget [get_ports {tms tdi}]
+set_input_delay {*}$tap -min 0 [get_ports {tms tdi}]
+set_output_delay {*}$tap -max $tap_budget [get_ports {tdo tdo_en}]
+set_output_delay {*}$tap -min 0 [get_ports {tdo tdo_en}]
