@@ -62,17 +62,17 @@
     "data": [],
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload",
-      "+test=forwarding",
-      "+test=flush",
-      "+test=backpressure",
-      "+test=config",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=reset_min",
-      "+test=bist",
-      "+test=bist_fail",
-      "+test=tap_reset"
+      "+test=workload +seed=1",
+      "+test=forwarding +seed=1",
+      "+test=flush +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=config +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=axi_reset +seed=1",
+      "+test=reset_min +seed=1",
+      "+test=bist +seed=1",
+      "+test=bist_fail +ram_fail_slice=u_slice_3 +ram_fail_macro=word_c0_b1 +seed=1",
+      "+test=tap_reset +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -513,8 +513,8 @@ flag is cleared and traffic resumes while the request stays high. Done clears wh
 of the request during a run aborts it: the engines stop, every valid flag is cleared and traffic resumes,
 with done clear. The fail map holds until the next start. No notification is raised while BIST holds the
 slices; notifications already raised still leave. The top waits 16 cycles from the stop of steering before
-it hands the macros over. The fail map is cleared at each start, so an aborted run leaves it zero. The status is read through ``BIST_STATUS``; the fail map
-is valid once done is seen.
+it hands the macros over. The fail map is cleared at each start, so an aborted run leaves it zero. The status is read through ``BIST_STATUS``; its fail map
+field reads zero from the start of a run, or a TAP reset, until done is seen on ``tck``, and then holds.
 
 Slice ports
 -----------

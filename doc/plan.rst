@@ -23,18 +23,19 @@ Levels
    * - slice
      - ``cna_slice``
      - 256 connections, estimator lanes, forwarding, coalescer, picker, flush, BIST engine
-     - 35,000
+     - 35,000 (12,185 at the first synthesis, run r01)
      - 10 ``fakeregfile_128x64``
    * - top
      - ``cna_top``
      - steering, time base, echo merge, notification merge, AXI4-Lite registers and counters, clocks and
        resets, TAP, BIST controller
-     - 30,000 own
+     - 30,000 own (13,484 at the first synthesis, run r01)
      - 8 slices
 
 The slice is hardened once and placed eight times. The top instantiates it with no parameter override, so
 nothing in a slice depends on its position, and the top adds the slice number to echoes and notifications.
-The sizing parameter ``PATHS`` is 16 (allowed range 6 to 24). A path word is 16 x ``PATHS`` bits in
+The sizing parameter ``PATHS`` is 16 (allowed range 6 to 24). The first synthesis gave about a third of
+the planned cells, and ``PATHS`` stays at 16 because it is the largest value that keeps ten macros a slice. A path word is 16 x ``PATHS`` bits in
 2 x ceil(16 x ``PATHS`` / 64) macros of two 128-row banks, so the slice keeps ten macros for ``PATHS`` from
 13 to 16. The notification's bitmap field stays 32 bits at every setting.
 
@@ -216,50 +217,61 @@ the transistors of a FinFET process have one fixed gate direction.
 Floorplan
 ---------
 
-The slice's ten macros stand in one row across the middle of the slice as five pairs, the four path-word
-columns from west to east and the coalescer pair at the east end. In each pair bank 0 is mirrored (MY, pins
-east) and bank 1 upright (R0, pins west), so both face a pin channel between them, and the column's four
-lanes are placed in that channel and in the rows above and below it. Every lane's loop then stays within one
-stripe about 30 um wide. Headers enter on the west and echoes and notifications leave on the east, as the
-data flows. The backs of neighbouring pairs abut.
+The slice's ten macros stand in one row across the slice as five pairs, the four path-word columns from
+west to east and the coalescer pair at the east end. In each pair bank 0 is mirrored (MY, pins east) and
+bank 1 upright (R0, pins west), so both face a pin channel between them, and the column's four lanes are
+placed in that channel and in the rows above and below it. Every lane's loop then stays within one stripe
+about 24 um wide. Headers enter on the west and echoes and notifications leave on the east, as the data
+flows. The backs of neighbouring pairs stand 0.44 um apart, which keeps their obstructions clear of each
+other.
+
+The outline follows the first synthesis (run r01: 12,185 cells a slice, 2,022 um\ :sup:`2` of cells after
+the scan swap) and the specification's 4:1 rectangle.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - First value
+     - Value
      - Derivation
+   * - slice logic area
+     - 3,829 um\ :sup:`2`
+     - 2,022 um\ :sup:`2` x 1.15 for tree and repair / 0.63 = 3,690 um\ :sup:`2`, rounded up to whole rows
    * - slice
-     - 150 x 70 um
-     - 35,000 cells x 0.11 um\ :sup:`2` x 1.15 for tree and repair / 0.63 = 7,030 um\ :sup:`2`, plus
-       2,809 um\ :sup:`2` of macros, about 9,840 um\ :sup:`2`; 70 um is the 33.6 um macro row with about
-       18 um of rows above and below
+     - 120.5 x 55.1 um (204 rows)
+     - the logic area plus 2,809 um\ :sup:`2` of macros; the width is ten macros of 8.36 um and five pin
+       channels
    * - pin channel
-     - about 13 um
-     - (150 - 10 x 8.36) / 5
-   * - die
-     - 163 x 646 um, 3.96:1
-     - 8 slices of 70 um, 7 channels of 8 um and a 30 um north band; 150 um plus the strips
+     - 7.0 um
+     - the pair pitch of 24.19 um, on a 0.432 um grid, less two macros
+   * - slice pitch in the die
+     - 64.8 um
+     - 15 x 4.32 um, so that the rows and M4 tracks of both levels line up
    * - channels between slices
-     - 8 um
-     - at most 10 um
+     - 9.7 um
+     - 64.8 - 55.1, at most 10 um
    * - west strip
-     - 5 um
+     - 5.2 um
      - header spine, steering registers
    * - east strip
-     - 8 um
+     - 8.0 um
      - echo spine, notification skid buffers
    * - north band
-     - 30 um
+     - 30.2 um
      - AXI, configuration, counters, TAP, BIST controller, scan ports
+   * - die
+     - 133.8 x 538.9 um, 4.03:1
+     - 8 slices at a 64.8 um pitch and the north band; the slice width plus the strips
 
-A slice's utilization is its routed standard-cell area over its core area less the macros, so the outline
-allows for the growth from the scan netlist to routing (8 to 24 % on this kit). The slices stand in one
-column, header side west and echo side east, as the ports do. Slice pins: ``clk``, ``reset``, ``tick`` and
-``hdr_`` on the west edge, ``echo_`` and ``ntf_`` on the east edge, configuration, BIST and scan pins on the
-north edge, on M4 to M6. The top's signals cross the slices only on M7, which is vertical, and cross the die
-from west to east only in the channels. The rows of the strips and channels are too short for the stock tap
-command, so the floorplan script places a tap in every row segment itself.
+The first outline (150 x 70 um a slice, 163 x 646 um die) assumed 35,000 cells a slice. The first
+synthesis gave about a third of that, and an outline derived for 150 um of width made the die only 2.7:1
+(run r02), so the slice was narrowed until the die came to 4:1 (run r03). A slice's utilization is its
+routed standard-cell area over its core area less the macros, so the outline allows for the growth from the
+scan netlist to routing (8 to 24 % on this kit). The slices stand in one column, slice 0 at the south, header
+side west and echo side east, as the ports do. Slice pins: ``clk``, ``reset``, ``tick`` and ``hdr_`` on the
+west edge, ``echo_`` and ``ntf_`` on the east edge, configuration, BIST and scan pins on the north edge, on M4
+and M5. The top's signals cross the slices only on M7, which is vertical, and cross the die from west to east
+only in the channels. Every row segment of the strips and channels has a tap.
 
 Port budgets
 ------------

@@ -45,12 +45,12 @@ output_ns = [0.0, 0.3]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.56]
+input_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func", "bist"]
-output_ns = [0.0, 0.56]
+output_ns = [0.0, 0.65]
 
 # scan_en is held low at speed
 [[timing.port]]

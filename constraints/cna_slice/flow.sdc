@@ -3,3 +3,8 @@ set at_speed 1
 source [file join [file dirname [info script]] clocks.sdc]
 
 source [file join [file dirname [info script]] ports.sdc]
+
+# Shift through the scan ports runs at the tester's clock, and scan_en gates every chain's ends, so
+# their paths take no setup check at the core clock. Hold stays, so that repair still pads shift.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]

@@ -17,8 +17,8 @@ if {$at_speed} {
   # east: registered ready of the notification skid buffer beside the pins, as on the west
   set ready_in 200
 
-  # east: per-half echo merge register in the east strip, up to 210 um away,
-  # (2.1 x 55 + 60 for the masked OR + 30 for its load enable + 25) x 1.05 = 242 ps
+  # east: echo OR register in the east strip up to four slices (310 um) away,
+  # (3 x 55 + 40 for the OR + 25) x 1.05 = 242 ps
   set echo_out 450
 
   # east: notification skid buffer beside the pins, (10 + 25) x 1.05 = 37 ps
@@ -29,10 +29,9 @@ if {$at_speed} {
   set north_in 200
   set north_out 300
 
-  # scan: the top's 320 ps at its pins plus the feed from the north band down to the lowest slice,
-  # about 380 um, 3.8 x 55 x 1.05 = 219 ps
-  set scan_in 560
-  set scan_out 560
+  # scan: the top's 320 ps at its pins plus 330 ps down the feed to the lowest slice
+  set scan_in 650
+  set scan_out 650
 
   # scan_en moves only at the tester's clock and is held low at speed, but the flow leaves it free and
   # times its tree at the core clock, so it gets the whole cycle there
@@ -83,3 +82,9 @@ set_input_delay {*}$outside -min 0 [get_ports scan_en]
 # every chain ends in a lockup latch that opens on the falling edge, so scan_out counts from that edge
 set_output_delay {*}$outside -clock_fall -max $scan_out [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -clock_fall -min 0 [get_ports {scan_out[*]}]
+
+# scan_en reaches scan_out only through the chains' output gates, so the path exists in capture alone.
+# The tester strobes scan_out no earlier than the second edge after scan_en rises; the scan shift bench
+# asserts that protocol.
+set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_ports {scan_out[*]}]

@@ -79,3 +79,9 @@ set_input_delay {*}$tap -max $tap_budget [get_ports {tms tdi}]
 set_input_delay {*}$tap -min 0 [get_ports {tms tdi}]
 set_output_delay {*}$tap -max $tap_budget [get_ports {tdo tdo_en}]
 set_output_delay {*}$tap -min 0 [get_ports {tdo tdo_en}]
+
+# scan_en reaches scan_out only through the chains' output gates, so the path exists in capture alone.
+# The tester strobes scan_out no earlier than the second edge after scan_en rises; the scan shift bench
+# asserts that protocol.
+set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
