@@ -1,0 +1,80 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5 % OCV
+derates, 10 % on the macros and the slice's timing view, and 25 ps setup uncertainty; hold is at the fast
+corner. Slack is in ps. The records beside this table give the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - Router DRC
+     - Area
+     - Record
+   * - r01
+     - slice
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 12,185 cells, 4,585 um\ :sup:`2` with macros
+     - `r01 <r01_first_synthesis.rst>`_
+   * - r01
+     - top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 13,484 cells, 2,022 um\ :sup:`2`
+     - `r01 <r01_first_synthesis.rst>`_
+   * - r02
+     - slice
+     - placement, 150.1 x 43.7 um
+     - -10
+     -
+     -
+     -
+     -
+     - 57.8 % utilization
+     - `r02 <r02_first_placement.rst>`_
+   * - r02
+     - top
+     - placement, 163.4 x 436.9 um
+     - -401
+     -
+     -
+     -
+     -
+     - 16.6 % utilization
+     - `r02 <r02_first_placement.rst>`_
+   * - r03
+     - slice
+     - detailed route, 120.5 x 55.1 um
+     - +12.5
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 57.1 % placed
+     - `r03 <r03_outline_and_scan_gates.rst>`_
+   * - r03
+     - top
+     - clock tree, 133.8 x 538.9 um
+     - -380
+     - -47,142
+     - -728
+     - global route overflow
+     -
+     - 17.1 % utilization
+     - `r03 <r03_outline_and_scan_gates.rst>`_
