@@ -229,7 +229,10 @@ both high. ``ntf_valid`` and ``ntf_data`` hold until taken. ``ntf_ready`` may st
 
 Within one slice, notifications leave in the order in which they were raised. Between slices the order is
 free; the top serves four slices round robin in each half of the die and the two halves round robin, so
-under saturation each slice gets one eighth of the port.
+under saturation each slice gets one eighth of the port. Each half (slices 0 to 3 and slices 4 to 7) grants,
+among the slices that have a notification waiting, the first one after the slice that it granted last, in
+slice order and wrapping; after a core reset it starts from slice 0 (slice 4). A half's choice waits while
+its own two-entry buffer is full. The two halves alternate in the same way, half 0 first.
 
 Connection state
 ----------------
@@ -297,7 +300,8 @@ Flush
 ~~~~~
 
 With ``FLUSH_ENABLE`` set and no BIST run in progress, a slice uses each cycle in which no header enters it to
-flush the next entry of a pointer that counts 0 to 255 and wraps. A flush notification has ``cause`` 1 and a
+flush the next entry of a pointer that counts 0 to 255 and wraps. The pointer is 0 after a core reset and
+advances at every such cycle, whether or not the entry's flag is set. A flush notification has ``cause`` 1 and a
 zero tag.
 
 Register map
@@ -581,7 +585,12 @@ The slice samples a header at edge 0 and presents its echo after edge 6, so its 
 at edge 7. The slice takes its configuration inputs at its boundary and uses them no later than 5 edges after
 the header's edge 0, because the top delivers a new value to the slice pins 7 edges after ``axi_bvalid``
 rises. Its time counter is cleared by ``reset`` and the header's time is the counter's value when the
-header is sampled. While ``bist_run`` is high the slice stops its flush, waits until its last write-back has
-landed, and runs March C- once; ``bist_done`` then rises and ``bist_fail`` holds the result. When
-``bist_run`` falls the slice clears every valid flag at that edge, stops its engine, clears ``bist_done`` and
-resumes.
+header is sampled. ``echo_data`` and ``ntf_data`` are zero while their valid is low, so the top merges the slices' echoes by
+an OR. While ``bist_run`` is high the slice stops its flush at once, and its engine takes the macros after six
+consecutive edges with no ``hdr_valid``, which lets the last write-back land. It then runs March C- once,
+reading each row in one cycle and writing it in the next with an idle cycle between elements, so no cycle
+reads and writes one row. ``bist_done`` rises about 785 cycles after ``bist_run`` and holds while
+``bist_run`` stays high; ``bist_fail`` is cleared when a run starts and by reset. A header presented while
+the engine holds the macros is ignored without an echo, so the top sends none. When ``bist_run`` falls the
+slice clears every valid flag at that edge, stops its engine, clears ``bist_done`` and resumes; a flush may
+enter at that same edge.
