@@ -1,0 +1,32 @@
+set top $::env(DESIGN)
+set out $::env(OUT_DIR)
+
+set_thread_count $::env(THREADS)
+
+foreach lib $::env(CELL_LIBS) {
+  read_liberty $lib
+}
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+set_dont_use $::env(DONT_USE)
+read_lef $::env(TECH_LEF)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# registers must stay as written so that the register-level checks can pair them with the RTL
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+set rtl_options [list -top $top]
+foreach box $::env(BLACKBOXES) {
+  lappend rtl_options -blackbox $box
+}
+read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
+read_sdc -read_dir $::env(SDC_HELPERS) $::env(SDC)
+
+synthesize
+report_results
+report_cell_usage -flat > $out/synth_cells.rpt
+report_checks -path_count 5 > $out/synth_timing.rpt
+write_netlist -flat $out/synth.v

@@ -1,0 +1,11 @@
+# $(call synthesize,OUT_DIR)
+synthesize = gatesyn --run-record $(1)/synth.record.json $(TOOLS_DIR)/synth.tcl > $(1)/synth.log 2>&1
+
+# $(call layout,SCRIPT,LOG)
+layout = laypnr -no_splash -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
+# the flow's tools, each of which must be on PATH
+FLOW_TOOLS := gatesyn laypnr poppy eqcheck
+tools-check:
+	@for tool in $(FLOW_TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+.PHONY: tools-check
