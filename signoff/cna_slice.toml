@@ -71,7 +71,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -34,7 +34,7 @@ name = "capture"
 sdc = ["constraints/cna_top/capture.sdc"]
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 # Bumps on a 50 um pitch, centred on the 163.35 x 436.86 um die (3 x 8), VDD and VSS alternating as a
 # checkerboard. Each bump feeds the nearest M9 strap of its net at three points along its footprint.
 # The list follows the floorplan: the strap positions and the die size.

@@ -1,0 +1,210 @@
+.DEFAULT_GOAL := all
+
+SHELL         := /bin/bash
+THREADS       := 4
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+BUILD_DIR     := build
+FLOW_DIR      := flow
+TOOLS_DIR     := tools
+SDC_HELPERS   := /opt/signoff
+
+include $(TOOLS_DIR)/tools.mk
+
+# levels
+LEVELS           := slice top
+DESIGN_slice     := cna_slice
+DESIGN_top       := cna_top
+BLACKBOXES_slice :=
+BLACKBOXES_top   := cna_slice
+
+# sources as listed in each level's design file, unless given on the command line
+design_files     = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+RTL_FILES_slice ?= $(call design_files,designs/cna_slice.json)
+RTL_FILES_top   ?= $(call design_files,design.json)
+CONSTRAINTS_DIR ?= constraints
+SDC_slice       ?= $(CONSTRAINTS_DIR)/cna_slice/flow.sdc
+SDC_top         ?= $(CONSTRAINTS_DIR)/cna_top/flow.sdc
+SDC_DEPS_slice  := $(wildcard $(dir $(SDC_slice))*.sdc)
+SDC_DEPS_top    := $(wildcard $(dir $(SDC_top))*.sdc)
+
+# standard cells at each corner, three thresholds; layout and synthesis work at the slow one
+LIB_DIR    := $(PLATFORM_DIR)/lib/NLDM
+corner_libs = $(foreach vt,LVT RVT SLVT,\
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+LIBS_ss    := $(call corner_libs,SS)
+LIBS_tt    := $(call corner_libs,TT)
+LIBS_ff    := $(call corner_libs,FF)
+TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# macros
+REGFILE_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+REGFILE_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SLICE_VIEWS := $(BUILD_DIR)/cna_slice/abstract
+MACRO_LIBS_slice := $(REGFILE_LIB)
+MACRO_LEFS_slice := $(REGFILE_LEF)
+MACRO_LIBS_top   := $(REGFILE_LIB) $(SLICE_VIEWS)/cna_slice_ss.lib
+MACRO_LEFS_top   := $(REGFILE_LEF) $(SLICE_VIEWS)/cna_slice.lef
+MACRO_LIBS_FAST_slice := $(REGFILE_LIB)
+MACRO_LIBS_FAST_top   := $(REGFILE_LIB) $(SLICE_VIEWS)/cna_slice_ff.lib
+
+# flops without a scan twin (set and reset flops only for synchronizers), the platform's
+# crowded cells, and the scan stage's own cells
+DONT_USE        := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFLQN* SDF* ICG* DHL* DLL*
+# layout may size scan flops, clock gates and lockup latches, but adds none
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFLQN* SDFL* ICG* DHL* DLL*
+
+export PLATFORM_DIR THREADS TECH_LEF CELL_LEFS DONT_USE LAYOUT_DONT_USE SDC_HELPERS
+export CELL_LIBS := $(LIBS_ss)
+
+# stages, each from the checkpoint of the one before; from the tree on, hold is repaired at the
+# fast corner too, and the stages after it read the constraints of a built tree
+STAGES            := floorplan pdn scan_swap place_global scan_stitch place cts grt route final
+PREVIOUS_pdn          := floorplan
+PREVIOUS_scan_swap    := pdn
+PREVIOUS_place_global := scan_swap
+PREVIOUS_scan_stitch  := place_global
+PREVIOUS_place        := scan_stitch
+PREVIOUS_cts          := place
+PREVIOUS_grt          := cts
+PREVIOUS_route        := grt
+PREVIOUS_final        := route
+TWO_CORNER_STAGES := cts grt route final
+TREE_STAGES       := grt route final
+
+.PHONY: all clean images check slice-abstract top-drop slice-layers top-layers \
+        $(foreach l,$(LEVELS),$(l)-synth $(l)-floorplan $(l)-place $(l)-cts $(l)-grt $(l)-route $(l)-gds \
+                              $(l)-timing $(l)-check $(l)-clean)
+all: slice-gds slice-abstract slice-layers top-gds top-layers top-drop images
+
+define level_rules
+$(1)-synth: $(BUILD_DIR)/$(DESIGN_$(1))/synth.v
+$(1)-floorplan: $(BUILD_DIR)/$(DESIGN_$(1))/pdn.odb
+$(1)-place: $(BUILD_DIR)/$(DESIGN_$(1))/place.odb
+$(1)-cts: $(BUILD_DIR)/$(DESIGN_$(1))/cts.odb
+$(1)-grt: $(BUILD_DIR)/$(DESIGN_$(1))/grt.odb
+$(1)-route: $(BUILD_DIR)/$(DESIGN_$(1))/final.odb
+$(1)-gds: $(BUILD_DIR)/$(DESIGN_$(1))/final.gds
+$(1)-clean:
+	rm -rf $(BUILD_DIR)/$(DESIGN_$(1))
+
+$(BUILD_DIR)/$(DESIGN_$(1))/synth.v: $(RTL_FILES_$(1)) $(SDC_DEPS_$(1)) $(TOOLS_DIR)/synth.tcl
+	@test -n "$(RTL_FILES_$(1))" || { echo "no RTL files for $(DESIGN_$(1))"; exit 1; }
+	@mkdir -p $$(@D)
+	DESIGN=$(DESIGN_$(1)) OUT_DIR=$$(@D) RTL_FILES="$(RTL_FILES_$(1))" SDC=$(SDC_$(1)) \
+	  BLACKBOXES="$(BLACKBOXES_$(1))" MACRO_LIBS="$(REGFILE_LIB)" \
+	  $$(call synthesize,$$(@D)) || { tail -20 $$(@D)/synth.log; exit 1; }
+	@grep "FLOW-040" $$(@D)/synth.log
+
+$(BUILD_DIR)/$(DESIGN_$(1))/floorplan.odb: $(BUILD_DIR)/$(DESIGN_$(1))/synth.v
+$(foreach s,$(filter-out floorplan,$(STAGES)),$(BUILD_DIR)/$(DESIGN_$(1))/$(s).odb: $(BUILD_DIR)/$(DESIGN_$(1))/$(PREVIOUS_$(s)).odb
+)
+$(BUILD_DIR)/$(DESIGN_$(1))/cts.odb: $(FLOW_DIR)/clock_trunk.tcl
+$(BUILD_DIR)/$(DESIGN_$(1))/%.odb: $(FLOW_DIR)/%.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/$(DESIGN_$(1)).tcl $(SDC_DEPS_$(1))
+	DESIGN=$(DESIGN_$(1)) OUT_DIR=$$(@D) STAGE=$$* SDC=$(SDC_$(1)) \
+	  IN_DB=$$(if $$(PREVIOUS_$$*),$$(@D)/$$(PREVIOUS_$$*).odb) \
+	  MACRO_LIBS="$(MACRO_LIBS_$(1))" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+	  $$(if $$(filter $$*,$(TWO_CORNER_STAGES)),FAST_LIBS="$(LIBS_ff)" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST_$(1))") \
+	  $$(if $$(filter $$*,$(TREE_STAGES)),CLOCK_TREE_BUILT=1) \
+	  $$(call layout,$(FLOW_DIR)/$$*.tcl,$$(@D)/$$*.log) || { tail -30 $$(@D)/$$*.log; exit 1; }
+endef
+$(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
+
+# placed timing in each of the level's modes
+MODES := func bist shift capture
+define timing_rules
+$(1)-timing: $(foreach m,$(MODES),$(BUILD_DIR)/$(DESIGN_$(1))/timing_$(m).log)
+$(BUILD_DIR)/$(DESIGN_$(1))/timing_%.log: $(BUILD_DIR)/$(DESIGN_$(1))/place.odb $(FLOW_DIR)/timing.tcl
+	DESIGN=$(DESIGN_$(1)) OUT_DIR=$$(@D) STAGE=timing MODE=$$* SDC=$(CONSTRAINTS_DIR)/$(DESIGN_$(1))/$$*.sdc IN_DB=$$< \
+	  MACRO_LIBS="$(MACRO_LIBS_$(1))" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+	  $$(call layout,$(FLOW_DIR)/timing.tcl,$$@) || { tail -30 $$@; exit 1; }
+	@grep -E "^(mode|worst|tns)" $$@
+endef
+$(foreach l,$(LEVELS),$(eval $(call timing_rules,$(l))))
+
+# the slice's views for the top: its abstract, and a timing view from one session a corner
+CORNERS := ss tt ff
+slice-abstract: $(foreach c,$(CORNERS),$(SLICE_VIEWS)/cna_slice_$(c).lib)
+$(SLICE_VIEWS)/cna_slice_%.lib: $(BUILD_DIR)/cna_slice/final.odb $(FLOW_DIR)/abstract.tcl $(SDC_DEPS_slice)
+	@mkdir -p $(@D)
+	DESIGN=cna_slice OUT_DIR=$(BUILD_DIR)/cna_slice STAGE=abstract SDC=$(SDC_slice) CORNER=$* CELL_LIBS="$(LIBS_$*)" \
+	  CLOCK_TREE_BUILT=1 \
+	  IN_DB=$< MACRO_LIBS="$(MACRO_LIBS_slice)" MACRO_LEFS="$(MACRO_LEFS_slice)" \
+	  $(call layout,$(FLOW_DIR)/abstract.tcl,$(BUILD_DIR)/cna_slice/abstract_$*.log) || { tail -30 $(BUILD_DIR)/cna_slice/abstract_$*.log; exit 1; }
+$(SLICE_VIEWS)/cna_slice.lef: $(SLICE_VIEWS)/cna_slice_ss.lib
+$(BUILD_DIR)/cna_top/floorplan.odb: $(SLICE_VIEWS)/cna_slice.lef
+$(BUILD_DIR)/cna_top/cts.odb: $(SLICE_VIEWS)/cna_slice_ff.lib
+
+# no signal wire above a level's signal layers in its final DEF
+HIGH_LAYERS_slice := M7|M8|M9
+HIGH_LAYERS_top   := M8|M9
+define layer_rules
+$(1)-layers: $(BUILD_DIR)/$(DESIGN_$(1))/final.odb
+	@awk '/^NETS /,/^END NETS/' $(BUILD_DIR)/$(DESIGN_$(1))/final.def | grep -E " ($(HIGH_LAYERS_$(1))) " \
+	  > $(BUILD_DIR)/$(DESIGN_$(1))/high_wires.txt; \
+	  count=$$$$(wc -l < $(BUILD_DIR)/$(DESIGN_$(1))/high_wires.txt); \
+	  echo "$(DESIGN_$(1)): $$$$count signal wires on $(HIGH_LAYERS_$(1))"; test $$$$count -eq 0
+endef
+$(foreach l,$(LEVELS),$(eval $(call layer_rules,$(l))))
+
+# early drop analysis of the top's grid
+top-drop: $(BUILD_DIR)/cna_top/power_drop.log
+$(BUILD_DIR)/cna_top/power_drop.log: $(BUILD_DIR)/cna_top/place.odb $(FLOW_DIR)/power_drop.tcl
+	DESIGN=cna_top OUT_DIR=$(@D) STAGE=power_drop SDC=$(SDC_top) IN_DB=$< \
+	  MACRO_LIBS="$(MACRO_LIBS_top)" MACRO_LEFS="$(MACRO_LEFS_top)" \
+	  $(call layout,$(FLOW_DIR)/power_drop.tcl,$@) || { tail -30 $@; exit 1; }
+	@grep -E "bumps|Worst|Average|drop" $@
+
+# GDS: the kit's cells merged into the final DEF by KLayout, from a run-time copy of the
+# platform's technology that is given the LEF files by their full paths; the regfile has no layout
+KLAYOUT_DIR := $(PLATFORM_DIR)/KLayout
+CELL_GDS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_slice   := $(CELL_GDS)
+GDS_top     := $(BUILD_DIR)/cna_slice/final.gds $(CELL_GDS)
+ALLOW_EMPTY := fakeregfile_.*
+
+define gds_rules
+$(BUILD_DIR)/$(DESIGN_$(1))/final.gds: $(BUILD_DIR)/$(DESIGN_$(1))/final.odb $(FLOW_DIR)/gds.py $(filter %final.gds,$(GDS_$(1)))
+	@mkdir -p $$(@D)/klayout
+	cp $(KLAYOUT_DIR)/asap7.lyt $(KLAYOUT_DIR)/asap7.lyp $$(@D)/klayout/
+	klayout -zz -r $(FLOW_DIR)/gds.py -rd tech=$$(@D)/klayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(1))" -rd def_file=$$(@D)/final.def \
+	  -rd top=$(DESIGN_$(1)) -rd gds_files="$(GDS_$(1))" -rd allow_empty="$(ALLOW_EMPTY)" -rd out=$$@ \
+	  > $$(@D)/gds.log 2>&1 || { tail -20 $$(@D)/gds.log; exit 1; }
+	@tail -1 $$(@D)/gds.log
+endef
+$(foreach l,$(LEVELS),$(eval $(call gds_rules,$(l))))
+
+# pictures and the floorplan check, with the open tools on the DEF
+OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -threads $(THREADS) -exit
+UTILIZATION_MAX := 0.63
+
+images: $(foreach l,$(LEVELS),doc/img/$(DESIGN_$(l))_placed.png doc/img/$(DESIGN_$(l))_routed.png)
+check: $(foreach l,$(LEVELS),$(l)-check)
+
+define view_rules
+doc/img/$(DESIGN_$(1))_placed.png: $(BUILD_DIR)/$(DESIGN_$(1))/place.odb $(FLOW_DIR)/picture.tcl
+	DEF=$(BUILD_DIR)/$(DESIGN_$(1))/place.def PNG=$$@ WIDTH=$(PICTURE_WIDTH_$(1)) MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+	  $(OPENROAD) $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/$(DESIGN_$(1))/picture.log 2>&1
+
+doc/img/$(DESIGN_$(1))_routed.png: $(BUILD_DIR)/$(DESIGN_$(1))/final.odb $(FLOW_DIR)/picture.tcl
+	DEF=$(BUILD_DIR)/$(DESIGN_$(1))/final.def PNG=$$@ WIDTH=$(PICTURE_WIDTH_$(1)) MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+	  $(OPENROAD) $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/$(DESIGN_$(1))/picture_routed.log 2>&1
+
+$(1)-check: $(BUILD_DIR)/$(DESIGN_$(1))/place.odb
+	DEF=$(BUILD_DIR)/$(DESIGN_$(1))/place.def SETTINGS=$(FLOW_DIR)/$(DESIGN_$(1)).tcl \
+	  MACRO_LEFS="$(MACRO_LEFS_$(1))" UTILIZATION_MAX=$(UTILIZATION_MAX) \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/$(DESIGN_$(1))/check.log | grep -v "^\[INFO"; \
+	  exit $$$${PIPESTATUS[0]}
+endef
+PICTURE_WIDTH_slice := 640
+PICTURE_WIDTH_top   := 400
+$(foreach l,$(LEVELS),$(eval $(call view_rules,$(l))))
+
+clean: $(foreach l,$(LEVELS),$(l)-clean)
+include ci.mk
+include $(TOOLS_DIR)/checks.mk

@@ -1,0 +1,73 @@
+# floorplan
+set site            asap7sc7p5t
+# five macro pairs standing back to back, each with a 7 um pin channel, span 120.5 um; 204 rows
+# give 3,829 um2 beside the macros, 61 % for the 2,022 um2 of scan cells grown by 15 %
+set die_width       120.528
+set die_height      55.08
+set tap_master      TAPCELL_ASAP7_75t_R
+set tap_distance    25
+set signal_layers   M2-M6
+
+set macro_master      fakeregfile_128x64
+set macro_arrangement pairs
+set macro_groups {
+  {word_c0_b0 word_c0_b1} {word_c1_b0 word_c1_b1} {word_c2_b0 word_c2_b1}
+  {word_c3_b0 word_c3_b1} {coal_b0 coal_b1}
+}
+set macro_halo        0.54
+set macro_pin_channel 7.02
+# the regfiles' obstructions fill M1 to M3 to their edges, so backs stand clear of spacing rules;
+# groups start on a 0.432 um grid, the site's and the M5 tracks' common step, so that every
+# group's pins meet the tracks alike
+set macro_back_gap    0.1
+set macro_x_grid      0.432
+# on a 2.16 um grid both the rows (0.27) and the macro's M4 pins (0.048) stay on their grids
+set macro_grid        2.16
+
+set pin_regions {
+  left:*  {clk reset tick hdr_valid hdr_data*}
+  right:* {echo_valid echo_data* ntf_valid ntf_data* ntf_ready}
+  top:*   {cfg_* bist_run bist_done bist_fail* scan_en scan_in* scan_out*}
+}
+# the top's M6 tracks fall in step with a slice only every 8.64 um, and the slices stand 64.8 um
+# apart, so the slice's signal pins stay on M4 and M5
+set pin_layers_horizontal {M4}
+set pin_layers_vertical   {M5}
+
+# power grid
+set pdn_pin_layer   M6
+# straps: layer {width spacing pitch offset}, connections: layers and cut pitch, in um
+set pdn_straps {
+  M5 {0.12 0.072 5.4 0.300}
+  M6 {0.288 0.096 5.4 0.513}
+}
+set pdn_connects {
+  M2 M5 {}
+  M5 M6 {}
+}
+set pdn_macro_connects {
+  M4 M5 {}
+}
+
+# scan
+set scan_chains     8
+set scan_exclude    {}
+set scan_not_last   {}
+set scan_band       4.32
+set scan_end_lockup 1
+set lockup_master   DLLx1_ASAP7_75t_R
+set scan_gate_master AND2x2_ASAP7_75t_R
+
+# placement
+set place_density   0.70
+
+# clock tree
+set regfile_master  fakeregfile_128x64
+set clock_wire_layer M5
+set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_slew  70
+set hold_margin     10
+
+# routing
+set routing_adjustment 0.25
+set fill_cells      {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

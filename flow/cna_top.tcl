@@ -1,0 +1,99 @@
+# floorplan
+set site            asap7sc7p5t
+# slice 0 at the south edge; slices stand 64.8 um apart (9.72 um channels), 15 steps of 4.32 um, at
+# which the rows and the M4 tracks of both levels fall in step; a 5.18 um west strip, a 30.24 um north
+# band, and a 12.31 um east strip, whose M3, M5 and M7 carry the echo and notification buses of
+# three slices past the fourth to the merge at the middle
+set die_width       138.024
+set die_height      538.92
+set tap_master      TAPCELL_ASAP7_75t_R
+set tap_distance    25
+set signal_layers   M2-M7
+
+set macro_master      cna_slice
+set macro_arrangement column
+set macro_count     8
+set macro_x         5.184
+set macro_y         0
+set macro_pitch     64.8
+set macro_halo      0.54
+
+set pin_regions {
+  left:250-258 {clk}
+  left:*       {rst_n hdr_valid hdr_data*}
+  right:190-350 {echo_valid echo_data* ntf_valid ntf_data* ntf_ready}
+  top:*        {axi_* tck tms tdi tdo tdo_en trst_n scan_in* scan_out* scan_en test_mode}
+}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical   {M5 M7}
+
+# power grid
+set pdn_pin_layer   {}
+# straps: layer {width spacing pitch offset}, connections: layers and cut pitch, in um; M8 and M9
+# straps are the layers' widest (2 um) on a 6.48 um pitch, which the early drop analysis sized
+set pdn_straps {
+  M7 {0.544 0.4 10.8 2.0}
+  M8 {2.0 1.0 6.48 1.0}
+  M9 {2.0 1.0 6.48 1.0}
+}
+# the via arrays' default pitch breaks the V6 and V8 spacing rules
+set pdn_connects {
+  M2 M7 0.078
+  M7 M8 {}
+  M8 M9 0.114
+}
+set pdn_macro_connects {
+  M6 M7 0.078
+}
+
+# scan
+set scan_chains     8
+set scan_exclude    {u_tap.* u_core_reset.* u_axi_reset.* u_axi_clk_reset.* u_clocks.divider*}
+set scan_not_last   {*_sync.stage1_q*}
+set scan_band       8.64
+set scan_end_lockup 0
+set lockup_master   DLLx1_ASAP7_75t_R
+set scan_gate_master AND2x2_ASAP7_75t_R
+
+# placement
+set place_density   0.60
+# placement by the data flow: the registers of each slice's notification buffer stand in the east
+# strip beside that slice's pins, the merge of each half in the channel nearest the die's middle, which
+# the halves reach on M7 over the slices, and the output registers in the east strip beside the ports
+set flow_regions {
+  {^u_ntf_merge\.g_slice\[([0-9]+)\]\.}    beside_block
+  {^u_ntf_merge\.(g_half|u_arbiter)}       middle_channel
+  {^u_echo_merge\.half}                    middle_channel
+  {^u_ntf_merge\.u_out_skid}               middle_east
+  {^u_echo_merge\.}                        middle_east
+}
+set middle_span     80
+
+# clock tree
+set regfile_master  fakeregfile_128x64
+set clock_wire_layer M5
+set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_slew  70
+set hold_margin     10
+# own trunk: a buffer in each channel on the west strip, routed on M7, each with a tap buffer
+# under which the tree builder balances the registers against the slices' own trees
+set trunk_port      clk
+set trunk_buffer    BUFx12f_ASAP7_75t_L
+set tap_buffer      BUFx8_ASAP7_75t_L
+set trunk_offset    1.0
+set trunk_layer     M7
+set branch_roots    {u_clocks.u_axi_clk_mux.u_cell/Y}
+set clock_ports     {tck}
+set forwarded_port  axi_aclk
+set forwarded_root  u_clocks.u_axi_clk_mux.u_cell/Y
+
+# routing
+set routing_adjustment 0.25
+set fill_cells      {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# early drop analysis: each slice at its estimated 28 mW (ten regfiles at 2 mW and the logic), fed
+# by 16 um bumps on a 50 um checkerboard at the typical supply
+set block_power     0.028
+set bump_pitch      50.0
+set bump_size       16.0
+set supply_volts    0.7
