@@ -585,8 +585,11 @@ The slice samples a header at edge 0 and presents its echo after edge 6, so its 
 at edge 7. The slice takes its configuration inputs at its boundary and uses them no later than 5 edges after
 the header's edge 0, because the top delivers a new value to the slice pins 7 edges after ``axi_bvalid``
 rises. Its time counter is cleared by ``reset`` and the header's time is the counter's value when the
-header is sampled. ``echo_data`` and ``ntf_data`` are zero while their valid is low, so the top merges the slices' echoes by
-an OR. While ``bist_run`` is high the slice stops its flush at once, and its engine takes the macros after six
+header is sampled. ``echo_data`` is zero while ``echo_valid`` is low, so the top merges the slices' echoes by an OR;
+``ntf_data`` shows the head of the slice's queue and is meaningful only with ``ntf_valid``. A credit is held
+from the decision until the edge where ``ntf_valid`` and ``ntf_ready`` are both high at the slice pins. The
+slice registers each configuration input at its boundary and uses the decay shift from the pin one edge
+before ``in``, the interval and weights from one edge after, and the flush enable from two edges before. While ``bist_run`` is high the slice stops its flush at once, and its engine takes the macros after six
 consecutive edges with no ``hdr_valid``, which lets the last write-back land. It then runs March C- once,
 reading each row in one cycle and writing it in the next with an idle cycle between elements, so no cycle
 reads and writes one row. ``bist_done`` rises about 785 cycles after ``bist_run`` and holds while
