@@ -72,7 +72,8 @@
       "+test=reset_min +seed=1",
       "+test=bist +seed=1",
       "+test=bist_fail +ram_fail_slice=u_slice_3 +ram_fail_macro=word_c0_b1 +seed=1",
-      "+test=tap_reset +seed=1"
+      "+test=tap_reset +seed=1",
+      "+test=directed +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
