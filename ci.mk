@@ -1,17 +1,18 @@
 # continuous integration, called by .ci/run
 CI_OUT := $(BUILD_DIR)/ci
-SIGNOFF_JOBS := 8
+SIGNOFF_JOBS := 6
 
-.PHONY: ci ci-function ci-flow ci-early
-ci: tools-check ci-function ci-flow ci-early
-
-# bench, coverage and mutants on the RTL; the slice is tested where it stands, in the top's bench
-ci-function:
+.PHONY: ci ci-function ci-flow ci-early ci-layout ci-checks
+ci: tools-check
 	signoff lock
+	$(MAKE) -j 2 ci-function ci-layout
+
+# bench and mutants on the RTL; the slice is tested where it stands, in the top's bench
+ci-function:
 	signoff run signoff/cna_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/cna_top.function
 	signoff run signoff/cna_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/cna_slice.function
 
-# the flow at full size, as far as it goes, and the floorplan and scan targets
+# the flow at full size through detailed routing and GDS, and the floorplan and scan targets
 ci-flow:
 	$(MAKE) all
 	$(MAKE) check
@@ -20,6 +21,14 @@ ci-flow:
 ci-early: ci-flow
 	signoff run signoff/cna_slice.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/cna_slice/place.def --out $(CI_OUT)/cna_slice.early
 	signoff run signoff/cna_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/cna_top/place.def --out $(CI_OUT)/cna_top.early
+
+# illegal macros, unconnected supplies, unrouted nets, router violations and negative slack on each routed
+# level, each failing unless signoff/pending lists it; then the project's chain, shift, reset and
+# equivalence checks on the last netlists
+ci-layout: ci-early
+	signoff run signoff/cna_slice.toml -j $(SIGNOFF_JOBS) --only placement,macros,grid,routing,parasitics,slack --out $(CI_OUT)/cna_slice.layout
+	signoff run signoff/cna_top.toml -j $(SIGNOFF_JOBS) --only placement,macros,grid,routing,parasitics,slack --out $(CI_OUT)/cna_top.layout
+	$(MAKE) checks
 
 # flat timing across the hierarchy, from each level's whole sign-off run (parasitics) and routed netlist
 FLAT_MODES := func bist shift capture

@@ -22,14 +22,14 @@ First review
      - serious
      - The divided clock is forwarded on ``axi_aclk`` from the AXI registers' branch; the master runs on it
        and the AXI ports are timed against it at its pin.
-     - sign-off port budgets against ``axi_aclk``; ``reset_axi`` (AXI master on ``axi_aclk``, resets
+     - sign-off port budgets against ``axi_aclk``; ``axi_reset`` (AXI master on ``axi_aclk``, resets
        released in each ``clk`` phase, an access in the first ``axi_clk`` cycle after release)
    * - R2. With both resets asserted the divider is held and the AXI registers see no edge, so their
        outputs keep random values; a hold taken from the ``axi_clk`` synchronizer would deadlock.
      - serious
      - ``axi_rst_n`` is synchronized on ``clk`` too, the divider is held only by both ``clk``-side resets,
        and the AXI transfer outputs are forced low by the asynchronously asserted synchronizer output.
-     - ``reset_min`` (random start, both resets at least length, AXI outputs low); ``reset_axi``
+     - ``reset_min`` (random start, both resets at least length, AXI outputs low); ``axi_reset``
        (``axi_rst_n`` released first with ``rst_n`` held for 1,000 cycles, then a write and a read);
        sign-off crossings
    * - R3. BIST takes the macros from live traffic; the flush reads March patterns as entries; a start left
@@ -37,8 +37,8 @@ First review
      - serious
      - Steering and flush stop and the pipelines drain before the engines take the macros; no notification
        while BIST runs; valid flags cleared at the end; a core reset takes the request as already seen.
-     - ``bist_pass`` (a header every cycle to every slice across start and end, ``ntf_valid`` low during
-       BIST); ``reset_core`` (request left set, ``rst_n`` pulse, a header in the first cycle after)
+     - ``bist`` (a header every cycle to every slice across start and end, ``ntf_valid`` low during
+       BIST); ``core_reset`` (request left set, ``rst_n`` pulse, a header in the first cycle after)
    * - R4. Registering ``ntf_ready`` before use loses or repeats notifications.
      - serious
      - A standard skid buffer at the east edge whose output register loads from ``ntf_ready`` at the pin.
@@ -49,7 +49,7 @@ First review
      - serious
      - The decision is made inside the update loop, with the interval test computed against both candidate
        notify times.
-     - ``forward`` (second header at every distance from 1 to 6, one notification); the bench assertion
+     - ``forwarding`` (second header at every distance from 1 to 6, one notification); ``directed`` (back-to-back headers with intervals of 0 and 1); the bench assertion
        that no two notifications of one connection are less than an interval apart
    * - R6. Counting only chain nets made the top's scan wiring pass 4 %, while the 128 feeds alone are at
        least 37 mm.
@@ -86,19 +86,19 @@ Second review
      - serious
      - The request is a level: a rise starts a run and a fall ends or aborts it. A core reset still loads the
        core's copy from the synchronizer.
-     - ``tap_reset`` (``trst_n`` after a completed run leaves traffic alone; a fall during a run aborts)
+     - ``tap_reset`` (``trst_n`` after a completed run leaves traffic alone; a fall during a run aborts); ``bist`` and ``bist_fail`` (a second run takes a full march)
    * - S2. The asynchronous assertion of a reset synchronizer changes synchronous-reset inputs inside their
        setup window, so configuration bits seen by the slices may clear in different cycles.
      - serious
      - Each synchronizer output passes two plain registers on its clock, and every synchronous reset and the
        divider hold come from those; the AXI outputs are forced low by either copy.
-     - ``reset_axi`` (all configuration bits change in one cycle); sign-off crossings (reset scheme).
+     - ``axi_reset`` (all configuration bits change in one cycle); sign-off crossings (reset scheme).
        RTL simulation cannot show metastability; the structure is what removes it.
    * - S3. Turning a macro by 90 degrees to face a logic band is not manufacturable in a FinFET process, and
        no check sees it because the macro has no GDS.
      - serious
      - The upright arrangement is the base floorplan: one row of five mirrored pairs, pins facing a channel.
-     - the project's floorplan check (macro orientation only R0, R180, MX or MY)
+     - the project's floorplan check (macro orientation only R0, R180, MX or MY), seen to fail on a macro turned R90
    * - S4. The 16-bit notify time wraps, so a notification due after a long gap, or a new connection's first
        one, is held back for up to an interval.
      - serious
