@@ -160,7 +160,8 @@ $(BUILD_DIR)/cna_top/power_drop.log: $(BUILD_DIR)/cna_top/place.odb $(FLOW_DIR)/
 	@grep -E "bumps|Worst|Average|drop" $@
 
 # GDS: the kit's cells merged into the final DEF by KLayout, from a run-time copy of the
-# platform's technology that is given the LEF files by their full paths; the regfile has no layout
+# platform's technology that is given the LEF files by their full paths, because it reads relative
+# ones from the DEF's folder; the regfile has no layout
 KLAYOUT_DIR := $(PLATFORM_DIR)/KLayout
 CELL_GDS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_slice   := $(CELL_GDS)
@@ -172,7 +173,7 @@ $(BUILD_DIR)/$(DESIGN_$(1))/final.gds: $(BUILD_DIR)/$(DESIGN_$(1))/final.odb $(F
 	@mkdir -p $$(@D)/klayout
 	cp $(KLAYOUT_DIR)/asap7.lyt $(KLAYOUT_DIR)/asap7.lyp $$(@D)/klayout/
 	klayout -zz -r $(FLOW_DIR)/gds.py -rd tech=$$(@D)/klayout/asap7.lyt \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(1))" -rd def_file=$$(@D)/final.def \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(1)))" -rd def_file=$$(@D)/final.def \
 	  -rd top=$(DESIGN_$(1)) -rd gds_files="$(GDS_$(1))" -rd allow_empty="$(ALLOW_EMPTY)" -rd out=$$@ \
 	  > $$(@D)/gds.log 2>&1 || { tail -20 $$(@D)/gds.log; exit 1; }
 	@tail -1 $$(@D)/gds.log

@@ -36,10 +36,11 @@ set pin_layers_vertical   {M5}
 
 # power grid
 set pdn_pin_layer   M6
-# straps: layer {width spacing pitch offset}, connections: layers and cut pitch, in um
+# straps: layer {width spacing pitch offset}, connections: layers and cut pitch, in um; the M6 pairs
+# keep 2.7 um from the north and south edges, where the top's wires reach the slice's pins
 set pdn_straps {
   M5 {0.12 0.072 5.4 0.300}
-  M6 {0.288 0.096 5.4 0.513}
+  M6 {0.288 0.096 5.4 2.700}
 }
 set pdn_connects {
   M2 M5 {}

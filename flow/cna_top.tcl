@@ -57,17 +57,6 @@ set scan_gate_master AND2x2_ASAP7_75t_R
 
 # placement
 set place_density   0.60
-# placement by the data flow: the registers of each slice's notification buffer stand in the east
-# strip beside that slice's pins, the merge of each half in the channel nearest the die's middle, which
-# the halves reach on M7 over the slices, and the output registers in the east strip beside the ports
-set flow_regions {
-  {^u_ntf_merge\.g_slice\[([0-9]+)\]\.}    beside_block
-  {^u_ntf_merge\.(g_half|u_arbiter)}       middle_channel
-  {^u_echo_merge\.half}                    middle_channel
-  {^u_ntf_merge\.u_out_skid}               middle_east
-  {^u_echo_merge\.}                        middle_east
-}
-set middle_span     80
 
 # clock tree
 set regfile_master  fakeregfile_128x64

@@ -9,3 +9,7 @@ source [file join [file dirname [info script]] crossings.sdc]
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 set_false_path -setup -from [get_ports scan_en]
+
+# placement and repair time functional clocking, with the AXI registers on the divided clock alone;
+# the test-mode clock mux is timed by the shift and capture modes at sign-off
+set_case_analysis 0 [get_ports test_mode]
