@@ -54,15 +54,16 @@ set root [nearest $tap_ys $port_y]
 # sinks of the port's net, before the trunk takes it over
 set sinks [$clock_net getITerms]
 
-# trunk buffers on the west strip, each driving the next and its tap buffer
+# trunk buffers on the west strip, each driving the next and its tap buffer; buffers and nets are named
+# apart, because netlist readers refuse a cell and a wire of one name
 set trunk_x [expr {[$die xMin] + round($trunk_offset * $dbu)}]
 set trunk_nets {}
 set tap_nets {}
 for {set index 0} {$index < [llength $tap_ys]} {incr index} {
   set y [lindex $tap_ys $index]
-  set trunk [odb::dbInst_create $block $trunk_master clk_trunk_$index]
+  set trunk [odb::dbInst_create $block $trunk_master clk_trunk_buf_$index]
   place_at $trunk $trunk_x [expr {$y - [$trunk_master getHeight] / 2}]
-  set tap [odb::dbInst_create $block $tap_master clk_tap_$index]
+  set tap [odb::dbInst_create $block $tap_master clk_tap_buf_$index]
   place_at $tap [expr {$trunk_x + [$trunk_master getWidth]}] [expr {$y - [$tap_master getHeight] / 2}]
   set trunk_net [odb::dbNet_create $block clk_trunk_$index]
   $trunk_net setSigType CLOCK
@@ -78,7 +79,7 @@ foreach iterm $sinks {
   $iterm disconnect
 }
 for {set index 0} {$index < [llength $tap_ys]} {incr index} {
-  set trunk [$block findInst clk_trunk_$index]
+  set trunk [$block findInst clk_trunk_buf_$index]
   if {$index == $root} {
     [$trunk findITerm A] connect $clock_net
   } elseif {$index > $root} {
@@ -88,7 +89,7 @@ for {set index 0} {$index < [llength $tap_ys]} {incr index} {
   }
 }
 foreach inst [$block getInsts] {
-  if {[string match clk_trunk_* [$inst getName]] || [string match clk_tap_* [$inst getName]]} {
+  if {[string match clk_trunk_buf_* [$inst getName]] || [string match clk_tap_buf_* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
