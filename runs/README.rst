@@ -78,3 +78,23 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      -
      - 17.1 % utilization
      - `r03 <r03_outline_and_scan_gates.rst>`_
+   * - r04
+     - slice
+     - whole sign-off
+     - slack met in all modes and corners
+     -
+     - met
+     - 0
+     - 0
+     - 63.2 % placed
+     - `r04 <r04_first_whole_signoff.rst>`_
+   * - r04
+     - top
+     - whole sign-off, 138.0 x 538.9 um
+     - -15.4 (port)
+     -
+     - -41.7 (port)
+     - 0
+     - 4
+     - 77 % with slices
+     - `r04 <r04_first_whole_signoff.rst>`_
