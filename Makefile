@@ -129,7 +129,8 @@ $(foreach l,$(LEVELS),$(eval $(call timing_rules,$(l))))
 # the slice's views for the top: its abstract, and a timing view from one session a corner
 CORNERS := ss tt ff
 slice-abstract: $(foreach c,$(CORNERS),$(SLICE_VIEWS)/cna_slice_$(c).lib)
-$(SLICE_VIEWS)/cna_slice_%.lib: $(BUILD_DIR)/cna_slice/final.odb $(FLOW_DIR)/abstract.tcl $(SDC_DEPS_slice)
+$(SLICE_VIEWS)/cna_slice_%.lib: $(BUILD_DIR)/cna_slice/final.odb $(BUILD_DIR)/cna_slice/final.gds \
+                                $(FLOW_DIR)/abstract.tcl $(SDC_DEPS_slice)
 	@mkdir -p $(@D)
 	DESIGN=cna_slice OUT_DIR=$(BUILD_DIR)/cna_slice STAGE=abstract SDC=$(SDC_slice) CORNER=$* CELL_LIBS="$(LIBS_$*)" \
 	  CLOCK_TREE_BUILT=1 \
@@ -168,8 +169,13 @@ GDS_slice   := $(CELL_GDS)
 GDS_top     := $(BUILD_DIR)/cna_slice/final.gds $(CELL_GDS)
 ALLOW_EMPTY := fakeregfile_.*
 
+# The GDS is streamed from the DEF that the final stage writes beside its database, and again
+# after every new database. The slice's route target and its views take the GDS along, so a
+# slice rebuilt for the top never leaves an older GDS behind.
 define gds_rules
-$(BUILD_DIR)/$(DESIGN_$(1))/final.gds: $(BUILD_DIR)/$(DESIGN_$(1))/final.odb $(FLOW_DIR)/gds.py $(filter %final.gds,$(GDS_$(1)))
+$(BUILD_DIR)/$(DESIGN_$(1))/final.def: $(BUILD_DIR)/$(DESIGN_$(1))/final.odb ;
+$(BUILD_DIR)/$(DESIGN_$(1))/final.gds: $(BUILD_DIR)/$(DESIGN_$(1))/final.odb $(BUILD_DIR)/$(DESIGN_$(1))/final.def \
+                                       $(FLOW_DIR)/gds.py $(filter %final.gds,$(GDS_$(1)))
 	@mkdir -p $$(@D)/klayout
 	cp $(KLAYOUT_DIR)/asap7.lyt $(KLAYOUT_DIR)/asap7.lyp $$(@D)/klayout/
 	klayout -zz -r $(FLOW_DIR)/gds.py -rd tech=$$(@D)/klayout/asap7.lyt \
@@ -179,6 +185,7 @@ $(BUILD_DIR)/$(DESIGN_$(1))/final.gds: $(BUILD_DIR)/$(DESIGN_$(1))/final.odb $(F
 	@tail -1 $$(@D)/gds.log
 endef
 $(foreach l,$(LEVELS),$(eval $(call gds_rules,$(l))))
+slice-route: $(BUILD_DIR)/cna_slice/final.gds
 
 # pictures and the floorplan check, with the open tools on the DEF
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -threads $(THREADS) -exit

@@ -59,15 +59,23 @@ set scan_end_lockup 1
 set lockup_master   DLLx1_ASAP7_75t_R
 set scan_gate_master AND2x2_ASAP7_75t_R
 
-# placement
+# placement; every port that switches gets a buffer of its own
 set place_density   0.70
+set port_buffers    1
 
 # clock tree
 set regfile_master  fakeregfile_128x64
 set clock_wire_layer M5
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# 70 ps at the slow corner gives about 51 ps at the typical one, against its limit of 60
 set clock_max_slew  70
 set hold_margin     10
+# Each regfile clock pin loads 25 fF. Hung on the nearest leaf after the tree, a pair of regfiles
+# slowed a BUFx4 leaf to 260 ps of slew and clocked its flops 130 ps late, so the tree builder
+# takes the regfiles as sinks of the register tree and balances them with the flops.
+set macro_clocks_on_tree 1
+# registers on port paths must stay within 40 ps of the mean arrival at every corner
+set clock_max_skew  30
 
 # routing
 set routing_adjustment 0.25

@@ -27,6 +27,7 @@ proc register_clock_drivers {block} {
 
 # The regfiles' clock pins come off before the tree and go onto its nearest register leaf
 # after it, because the tree builder would give them a macro tree clocked well before the flops.
+# A level that sets macro_clocks_on_tree leaves them on the net as sinks of the register tree.
 set macro_clock_names {}
 foreach pin [get_lib_pins -quiet */$regfile_master/*] {
   if {[get_property $pin is_clock]} {
@@ -34,6 +35,9 @@ foreach pin [get_lib_pins -quiet */$regfile_master/*] {
   }
 }
 set macro_clocks {}
+if {[info exists macro_clocks_on_tree] && $macro_clocks_on_tree} {
+  set macro_clock_names {}
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $regfile_master} {
     continue
@@ -51,8 +55,12 @@ puts "regfile clock pins taken off the tree: [llength $macro_clocks]"
 if {[info exists trunk_buffer]} {
   source [file join [file dirname [info script]] clock_trunk.tcl]
 } else {
+  set skew_limit {}
+  if {[info exists clock_max_skew]} {
+    set skew_limit [list -max_skew $clock_max_skew]
+  }
   clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
-    -max_slew $clock_max_slew -apply_ndr none
+    -max_slew $clock_max_slew -apply_ndr none {*}$skew_limit
 }
 
 # regfile clock pins onto the nearest leaf

@@ -3,6 +3,11 @@ source [file join [file dirname [info script]] setup.tcl]
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
+# port buffers, where the level asks for them
+if {[info exists port_buffers] && $port_buffers} {
+  buffer_ports
+}
+
 # electrical repair, legal placement, then setup
 repair_design
 detailed_placement
