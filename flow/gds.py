@@ -44,6 +44,10 @@ for cell in result.each_cell():
         print(f"ERROR cell {cell.name} is not placed")
         errors += 1
 
-result.write(out)
+# without time stamps, so that the same database always gives the same file
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+result.write(out, save)
 print(f"wrote {out}: {sum(1 for _ in result.each_cell())} cells, {errors} errors")
 sys.exit(1 if errors else 0)
