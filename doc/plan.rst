@@ -254,18 +254,20 @@ the scan swap) and the specification's 4:1 rectangle.
      - 5.2 um
      - header spine, steering registers
    * - east strip
-     - 8.0 um
-     - echo spine, notification skid buffers
+     - 12.3 um
+     - echo spine, notification skid buffers, and the echo and notification buses of three slices past the
+       fourth on M3, M5 and M7
    * - north band
      - 30.2 um
      - AXI, configuration, counters, TAP, BIST controller, scan ports
    * - die
-     - 133.8 x 538.9 um, 4.03:1
+     - 138.0 x 538.9 um, 3.90:1
      - 8 slices at a 64.8 um pitch and the north band; the slice width plus the strips
 
 The first outline (150 x 70 um a slice, 163 x 646 um die) assumed 35,000 cells a slice. The first
 synthesis gave about a third of that, and an outline derived for 150 um of width made the die only 2.7:1
-(run r02), so the slice was narrowed until the die came to 4:1 (run r03). A slice's utilization is its
+(run r02), so the slice was narrowed until the die came to 4:1 (run r03). Routing the top then needed a
+wider east strip for the buses of the slices past the fourth (run r04), which set the die at 3.90:1. A slice's utilization is its
 routed standard-cell area over its core area less the macros, so the outline allows for the growth from the
 scan netlist to routing (8 to 24 % on this kit). The slices stand in one column, slice 0 at the south, header
 side west and echo side east, as the ports do. Slice pins: ``clk``, ``reset``, ``tick`` and ``hdr_`` on the
@@ -305,11 +307,14 @@ constraints with their derivation.
 Clock and power structure
 -------------------------
 
-``clk`` enters at the middle of the west edge. A trunk runs north and south in the west strip on M7, with one
-buffer in each channel, and taps each slice's ``clk`` pin. Branches in the channels and a second trunk in the
-east strip clock the top's registers, whose leaf clusters are delayed to the slices' mean register arrival,
-read from the slice's timing view, so the registers on both sides of each boundary see the same edge. The
-macros' clock pins hang on the register tree.
+``clk`` enters at the middle of the west edge. A root buffer there drives two spine buffers on M7 in the
+west strip, one for the four southern slices and one for the four northern ones, and each spine drives a tap
+buffer beside each of its slices' ``clk`` pins, so every slice's clock passes the same three buffers. The
+top's own registers hang on one tree below a core buffer at the port, which the tree builder balances as a
+whole, so the registers on port paths share one arrival. Delay buffers ahead of the core buffer bring the
+top's mean register arrival to the slices' mean register arrival, which is their pins' arrival plus the
+slice's own mean latency from its sign-off run (152 ps at SS, 88 ps at FF), so the registers on both sides of
+each boundary see the same edge. The macros' clock pins hang on the register tree.
 
 The slice grid has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its power pins. The top grid
 has M7, M8 and M9 straps over the whole die, M7 joined to every slice's M6 straps. M8 and M9 carry no signal.

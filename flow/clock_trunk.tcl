@@ -1,3 +1,9 @@
+# The level's own clock trunk. From the clock port, a root buffer on the west strip drives two spine
+# buffers, one for each half of the blocks, routed on the trunk layer; each spine drives one tap buffer
+# beside each block of its half, and the tap drives that block's clock pin alone. Every block's clock
+# thus passes the same three buffers. A core buffer beside the root drives the level's own registers,
+# on one tree that the tree builder balances as a whole, so that the registers on port paths share
+# one arrival.
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -13,9 +19,22 @@ proc net_driver {net} {
   return ""
 }
 
+# rows are 0.27 um high, and a buffer stands on one
 proc place_at {inst x y} {
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  set row [expr {round(0.270 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  $inst setLocation [expr {round($x)}] [expr {round($y / double($row)) * $row}]
   $inst setPlacementStatus PLACED
+}
+
+proc make_buffer {block master name x y input output_name} {
+  set inst [odb::dbInst_create $block $master $name]
+  place_at $inst $x $y
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block $output_name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  $inst setDoNotTouch 1
+  return $net
 }
 
 # blocks from south to north
@@ -27,89 +46,67 @@ foreach inst [$block getInsts] {
 }
 set blocks [lmap item [lsort -integer -index 0 $blocks] {lindex $item 1}]
 
-# one tap in the middle of each channel and one in the north band
-set tap_ys {}
-for {set index 0} {$index < [llength $blocks] - 1} {incr index} {
-  set below [[lindex $blocks $index] getBBox]
-  set above [[lindex $blocks [expr {$index + 1}]] getBBox]
-  lappend tap_ys [expr {([$below yMax] + [$above yMin]) / 2}]
-}
-lappend tap_ys [expr {([[[lindex $blocks end] getBBox] yMax] + [$die yMax]) / 2}]
-
-# the root is the tap nearest the clock port, and the trunk runs north and south from it
+# the port's net and its sinks, before the trunk takes it over; each block's clock pin
 set clock_port [$block findBTerm $trunk_port]
 set clock_net [$clock_port getNet]
 set port_y [[$clock_port getBBox] yMin]
-proc nearest {values target} {
-  set best 0
-  for {set index 1} {$index < [llength $values]} {incr index} {
-    if {abs([lindex $values $index] - $target) < abs([lindex $values $best] - $target)} {
-      set best $index
+set sinks [$clock_net getITerms]
+set block_pins {}
+foreach inst $blocks {
+  set pin ""
+  foreach iterm $sinks {
+    if {[$iterm getInst] eq $inst} {
+      set pin $iterm
     }
   }
-  return $best
-}
-set root [nearest $tap_ys $port_y]
-
-# sinks of the port's net, before the trunk takes it over
-set sinks [$clock_net getITerms]
-
-# trunk buffers on the west strip, each driving the next and its tap buffer; buffers and nets are named
-# apart, because netlist readers refuse a cell and a wire of one name
-set trunk_x [expr {[$die xMin] + round($trunk_offset * $dbu)}]
-set trunk_nets {}
-set tap_nets {}
-for {set index 0} {$index < [llength $tap_ys]} {incr index} {
-  set y [lindex $tap_ys $index]
-  set trunk [odb::dbInst_create $block $trunk_master clk_trunk_buf_$index]
-  place_at $trunk $trunk_x [expr {$y - [$trunk_master getHeight] / 2}]
-  set tap [odb::dbInst_create $block $tap_master clk_tap_buf_$index]
-  place_at $tap [expr {$trunk_x + [$trunk_master getWidth]}] [expr {$y - [$tap_master getHeight] / 2}]
-  set trunk_net [odb::dbNet_create $block clk_trunk_$index]
-  $trunk_net setSigType CLOCK
-  [$trunk findITerm Y] connect $trunk_net
-  [$tap findITerm A] connect $trunk_net
-  set tap_net [odb::dbNet_create $block clk_tap_$index]
-  $tap_net setSigType CLOCK
-  [$tap findITerm Y] connect $tap_net
-  lappend trunk_nets $trunk_net
-  lappend tap_nets $tap_net
+  if {$pin eq ""} {
+    error "block [$inst getName] has no pin on the net of $trunk_port"
+  }
+  lappend block_pins $pin
 }
 foreach iterm $sinks {
   $iterm disconnect
 }
-for {set index 0} {$index < [llength $tap_ys]} {incr index} {
-  set trunk [$block findInst clk_trunk_buf_$index]
-  if {$index == $root} {
-    [$trunk findITerm A] connect $clock_net
-  } elseif {$index > $root} {
-    [$trunk findITerm A] connect [lindex $trunk_nets [expr {$index - 1}]]
-  } else {
-    [$trunk findITerm A] connect [lindex $trunk_nets [expr {$index + 1}]]
-  }
-}
-foreach inst [$block getInsts] {
-  if {[string match clk_trunk_buf_* [$inst getName]] || [string match clk_tap_buf_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-puts "clock trunk: [llength $tap_ys] buffers, root [lindex $tap_ys $root] in channel $root"
 
-# Each block takes the tap of its channel on the root's side. Every other sink takes the nearest
-# tap, and the tree below it waits for the blocks' clock trees from their timing views.
+# root and core buffers at the port; buffers and nets are named apart, because netlist readers
+# refuse a cell and a wire of one name
+set trunk_x [expr {[$die xMin] + round($trunk_offset * $dbu)}]
+set root_y [expr {$port_y - [$trunk_master getHeight] / 2}]
+set root_net [make_buffer $block $trunk_master clk_root_buf $trunk_x $root_y $clock_net clk_root]
+set core_net [make_buffer $block $trunk_master clk_core_buf [expr {$trunk_x + [$trunk_master getWidth]}] \
+  $root_y $clock_net clk_core]
+
+# a spine for each half, its buffer at the middle of the half's clock pins
+set half [expr {[llength $blocks] / 2}]
+set spine_nets {}
+foreach side {south north} first [list 0 $half] last [list [expr {$half - 1}] [expr {[llength $blocks] - 1}]] {
+  set ys [lmap pin [lrange $block_pins $first $last] {[$pin getBBox] yMin}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 - [$trunk_master getHeight] / 2}]
+  set spine [make_buffer $block $trunk_master clk_spine_buf_$side $trunk_x $y $root_net clk_spine_$side]
+  lappend spine_nets $spine
+  for {set index $first} {$index <= $last} {incr index} {
+    set pin [lindex $block_pins $index]
+    set y [expr {[[$pin getBBox] yMin] - [$tap_master getHeight] / 2}]
+    set tap [make_buffer $block $tap_master clk_tap_buf_$index [expr {$trunk_x + [$trunk_master getWidth]}] $y \
+      $spine clk_tap_$index]
+    $pin connect $tap
+  }
+}
+puts "clock trunk: root at y [format %.2f [expr {$port_y / double($dbu)}]] um, spines and taps for [llength $blocks] blocks"
+
+# every other sink of the port's net hangs on the core buffer
+set others 0
 foreach iterm $sinks {
-  set number [lsearch -exact $blocks [$iterm getInst]]
-  if {$number >= 0} {
-    set index [expr {$number <= $root ? $number : $number - 1}]
-  } else {
-    set index [nearest $tap_ys [[$iterm getBBox] yMin]]
+  if {$iterm ni $block_pins} {
+    $iterm connect $core_net
+    incr others
   }
-  $iterm connect [lindex $tap_nets $index]
 }
-set_net_routing -layers $trunk_layer [lmap net $trunk_nets {get_nets [$net getName]}]
+puts "clock core: $others sinks"
+set_net_routing -layers $trunk_layer [lmap net [concat [list $root_net] $spine_nets] {get_nets [$net getName]}]
 
-# clock nets behind the taps' gates and muxes, and the other clocks' roots, get trees too
-set tree_nets [lmap net $tap_nets {$net getName}]
+# trees below the core buffer, behind the branch roots' gates and muxes, and at the other clock ports
+set tree_nets [list [$core_net getName]]
 foreach name $branch_roots {
   lappend tree_nets [[[$block findITerm $name] getNet] getName]
 }

@@ -22,10 +22,12 @@ set pin_regions {
   left:250-258 {clk}
   left:*       {rst_n hdr_valid hdr_data*}
   right:190-350 {echo_valid echo_data* ntf_valid ntf_data* ntf_ready}
-  top:*        {axi_* tck tms tdi tdo tdo_en trst_n scan_in* scan_out* scan_en test_mode}
+  top:8-130    {axi_* tck tms tdi tdo tdo_en trst_n scan_in* scan_out* scan_en test_mode}
 }
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical   {M5 M7}
+# pins on the north edge keep 0.4 um from the M7 straps' edges
+set pin_strap_clearance 0.4
 
 # power grid
 set pdn_pin_layer   {}
@@ -55,8 +57,12 @@ set scan_end_lockup 0
 set lockup_master   DLLx1_ASAP7_75t_R
 set scan_gate_master AND2x2_ASAP7_75t_R
 
-# placement
+# placement; every port that switches gets a buffer of its own, test_mode too, which the flow holds
+# by case analysis
 set place_density   0.60
+set port_buffers    1
+set port_buffer_cases {test_mode}
+set port_buffer_master BUFx4_ASAP7_75t_R
 
 # clock tree
 set regfile_master  fakeregfile_128x64
@@ -64,13 +70,19 @@ set clock_wire_layer M5
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_slew  70
 set hold_margin     10
-# own trunk: a buffer in each channel on the west strip, routed on M7, each with a tap buffer
-# under which the tree builder balances the registers against the slices' own trees
+# own trunk on the west strip, routed on M7: a root buffer at the port, a spine buffer for each half of
+# the slices, and a tap buffer beside each slice's clock pin; the level's registers hang on one tree
+# below a core buffer at the port
 set trunk_port      clk
 set trunk_buffer    BUFx12f_ASAP7_75t_L
 set tap_buffer      BUFx8_ASAP7_75t_L
 set trunk_offset    1.0
 set trunk_layer     M7
+# the slice's mean register arrival from its clock pin, from its own sign-off run, per corner in ps; the
+# top's registers are delayed to the slices' pins plus this
+set block_clock_latency {slow 152 fast 88}
+set delay_buffer    BUFx4_ASAP7_75t_L
+set delay_buffers_max 12
 set branch_roots    {u_clocks.u_axi_clk_mux.u_cell/Y}
 set clock_ports     {tck}
 set forwarded_port  axi_aclk

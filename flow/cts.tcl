@@ -87,6 +87,64 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -include_internal_latency
 
+# At a level with its own trunk, the level's registers wait for the blocks' own trees: delay buffers go
+# ahead of the core buffer until the registers' mean arrival at the slow corner is within half a buffer
+# of the blocks' mean register arrival, which is their clock pins' arrival plus the block's own latency.
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner $pin}
+  if {![regexp {\(\S+ \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    error "no rising arrival at [get_full_name $pin]: $text"
+  }
+  return [expr {($early + $late) / 2}]
+}
+proc block_arrival {block corner} {
+  global macro_master trunk_port block_clock_latency
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_master} {
+      lappend arrivals [pin_arrival [get_pins [$inst getName]/$trunk_port] $corner]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + [dict get $block_clock_latency $corner]}]
+}
+if {[info exists trunk_buffer]} {
+  set core [$block findInst clk_core_buf]
+  set delay_master [[ord::get_db] findMaster $delay_buffer]
+  set added 0
+  while 1 {
+    set target [block_arrival $block slow]
+    set mean [mean_clock_arrival $trunk_port slow]
+    puts [format "mean register arrival %.1f ps, blocks' %.1f ps, after %d delay buffers" $mean $target $added]
+    if {($added == 0 && $mean >= $target) || ($added > 0 && $mean + $step / 2 >= $target)} {
+      break
+    }
+    if {$added >= $delay_buffers_max} {
+      error "the registers still arrive [format %.1f [expr {$target - $mean}]] ps early after $added delay buffers"
+    }
+    set input [$core findITerm A]
+    set source [$input getNet]
+    set buffer [odb::dbInst_create $block $delay_master clk_delay_buf_$added]
+    $buffer setLocation {*}[$core getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clk_delay_$added]
+    $net setSigType CLOCK
+    $core setDoNotTouch 0
+    $input disconnect
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    $core setDoNotTouch 1
+    $buffer setDoNotTouch 1
+    incr added
+    estimate_parasitics -placement
+    set step [expr {[mean_clock_arrival $trunk_port slow] - $mean}]
+  }
+  foreach corner {slow fast} {
+    puts [format "%s corner: mean register arrival %.1f ps, blocks' mean register arrival %.1f ps" $corner \
+      [mean_clock_arrival $trunk_port $corner] [block_arrival $block $corner]]
+  }
+}
+
 # timing repair at both corners
 repair_design
 repair_timing -setup

@@ -128,7 +128,14 @@ foreach {layer strap} $pdn_straps {
     continue
   }
   for {set x $offset} {$x < $die_width} {set x [expr {$x + $pitch}]} {
-    set span [format "%.3f-%.3f" [expr {$x - 0.2}] [expr {$x + 2 * $width + $spacing + 0.2}]]
+    # the grid centres a pair's first strap on its offset; a level that gives a clearance keeps it from
+    # both straps' edges, where the via stacks down to the rails also stand
+    if {[info exists pin_strap_clearance]} {
+      set span [format "%.3f-%.3f" [expr {$x - $width / 2 - $pin_strap_clearance}] \
+        [expr {$x + 1.5 * $width + $spacing + $pin_strap_clearance}]]
+    } else {
+      set span [format "%.3f-%.3f" [expr {$x - 0.2}] [expr {$x + 2 * $width + $spacing + 0.2}]]
+    }
     lappend excludes -exclude top:$span -exclude bottom:$span
   }
 }

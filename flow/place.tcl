@@ -3,9 +3,66 @@ source [file join [file dirname [info script]] setup.tcl]
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
-# port buffers, where the level asks for them
+# a buffer of its own between a port and the logic
+proc buffer_port {block master port} {
+  set name [$port getName]
+  set net [$port getNet]
+  set buffer [odb::dbInst_create $block $master port_buffer_$name]
+  set box [$port getBBox]
+  set die [$block getDieArea]
+  $buffer setLocation [expr {min([$box xMin], [$die xMax] - [$master getWidth])}] \
+    [expr {min([$box yMin], [$die yMax] - [$master getHeight])}]
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block ${name}_buffered]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$port getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+}
+
+# ports whose net meets anything but one buffer, clock ports aside
+proc unbuffered_ports {block} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set found {}
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$port getName] in $clock_ports} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    if {[llength $iterms] != 1 || ![regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      lappend found $port
+    }
+  }
+  return $found
+}
+
+# port buffers, where the level asks for them; the port buffer command skips inputs under case analysis,
+# which get one here
+set block [ord::get_db_block]
 if {[info exists port_buffers] && $port_buffers} {
   buffer_ports
+}
+if {[info exists port_buffer_cases]} {
+  set master [[ord::get_db] findMaster $port_buffer_master]
+  foreach name $port_buffer_cases {
+    buffer_port $block $master [$block findBTerm $name]
+  }
 }
 
 # electrical repair, legal placement, then setup
@@ -13,6 +70,17 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+
+# Repair takes out a port buffer where the logic beside the port has room to drive the wire itself, so
+# such ports get a buffer again
+if {[info exists port_buffer_master]} {
+  set master [[ord::get_db] findMaster $port_buffer_master]
+  set ports [unbuffered_ports $block]
+  foreach port $ports {
+    buffer_port $block $master $port
+  }
+  puts "ports buffered again after repair: [llength $ports]"
+}
 detailed_placement
 check_placement
 
