@@ -152,6 +152,27 @@ $(1)-layers: $(BUILD_DIR)/$(DESIGN_$(1))/final.odb
 endef
 $(foreach l,$(LEVELS),$(eval $(call layer_rules,$(l))))
 
+# scan wiring: the routed length of the nets that serve only scan, against each level's routed wire
+SCAN_WIRING_LIMIT := 4
+define scan_wiring_rules
+$(1)-scan-wiring: $(BUILD_DIR)/$(DESIGN_$(1))/final.odb scripts/scan_wiring.py
+	python3 scripts/scan_wiring.py $(BUILD_DIR)/$(DESIGN_$(1))/final.def \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(1))) \
+	  --limit $(SCAN_WIRING_LIMIT) --json $(BUILD_DIR)/$(DESIGN_$(1))/scan_wiring.json \
+	  | tee $(BUILD_DIR)/$(DESIGN_$(1))/scan_wiring.log; exit $$$${PIPESTATUS[0]}
+endef
+$(foreach l,$(LEVELS),$(eval $(call scan_wiring_rules,$(l))))
+
+# the measurement on small cases: under the limit, over it, and broken inputs, each with its exit status
+SCAN_WIRING_CASES := under:0 over:1 truncated:2 unknown_master:2 unknown_pin:2 no_nets:2 unrouted:2
+scan-wiring-cases:
+	@cd tests/cases/scan_wiring && for entry in $(SCAN_WIRING_CASES); do \
+	  python3 ../../../scripts/scan_wiring.py $${entry%:*}.def --lef tech.lef --lef cells.lef --limit 4 \
+	    > /dev/null 2>&1; status=$$?; \
+	  echo "$${entry%:*}: exit $$status, expected $${entry#*:}"; test $$status -eq $${entry#*:} || exit 1; \
+	done
+.PHONY: slice-scan-wiring top-scan-wiring scan-wiring-cases
+
 # early drop analysis of the top's grid
 top-drop: $(BUILD_DIR)/cna_top/power_drop.log
 $(BUILD_DIR)/cna_top/power_drop.log: $(BUILD_DIR)/cna_top/place.odb $(FLOW_DIR)/power_drop.tcl

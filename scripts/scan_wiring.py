@@ -1,0 +1,582 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import sys
+
+SCAN_FLOP = re.compile(r"^SDF[HL]")
+CLOCK_GATE = re.compile(r"^ICG")
+LOCKUP = re.compile(r"^DLL")
+BUFFER = re.compile(r"^(BUF|INV|HB)")
+LEF_TOKEN = re.compile(r'"[^"]*"|#[^\n]*|\S+')
+SECTIONS = {"REGIONS", "PINPROPERTIES", "BLOCKAGES", "SLOTS", "FILLS", "SPECIALNETS", "SCANCHAINS", "GROUPS",
+            "NONDEFAULTRULES", "STYLES", "PROPERTYDEFINITIONS"}
+NET_KEYWORDS = {"SHIELDNET", "XTALK", "NONDEFAULTRULE", "SOURCE", "FIXEDBUMP", "FREQUENCY", "ORIGINAL",
+                "PATTERN", "ESTCAP", "WEIGHT", "PROPERTY"}
+USES = {"SIGNAL", "POWER", "GROUND", "CLOCK", "TIEOFF", "ANALOG", "SCAN", "RESET"}
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+PUNCTUATION = {"(", ")", "*", "+", "-", ";"}
+
+
+class InputError(Exception):
+    pass
+
+
+def base(master):
+    return re.sub(r"_ASAP7_75t_\w+$", "", master)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def scan_input(pin):
+    pin = plain(pin)
+    return pin.startswith("scan_in") or pin == "scan_en"
+
+
+def scan_output(pin):
+    return plain(pin).startswith("scan_out")
+
+
+# lef: routing layers, vias, and each macro's class and pin directions
+def read_lef(path, library):
+    try:
+        with open(path) as file:
+            words = [word for word in LEF_TOKEN.findall(file.read()) if not word.startswith("#")]
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}")
+    position = 0
+
+    def skip_statement():
+        nonlocal position
+        while position < len(words) and words[position] != ";":
+            position += 1
+        if position == len(words):
+            raise InputError(f"{path}: statement without ';' at the end of the file")
+        position += 1
+
+    def skip_block():
+        nonlocal position
+        while position < len(words) and words[position] != "END":
+            skip_statement()
+        if position == len(words):
+            raise InputError(f"{path}: PORT or OBS without END")
+        position += 1
+
+    def block_end(name):
+        nonlocal position
+        while position + 1 < len(words) and words[position:position + 2] != ["END", name]:
+            position += 1
+        if position + 1 >= len(words):
+            raise InputError(f"{path}: {name} has no END")
+        position += 2
+
+    def macro(name):
+        nonlocal position
+        entry = {"class": None, "pins": {}}
+        while True:
+            if position >= len(words):
+                raise InputError(f"{path}: macro {name} has no END")
+            word = words[position]
+            if word == "END":
+                if words[position + 1:position + 2] != [name]:
+                    raise InputError(f"{path}: unexpected END in macro {name}")
+                position += 2
+                return entry
+            if word == "CLASS":
+                entry["class"] = words[position + 1]
+                skip_statement()
+            elif word == "OBS":
+                position += 1
+                skip_block()
+            elif word == "PIN":
+                pin = words[position + 1]
+                position += 2
+                entry["pins"][pin] = pin_direction(name, pin)
+            else:
+                skip_statement()
+
+    def pin_direction(name, pin):
+        nonlocal position
+        direction = None
+        while True:
+            if position >= len(words):
+                raise InputError(f"{path}: pin {pin} of {name} has no END")
+            word = words[position]
+            if word == "END":
+                if words[position + 1:position + 2] != [pin]:
+                    raise InputError(f"{path}: unexpected END in pin {pin} of {name}")
+                position += 2
+                break
+            if word == "PORT":
+                position += 1
+                skip_block()
+                continue
+            if word == "DIRECTION":
+                direction = words[position + 1]
+            skip_statement()
+        if direction not in ("INPUT", "OUTPUT", "INOUT", "FEEDTHRU"):
+            raise InputError(f"{path}: pin {pin} of {name} has no valid DIRECTION")
+        return direction
+
+    while position < len(words):
+        word = words[position]
+        name = words[position + 1] if position + 1 < len(words) else None
+        if word == "END" and name == "LIBRARY":
+            break
+        if word == "MACRO":
+            position += 2
+            library["macros"][name] = macro(name)
+        elif word == "LAYER":
+            position += 2
+            first = position
+            block_end(name)
+            if "ROUTING" in [words[index + 1] for index in range(first, position) if words[index] == "TYPE"]:
+                library["layers"].add(name)
+        elif word == "VIA":
+            position += 2
+            block_end(name)
+            library["vias"].add(name)
+        elif word in ("VIARULE", "SITE", "NONDEFAULTRULE", "ARRAY"):
+            position += 2
+            block_end(name)
+        elif word in ("UNITS", "PROPERTYDEFINITIONS", "SPACING"):
+            position += 1
+            block_end(word)
+        else:
+            skip_statement()
+
+
+# wire length of one ROUTED, FIXED or COVER statement, in database units
+def route_length(words, position, where, layers, vias):
+    length = 0
+
+    def integer(word):
+        try:
+            return int(word)
+        except ValueError:
+            raise InputError(f"{where}: '{word}' is not a coordinate")
+
+    def point(previous):
+        nonlocal position
+        close = position + 1
+        while close < len(words) and close - position < 5 and words[close] != ")":
+            close += 1
+        values = words[position + 1:close]
+        if close == len(words) or words[close] != ")" or len(values) not in (2, 3):
+            raise InputError(f"{where}: malformed point at '{' '.join(words[position:position + 5])}'")
+        if previous is None and "*" in values[:2]:
+            raise InputError(f"{where}: '*' in the first point of a wire")
+        x = previous[0] if values[0] == "*" else integer(values[0])
+        y = previous[1] if values[1] == "*" else integer(values[1])
+        if len(values) == 3:
+            integer(values[2])
+        position = close + 1
+        return x, y
+
+    while True:
+        layer = words[position] if position < len(words) else ";"
+        if layer not in layers:
+            raise InputError(f"{where}: expected a routing layer, found '{layer}'")
+        position += 1
+        while position < len(words) and words[position] in ("TAPER", "TAPERRULE", "STYLE"):
+            position += 1 if words[position] == "TAPER" else 2
+        if position >= len(words) or words[position] != "(":
+            raise InputError(f"{where}: wire on {layer} does not start with a point")
+        previous = point(None)
+        while position < len(words) and words[position] not in ("NEW", "+"):
+            word = words[position]
+            if word == "(":
+                x, y = point(previous)
+                if x != previous[0] and y != previous[1]:
+                    raise InputError(f"{where}: diagonal segment to ( {x} {y} )")
+                length += abs(x - previous[0]) + abs(y - previous[1])
+                previous = (x, y)
+                continue
+            if word == "MASK":
+                position += 2
+            elif word == "RECT":
+                values = words[position + 1:position + 7]
+                if len(values) != 6 or values[0] != "(" or values[5] != ")":
+                    raise InputError(f"{where}: malformed RECT")
+                for value in values[1:5]:
+                    integer(value)
+                position += 7
+            elif word in ("VIRTUAL", "SUBNET", "VPIN"):
+                raise InputError(f"{where}: {word} is not supported")
+            elif word not in vias:
+                raise InputError(f"{where}: '{word}' in a wire is no via of the LEF files or of VIAS")
+            else:
+                position += 1
+                if position < len(words) and words[position] in ORIENTATIONS:
+                    position += 1
+        if position < len(words) and words[position] == "NEW":
+            position += 1
+            continue
+        return length, position
+
+
+def parse_net(words, where, layers, vias):
+    if words[1] in PUNCTUATION:
+        raise InputError(f"{where}: net without a name")
+    net = {"name": words[1], "use": "SIGNAL", "wire": 0, "routed": False, "connections": []}
+    position = 2
+    while position < len(words) and words[position] != "+":
+        word = words[position]
+        if word == "MUSTJOIN":
+            position += 1
+            continue
+        inner = words[position + 1:position + 3]
+        if word != "(" or len(inner) != 2 or any(part in PUNCTUATION - {"*"} for part in inner):
+            raise InputError(f"{where}: malformed connection at '{' '.join(words[position:position + 4])}'")
+        position += 3
+        if words[position:position + 2] == ["+", "SYNTHESIZED"]:
+            position += 2
+        if words[position:position + 1] != [")"]:
+            raise InputError(f"{where}: malformed connection ( {' '.join(inner)} ...")
+        position += 1
+        instance, pin = inner
+        if instance == "*":
+            raise InputError(f"{where}: connection to every component ( * {pin} ) is not supported")
+        net["connections"].append((None if instance == "PIN" else instance, pin))
+    while position < len(words):
+        if words[position] != "+" or position + 1 == len(words):
+            raise InputError(f"{where}: unexpected '{words[position]}'")
+        keyword = words[position + 1]
+        position += 2
+        if keyword in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+            length, position = route_length(words, position, where, layers, vias)
+            net["wire"] += length
+            net["routed"] = True
+        elif keyword == "USE":
+            net["use"] = words[position] if position < len(words) else None
+            if net["use"] not in USES:
+                raise InputError(f"{where}: bad USE '{net['use']}'")
+            position += 1
+        elif keyword in NET_KEYWORDS:
+            while position < len(words) and words[position] != "+":
+                position += 1
+        else:
+            raise InputError(f"{where}: {keyword} is not supported in a net")
+    if len(net["connections"]) > 1 and not net["routed"] and net["use"] not in ("POWER", "GROUND"):
+        raise InputError(f"{where}: net {net['name']} is not routed")
+    return net
+
+
+def parse_port(words, where):
+    port = {"name": words[1], "direction": None, "net": None}
+    for position in range(2, len(words) - 2):
+        if words[position] == "+" and words[position + 1] == "DIRECTION":
+            port["direction"] = words[position + 2]
+        if words[position] == "+" and words[position + 1] == "NET":
+            port["net"] = words[position + 2]
+    if port["direction"] not in ("INPUT", "OUTPUT", "INOUT", "FEEDTHRU"):
+        raise InputError(f"{where}: port {port['name']} has no valid DIRECTION")
+    if port["net"] is None or port["net"] in PUNCTUATION:
+        raise InputError(f"{where}: port {port['name']} has no NET")
+    return port
+
+
+def read_def(path, library):
+    design = {"name": None, "units": None, "components": {}, "ports": {}, "nets": {}, "sections": set()}
+    vias = set(library["vias"])
+    try:
+        file = open(path)
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}")
+    lines = enumerate(file, 1)
+
+    def section(keyword, count, handle):
+        statement, start, done = None, None, 0
+        for number, line in lines:
+            words = line.split()
+            if statement is None and words[:1] == ["END"]:
+                if words[1:2] != [keyword]:
+                    raise InputError(f"{path}:{number}: expected END {keyword}")
+                if done != count:
+                    raise InputError(f"{path}:{number}: {keyword} declares {count} entries, holds {done}")
+                return
+            for word in words:
+                if statement is None:
+                    if word != "-":
+                        raise InputError(f"{path}:{number}: expected '-' in {keyword}, found '{word}'")
+                    statement, start = [], number
+                if word == ";":
+                    if len(statement) < 2:
+                        raise InputError(f"{path}:{start}: empty entry in {keyword}")
+                    handle(statement, f"{path}:{start}")
+                    statement = None
+                    done += 1
+                else:
+                    statement.append(word)
+        raise InputError(f"{path}: {keyword} section has no END")
+
+    def component(words, where):
+        if len(words) < 3 or words[2] in PUNCTUATION or words[3:4] not in ([], ["+"]):
+            raise InputError(f"{where}: malformed component")
+        design["components"][words[1]] = words[2]
+
+    def port(words, where):
+        entry = parse_port(words, where)
+        design["ports"][entry["name"]] = entry["direction"]
+
+    def via(words, where):
+        vias.add(words[1])
+
+    def net(words, where):
+        entry = parse_net(words, where, library["layers"], vias)
+        if entry["name"] in design["nets"]:
+            raise InputError(f"{where}: net {entry['name']} given twice")
+        design["nets"][entry["name"]] = entry
+
+    handlers = {"VIAS": via, "COMPONENTS": component, "PINS": port, "NETS": net}
+    with file:
+        for number, line in lines:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            keyword = words[0]
+            if keyword == "END":
+                if words[1:2] != ["DESIGN"]:
+                    raise InputError(f"{path}:{number}: unexpected '{line.strip()}'")
+                design["sections"].add("END")
+                break
+            if keyword in handlers:
+                if len(words) != 3 or words[2] != ";" or not words[1].isdigit():
+                    raise InputError(f"{path}:{number}: bad {keyword} header")
+                section(keyword, int(words[1]), handlers[keyword])
+                design["sections"].add(keyword)
+            elif keyword in SECTIONS:
+                for number, line in lines:
+                    if line.split()[:2] == ["END", keyword]:
+                        break
+                else:
+                    raise InputError(f"{path}: {keyword} section has no END")
+            else:
+                while ";" not in words:
+                    number, line = next(lines, (None, None))
+                    if line is None:
+                        raise InputError(f"{path}: statement '{keyword}' without ';' at the end of the file")
+                    words += line.split()
+                if keyword == "DESIGN":
+                    design["name"] = words[1]
+                elif keyword == "UNITS":
+                    if words[1:3] != ["DISTANCE", "MICRONS"] or not words[3].isdigit():
+                        raise InputError(f"{path}:{number}: bad UNITS")
+                    design["units"] = int(words[3])
+    if "END" not in design["sections"]:
+        raise InputError(f"{path}: no END DESIGN, the file is truncated")
+    for required in ("COMPONENTS", "NETS"):
+        if required not in design["sections"]:
+            raise InputError(f"{path}: no {required} section")
+    if not design["units"]:
+        raise InputError(f"{path}: no UNITS DISTANCE MICRONS")
+    if not design["name"] or design["name"] in PUNCTUATION:
+        raise InputError(f"{path}: no DESIGN name")
+    return design
+
+
+class Level:
+    def __init__(self, design, macros):
+        self.design = design
+        self.macros = macros
+        self.loads = {}
+        self.drivers = {}
+        self.outputs = {}
+        self.inputs = {}
+        for instance, master in design["components"].items():
+            if master not in macros:
+                raise InputError(f"no LEF macro for {master} (component {instance})")
+        for name, net in design["nets"].items():
+            self.loads[name], self.drivers[name] = [], []
+            for instance, pin in net["connections"]:
+                direction = self.direction(name, instance, pin)
+                if direction in ("INPUT", "INOUT", "FEEDTHRU"):
+                    self.loads[name].append((instance, pin))
+                    if instance is not None:
+                        self.inputs.setdefault(instance, []).append(name)
+                if direction in ("OUTPUT", "INOUT"):
+                    self.drivers[name].append((instance, pin))
+                    if instance is not None:
+                        self.outputs.setdefault(instance, []).append(name)
+        self.starts = {}
+        self.ends = {}
+
+    # direction seen from the net: a level's input port drives it
+    def direction(self, net, instance, pin):
+        if instance is None:
+            if pin not in self.design["ports"]:
+                raise InputError(f"net {net}: port {pin} is not in PINS")
+            return {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(self.design["ports"][pin], "INOUT")
+        master = self.design["components"].get(instance)
+        if master is None:
+            raise InputError(f"net {net}: component {instance} is not in COMPONENTS")
+        direction = self.macros[master]["pins"].get(plain(pin))
+        if direction is None:
+            raise InputError(f"net {net}: {master} has no pin {pin}")
+        return direction
+
+    def cell(self, instance):
+        return base(self.design["components"][instance])
+
+    def block(self, instance):
+        return self.macros[self.design["components"][instance]]["class"] == "BLOCK"
+
+    def combinational(self, instance):
+        macro = self.macros[self.design["components"][instance]]
+        return macro["class"] != "BLOCK" and "CLK" not in macro["pins"]
+
+    def repeater(self, instance):
+        return BUFFER.match(self.cell(instance)) or LOCKUP.match(self.cell(instance))
+
+    # a chain end is a scan port of the level or a block's scan pin, reached through repeaters
+    def reaches_end(self, net, seen):
+        if net in self.ends:
+            return self.ends[net]
+        seen.add(net)
+        found = False
+        for instance, pin in self.loads[net]:
+            if instance is None:
+                found = scan_output(pin)
+            elif self.block(instance):
+                found = scan_input(pin)
+            elif self.repeater(instance):
+                found = any(self.reaches_end(out, seen) for out in self.outputs.get(instance, []) if out not in seen)
+            if found:
+                break
+        self.ends[net] = found
+        return found
+
+    def from_start(self, net, seen):
+        if net in self.starts:
+            return self.starts[net]
+        seen.add(net)
+        found = False
+        for instance, pin in self.drivers[net]:
+            if instance is None:
+                found = plain(pin).startswith("scan_in")
+            elif self.block(instance):
+                found = scan_output(pin)
+            elif self.repeater(instance):
+                found = any(self.from_start(source, seen) for source in self.inputs.get(instance, [])
+                            if source not in seen)
+            if found:
+                break
+        self.starts[net] = found
+        return found
+
+    def chain_end(self, instance):
+        return (any(self.reaches_end(net, set()) for net in self.outputs.get(instance, []))
+                or any(self.from_start(net, set()) for net in self.inputs.get(instance, [])))
+
+    def feeds_scan(self, instance, scan):
+        outputs = self.outputs.get(instance, [])
+        return bool(outputs) and all(net in scan for net in outputs)
+
+    def scan_sink(self, instance, pin, scan):
+        if instance is None:
+            return scan_output(pin)
+        pin = plain(pin)
+        cell = self.cell(instance)
+        if self.block(instance):
+            return scan_input(pin)
+        if SCAN_FLOP.match(cell):
+            return pin in ("SI", "SE")
+        if CLOCK_GATE.match(cell):
+            return pin == "SE"
+        if LOCKUP.match(cell):
+            return pin == "D" and self.feeds_scan(instance, scan)
+        if BUFFER.match(cell):
+            return self.feeds_scan(instance, scan)
+        if self.combinational(instance):
+            return self.feeds_scan(instance, scan) and self.chain_end(instance)
+        return False
+
+    def scan_nets(self):
+        scan = set()
+        changed = True
+        while changed:
+            changed = False
+            for name, loads in self.loads.items():
+                if name in scan or not loads:
+                    continue
+                if all(self.scan_sink(instance, pin, scan) for instance, pin in loads):
+                    scan.add(name)
+                    changed = True
+        return scan
+
+
+def measure(design, macros):
+    level = Level(design, macros)
+    scan = level.scan_nets()
+    units = design["units"]
+    wired = {name: net for name, net in design["nets"].items() if net["use"] not in ("POWER", "GROUND")}
+    total = sum(net["wire"] for net in wired.values()) / units
+    clock = sum(net["wire"] for net in wired.values() if net["use"] == "CLOCK") / units
+    if not total:
+        raise InputError(f"{design['name']} holds no routed wire")
+    lengths = {name: design["nets"][name]["wire"] / units for name in scan}
+    scan_total = sum(lengths.values())
+    longest = sorted(lengths.items(), key=lambda item: (-item[1], item[0]))
+    return {
+        "design": design["name"],
+        "share": scan_total / total,
+        "total_um": round(total, 3),
+        "clock_um": round(clock, 3),
+        "scan_um": round(scan_total, 3),
+        "scan_nets": len(scan),
+        "longest": [{"net": name, "um": round(length, 3)} for name, length in longest[:10]],
+        "nets": {name: round(length, 3) for name, length in longest},
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description="routed length of the nets that serve only scan, against "
+                                                 "the level's routed wire")
+    parser.add_argument("def_file", metavar="DEF")
+    parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro views")
+    parser.add_argument("--limit", type=float, required=True, help="highest share in percent")
+    parser.add_argument("--json")
+    args = parser.parse_args()
+
+    try:
+        library = {"macros": {}, "layers": set(), "vias": set()}
+        for path in args.lef:
+            read_lef(path, library)
+        if not library["layers"]:
+            raise InputError("no routing layer in the LEF files, the technology LEF is missing")
+        design = read_def(args.def_file, library)
+        figures = measure(design, library["macros"])
+    except (InputError, IndexError, KeyError, ValueError, RecursionError, UnicodeDecodeError) as error:
+        message = str(error) if isinstance(error, InputError) else f"cannot read the input ({error!r})"
+        print(f"scan_wiring: error: {message}", file=sys.stderr)
+        if args.json and os.path.exists(args.json):
+            os.remove(args.json)
+        return 2
+
+    share = 100 * figures.pop("share")
+    nets = figures.pop("nets")
+    figures.update(share_percent=round(share, 3), limit_percent=args.limit, passed=share < args.limit, nets=nets)
+    print(f"level {figures['design']}")
+    print(f"  routed wire, signal and clock nets  {figures['total_um']:14.1f} um")
+    print(f"  of which clock nets                 {figures['clock_um']:14.1f} um")
+    print(f"  scan-only wire                      {figures['scan_um']:14.1f} um")
+    print(f"  scan-only share                     {share:14.2f} %")
+    print(f"  scan-only nets                      {figures['scan_nets']:14d}")
+    print("  longest scan-only nets")
+    for entry in figures["longest"]:
+        print(f"    {entry['um']:10.1f} um  {entry['net']}")
+    verdict = "under" if figures["passed"] else "at or above"
+    print(f"scan wiring of {figures['design']} is {share:.2f} %, {verdict} the "
+          f"{args.limit:g} % limit")
+    if args.json:
+        with open(args.json, "w") as file:
+            json.dump(figures, file, indent=1)
+            file.write("\n")
+    return 0 if figures["passed"] else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

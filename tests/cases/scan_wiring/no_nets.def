@@ -1,0 +1,45 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN mini ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 200000 200000 ) ;
+COMPONENTS 6 ;
+    - f1 SDFHx1_ASAP7_75t_R + PLACED ( 10000 10000 ) N ;
+    - f2 SDFHx1_ASAP7_75t_R + PLACED ( 110000 10000 ) N ;
+    - b1 BUFx2_ASAP7_75t_R + PLACED ( 105000 10000 ) N ;
+    - g1 NAND2x1_ASAP7_75t_R + PLACED ( 60000 10000 ) N ;
+    - l1 DLLx1_ASAP7_75t_R + PLACED ( 150000 10000 ) N ;
+    - g2 AND2x2_ASAP7_75t_R + PLACED ( 152000 10000 ) N ;
+END COMPONENTS
+PINS 7 ;
+    - clk + NET clk + DIRECTION INPUT + USE CLOCK
+      + PORT
+        + LAYER M4 ( -12 -12 ) ( 12 12 )
+        + PLACED ( 5000 0 ) N ;
+    - d + NET d + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -12 -12 ) ( 12 12 )
+        + PLACED ( 0 30000 ) N ;
+    - e + NET e + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -12 -12 ) ( 12 12 )
+        + PLACED ( 60000 200000 ) N ;
+    - q + NET n4 + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -12 -12 ) ( 12 12 )
+        + PLACED ( 200000 10000 ) N ;
+    - scan_in + NET scan_in + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -12 -12 ) ( 12 12 )
+        + PLACED ( 6000 10000 ) N ;
+    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -12 -12 ) ( 12 12 )
+        + PLACED ( 8000 0 ) N ;
+    - scan_out + NET so + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -12 -12 ) ( 12 12 )
+        + PLACED ( 155000 10000 ) N ;
+END PINS
+END DESIGN
