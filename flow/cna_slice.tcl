@@ -37,9 +37,11 @@ set pin_layers_vertical   {M5}
 # power grid
 set pdn_pin_layer   M6
 # straps: layer {width spacing pitch offset}, connections: layers and cut pitch, in um; the M6 pairs
-# keep 2.7 um from the north and south edges, where the top's wires reach the slice's pins
+# keep 2.7 um from the north and south edges, where the top's wires reach the slice's pins. Nine M5 pairs
+# fall in each 24.192 um step of the macro groups, so that a pair stands just inside each end of every pin
+# channel's rows and three cross each regfile, whose 12.7 mA need the wider straps.
 set pdn_straps {
-  M5 {0.12 0.072 5.4 0.300}
+  M5 {0.216 0.072 2.688 0.972}
   M6 {0.288 0.096 5.4 2.700}
 }
 set pdn_connects {
