@@ -66,20 +66,22 @@ foreach bterm [$block getBTerms] {
   if {[llength $pins] == 0} {
     continue
   }
+  # the port keeps its net and the block's pins move, because a netlist writer would otherwise give the
+  # port's name to a net that no longer reaches it
   set gate [odb::dbInst_create $block $gate_master scan_feed_${direction}_gate_$index]
-  set gated [odb::dbNet_create $block scan_feed_${direction}_gate_${index}_y]
-  [$gate findITerm Y] connect $gated
   [$gate findITerm B] connect $enable_net
   if {$direction eq "in"} {
+    set inner [odb::dbNet_create $block scan_feed_${direction}_gate_${index}_y]
     [$gate findITerm A] connect $net
-    foreach iterm $pins {
-      $iterm disconnect
-      $iterm connect $gated
-    }
+    [$gate findITerm Y] connect $inner
   } else {
-    [$gate findITerm A] connect $net
-    $bterm disconnect
-    $bterm connect $gated
+    set inner [odb::dbNet_create $block scan_feed_${direction}_gate_${index}_a]
+    [$gate findITerm A] connect $inner
+    [$gate findITerm Y] connect $net
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $inner
   }
   incr feeds
 }
