@@ -87,7 +87,7 @@
       "+test=axi_reset +seed=1",
       "+test=reset_min +seed=1",
       "+test=bist +seed=1",
-      "+test=bist_fail +ram_fail_slice=u_slice_3 +ram_fail_macro=word_c0_b1 +seed=1",
+      "+test=bist_fail +ram_fail=u_slice_0.u_word_c0_b0:u_slice_1.u_word_c1_b0:u_slice_2.u_word_c2_b0:u_slice_3.u_word_c3_b0:u_slice_4.u_word_c0_b1:u_slice_5.u_word_c1_b1:u_slice_6.u_word_c2_b1:u_slice_7.u_word_c3_b1:u_slice_0.u_coal_b0:u_slice_1.u_coal_b0:u_slice_4.u_coal_b1:u_slice_5.u_coal_b1 +seed=1",
       "+test=tap_reset +seed=1",
       "+test=directed +seed=1"
     ]
