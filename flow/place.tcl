@@ -5,7 +5,7 @@ estimate_parasitics -placement
 
 # a buffer of its own between a port and the logic
 proc buffer_port {block master port} {
-  set name [$port getName]
+  set name [string map {[ _ ] _} [$port getName]]
   set net [$port getNet]
   set buffer [odb::dbInst_create $block $master port_buffer_$name]
   set box [$port getBBox]
@@ -27,14 +27,19 @@ proc buffer_port {block master port} {
   }
 }
 
-# ports whose net meets anything but one buffer, clock ports aside
-proc unbuffered_ports {block} {
-  set clock_ports {}
+proc clock_port_names {} {
+  set names {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
+      lappend names [get_full_name $source]
     }
   }
+  return $names
+}
+
+# ports whose net meets anything but one buffer, clock ports aside
+proc unbuffered_ports {block} {
+  set clock_ports [clock_port_names]
   set found {}
   foreach port [$block getBTerms] {
     set net [$port getNet]
@@ -80,6 +85,23 @@ if {[info exists port_buffer_master]} {
     buffer_port $block $master $port
   }
   puts "ports buffered again after repair: [llength $ports]"
+
+  # the later stages' repair keeps every port's buffer
+  set kept 0
+  set clock_ports [clock_port_names]
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$port getName] in $clock_ports
+        || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "port buffers kept from repair: $kept"
 }
 detailed_placement
 check_placement
