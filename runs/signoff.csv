@@ -2,16 +2,33 @@ name,figure,value
 cna_slice,bench_cycles,4803
 cna_slice,bench_echo_latency_cycles,11
 cna_slice,bench_headers_per_kcycle,1000
-cna_slice,cell_area_um2,2495.61
+cna_slice,cell_area_um2,2491.04
 cna_slice,core_area_um2,6638.68
 cna_slice,die_area_um2,6638.68
 cna_slice,excepted_endpoints,16
 cna_slice,exceptions,6
-cna_slice,hold_slack_ns,0.009261
+cna_slice,hold_slack_ns,0.010068
 cna_slice,multicycles,3
 cna_slice,period_ns,0.8
-cna_slice,power_mw,96.9513
-cna_slice,setup_slack_ns,0.024875
+cna_slice,power_mw,96.9012
+cna_slice,setup_slack_ns,0.026165
 cna_slice,synth_cells,13398
 cna_slice,timed_endpoints,37179
-cna_slice,wire_length_um,101221
+cna_slice,wire_length_um,101995
+cna_top,bench_cycles,4803
+cna_top,bench_echo_latency_cycles,11
+cna_top,bench_headers_per_kcycle,1000
+cna_top,cell_area_um2,3357.73
+cna_top,core_area_um2,74383.9
+cna_top,die_area_um2,74383.9
+cna_top,excepted_endpoints,960
+cna_top,exceptions,18
+cna_top,hold_slack_ns,0.010222
+cna_top,max_delays_ns,0.8
+cna_top,multicycles,3
+cna_top,period_ns,0.8
+cna_top,power_mw,10.2124
+cna_top,setup_slack_ns,0.014711
+cna_top,synth_cells,13907
+cna_top,timed_endpoints,41124
+cna_top,wire_length_um,326563
