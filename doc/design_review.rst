@@ -55,12 +55,14 @@ First review
        least 37 mm.
      - serious
      - Scan wiring counts every net that serves only scan in a level; the top's expected miss is listed.
-     - the project's scan wiring script on the routed top (not run yet: the top is not routed)
+     - the project's scan wiring script on each routed level: run r05 gave the slice 5.85 % and the top
+       16.78 %, both listed
    * - R7. The top's drop share did not close at the block's power density.
      - serious, estimated
      - Checkerboard bumps fed as points; 2.0 % for the top and 0.4 % for a slice; M8 and M9 for power only,
        sized by an early drop run.
-     - early drop run of the top grid; sign-off ``ir`` of every full top run (not run yet)
+     - early drop run of the top grid; sign-off ``ir`` of the top, which at run r05 gave 6.94 % on VDD with
+       each slice at its own run's 96.9 mW, not the 28 mW the grid was sized for (listed)
    * - R8. The slice outline gave 60 % before the tree and repair grew the cells.
      - minor
      - The outline is sized for routed area.
@@ -108,6 +110,7 @@ Second review
    * - S5. The scan outputs of the slices could share the ``bist_fail`` wires during shift, and scan inputs
        the configuration wires, to bring the top's scan wiring share under 4 %.
      - serious
-     - Not taken yet. The top's scan wiring share stays on the pending list with its cause until it is
-       measured on a routed top and the sharing is weighed against the slice's pins and timing view.
-     - the project's scan wiring script on the routed top (not run yet)
+     - Not taken yet. Measured on the routed top at 16.78 %, the share stays on the pending list with its
+       cause; sharing the wires would bring it to about 5 %, and is to be weighed against the slice's pins
+       and timing view.
+     - the project's scan wiring script on the routed top (run r05)

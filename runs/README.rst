@@ -98,3 +98,23 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      - 4
      - 77 % with slices
      - `r04 <r04_first_whole_signoff.rst>`_
+   * - r05
+     - slice
+     - whole sign-off, passed
+     - +26.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 64.1 % placed, 80.5 % with macros
+     - `r05 <r05_second_whole_pass.rst>`_
+   * - r05
+     - top
+     - whole sign-off, open items listed
+     - +14.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 76.2 % with slices
+     - `r05 <r05_second_whole_pass.rst>`_

@@ -27,7 +27,7 @@ cna_top,hold_slack_ns,0.010222
 cna_top,max_delays_ns,0.8
 cna_top,multicycles,3
 cna_top,period_ns,0.8
-cna_top,power_mw,10.2124
+cna_top,power_mw,785.42
 cna_top,setup_slack_ns,0.014711
 cna_top,synth_cells,13907
 cna_top,timed_endpoints,41124
