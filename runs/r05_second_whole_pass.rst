@@ -100,7 +100,21 @@ the 28 mW for which the top grid was sized: the regfiles' Liberty power is 8.9 m
 
 Flat timing of the top with all eight slice copies met in every mode: setup +5.6 ps at SS (func, bist),
 +444.4 ps (shift, capture), and hold +25.8 ps at SS and +10.1 ps at FF in every mode. No net lacked
-parasitics.
+parasitics. The summary that ``make flat-timing`` wrote (ps)::
+
+    mode corner setup_wns_ps setup_tns_ps setup_fails hold_wns_ps hold_tns_ps hold_fails
+    func SS 5.6 0.0 0 25.8 0.0 0
+    func FF 154.7 0.0 0 10.1 0.0 0
+    bist SS 5.6 0.0 0 25.8 0.0 0
+    bist FF 154.7 0.0 0 10.1 0.0 0
+    shift SS 444.4 0.0 0 25.8 0.0 0
+    shift FF 620.7 0.0 0 10.1 0.0 0
+    capture SS 444.4 0.0 0 25.8 0.0 0
+    capture FF 620.7 0.0 0 10.1 0.0 0
+
+In the flat run the top's registers arrive 4.8 ps before the slices' registers on average at SS (285.2 against
+290.0 ps) and 5.5 ps at FF, so the top's leaves are balanced to the slices' mean register arrival.
+
 
 The project's own checks on the routed netlists: all 72 chains shift (12,403 bits compared), no control
 output is unknown after reset at either level, and the equivalence proofs of both levels pass. Scan wiring
