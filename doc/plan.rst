@@ -335,7 +335,9 @@ floorplan. The TAP, the reset synchronizers and the divider are not scanned. A c
 Scan wiring is counted per level as the routed length of every net that serves only scan in that level, the
 top's 128 feeds between the north scan ports and the slices included. Those feeds are at least 37 mm, because
 the scan ports are on the north edge and the slices are stacked down the 4:1 outline, against an estimated
-0.4 to 0.5 m of top wiring, so the top is expected to miss the 4 % target at about 9 %.
+0.4 to 0.5 m of top wiring, so the top is expected to miss the 4 % target at about 9 %. The routed top of
+run r05 has 0.33 m of wire and 16.8 % scan wiring. The slice's scan-enable tree to its 3,700 flops alone is
+4.4 % of the slice's wire, so the slice misses too, at 5.9 %.
 
 BIST runs March C- (10 operations per row) over each slice's ten macros in parallel at 1.25 GHz, about 1,300
 cycles. The TAP's request is a level: a rise starts a run and a fall during a run aborts it, so a TAP reset
