@@ -6,9 +6,12 @@ synth = "build/cna_slice/synth.v"
 def = "build/cna_slice/final.def"
 gds = "build/cna_slice/final.gds"
 
+# The kit's timing and pins without its power groups (make regfile-view), so that each regfile counts
+# exactly the specification's 2.0 mW of power.macro_mw
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+lib = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
 
 [[mode]]
 name = "func"
