@@ -1,9 +1,9 @@
 # floorplan
 set site            asap7sc7p5t
-# five macro pairs standing back to back, each with a 7 um pin channel, span 120.5 um; 204 rows
-# give 3,829 um2 beside the macros, 61 % for the 2,022 um2 of scan cells grown by 15 %
+# five macro pairs standing back to back, each with a 7 um pin channel, span 120.5 um; 208 rows
+# give 3,960 um2 beside the macros; the frozen netlist placed 2,477 um2 at 206 rows, 63.6 %
 set die_width       120.528
-set die_height      55.08
+set die_height      56.16
 set tap_master      TAPCELL_ASAP7_75t_R
 set tap_distance    25
 set signal_layers   M2-M6
@@ -29,6 +29,12 @@ set pin_regions {
   right:* {echo_valid echo_data* ntf_valid ntf_data* ntf_ready}
   top:*   {cfg_* bist_run bist_done bist_fail* scan_en scan_in* scan_out*}
 }
+# In shift the top carries each chain's output to the north band on the BIST fail wire of the same
+# number, so each scan_out pin stands beside that bist_fail pin.
+set pin_groups {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend pin_groups [list bist_fail\[$chain\] scan_out\[$chain\]]
+}
 # the top's M6 tracks fall in step with a slice only every 8.64 um, and the slices stand 64.8 um
 # apart, so the slice's signal pins stay on M4 and M5
 set pin_layers_horizontal {M4}
@@ -48,9 +54,13 @@ set pdn_connects {
   M2 M5 {}
   M5 M6 {}
 }
+# The regfile's M4 supply pins are 96 nm tall and have no layout of their own, so a via pad that fills
+# one breaks the rule against M4 widths that are even multiples of 24 nm once the slice's GDS is merged.
+# One row of cuts in a 72 nm pad keeps inside the pin.
 set pdn_macro_connects {
-  M4 M5 {}
+  M4 M5 {-max_rows 1}
 }
+set pdn_via_pad {M4 0.072}
 
 # scan
 set scan_chains     8

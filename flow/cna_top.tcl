@@ -1,7 +1,7 @@
 # floorplan
 set site            asap7sc7p5t
-# slice 0 at the south edge; slices stand 64.8 um apart (9.72 um channels), 15 steps of 4.32 um, at
-# which the rows and the M4 tracks of both levels fall in step; a 5.18 um west strip, a 30.24 um north
+# slice 0 at the south edge; slices stand 64.8 um apart (8.64 um channels), 15 steps of 4.32 um, at
+# which the rows and the M4 tracks of both levels fall in step; a 5.18 um west strip, a 29.16 um north
 # band, and a 12.31 um east strip, whose M3, M5 and M7 carry the echo and notification buses of
 # three slices past the fourth to the merge at the middle
 set die_width       138.024
@@ -45,7 +45,7 @@ set pdn_connects {
   M8 M9 0.114
 }
 set pdn_macro_connects {
-  M6 M7 0.078
+  M6 M7 {-cut_pitch 0.078}
 }
 
 # scan
@@ -98,3 +98,7 @@ set block_power     0.028
 set bump_pitch      50.0
 set bump_size       16.0
 set supply_volts    0.7
+set drop_resistances {
+  M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401 M8 0.401 M9 0.401
+  V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
+}

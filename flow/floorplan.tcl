@@ -120,6 +120,12 @@ foreach {region patterns} $pin_regions {
   }
   set_io_pin_constraint -pin_names $names -region $region
 }
+# pins that share a wire at the level above stand side by side
+if {[info exists pin_groups]} {
+  foreach group $pin_groups {
+    set_io_pin_constraint -group -order -pin_names $group
+  }
+}
 # no pins where a macro stands flush with the edge, nor on the straps of the pins' layers
 set excludes {}
 foreach {layer strap} $pdn_straps {

@@ -4,10 +4,12 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 
-# The platform gives M8 and M9 no resistance, which stops the analysis: take the extraction
-# rules' values (ohm per um in the session's unit).
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# sheet and cut resistances in ohms, the platform's per-length values at each layer's least width;
+# it gives M8 and M9 none, so they take M7's
+set tech [ord::get_db_tech]
+dict for {layer ohms} $drop_resistances {
+  [$tech findLayer $layer] setResistance $ohms
+}
 
 # each block draws its estimated power, the top's own cells their computed one
 foreach inst [$block getInsts] {
