@@ -161,26 +161,66 @@ $(1)-layers: $(BUILD_DIR)/$(DESIGN_$(1))/final.odb
 endef
 $(foreach l,$(LEVELS),$(eval $(call layer_rules,$(l))))
 
-# scan wiring: the routed length of the nets that serve only scan, against each level's routed wire
+# Each project check prints its items, PASS or FAIL under a key CHECK/DESIGN/..., and writes them to
+# ITEMS_DIR/CHECK.DESIGN.items, which scripts/pending_items.py compares with signoff/pending.
+ITEMS_DIR := $(BUILD_DIR)/items
+
+# scan wiring: the routed length of the wire that carries scan data, against each level's routed wire
 SCAN_WIRING_LIMIT := 4
 define scan_wiring_rules
 $(1)-scan-wiring: $(BUILD_DIR)/$(DESIGN_$(1))/final.odb scripts/scan_wiring.py
+	@mkdir -p $(ITEMS_DIR) && rm -f $(ITEMS_DIR)/scan_wiring.$(DESIGN_$(1)).items
 	python3 scripts/scan_wiring.py $(BUILD_DIR)/$(DESIGN_$(1))/final.def \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(1))) \
 	  --limit $(SCAN_WIRING_LIMIT) --json $(BUILD_DIR)/$(DESIGN_$(1))/scan_wiring.json \
+	  --key scan_wiring/$(DESIGN_$(1)) --items $(ITEMS_DIR)/scan_wiring.$(DESIGN_$(1)).items \
 	  | tee $(BUILD_DIR)/$(DESIGN_$(1))/scan_wiring.log; exit $$$${PIPESTATUS[0]}
 endef
 $(foreach l,$(LEVELS),$(eval $(call scan_wiring_rules,$(l))))
+scan-wiring: $(foreach l,$(LEVELS),$(l)-scan-wiring)
 
-# the measurement on small cases: under the limit, over it, and broken inputs, each with its exit status
-SCAN_WIRING_CASES := under:0 over:1 truncated:2 unknown_master:2 unknown_pin:2 no_nets:2 unrouted:2
+# The measurement on small cases, each with its exit status: under the limit with a long scan-enable
+# tree or a long functional wire that carries scan data, over it in a chain's stitching or a block's
+# feeds, and broken inputs.
+SCAN_WIRING_CASES := under:0 long_enable:0 merged:0 over:1 feeds:1 \
+                     truncated:2 unknown_master:2 unknown_pin:2 no_nets:2 unrouted:2
 scan-wiring-cases:
 	@cd tests/cases/scan_wiring && for entry in $(SCAN_WIRING_CASES); do \
-	  python3 ../../../scripts/scan_wiring.py $${entry%:*}.def --lef tech.lef --lef cells.lef --limit 4 \
-	    > /dev/null 2>&1; status=$$?; \
-	  echo "$${entry%:*}: exit $$status, expected $${entry#*:}"; test $$status -eq $${entry#*:} || exit 1; \
+	  result=$$(python3 ../../../scripts/scan_wiring.py $${entry%:*}.def --lef tech.lef --lef cells.lef --limit 4 2>&1); \
+	  status=$$?; echo "$${entry%:*}: exit $$status, expected $${entry#*:}: $${result##*$$'\n'}"; \
+	  test $$status -eq $${entry#*:} || exit 1; \
 	done
-.PHONY: slice-scan-wiring top-scan-wiring scan-wiring-cases
+.PHONY: scan-wiring slice-scan-wiring top-scan-wiring scan-wiring-cases
+
+# targets that sign-off does not measure, on each routed level
+LAYOUT_TARGETS_slice := slvt_share
+LAYOUT_TARGETS_top   := slvt_share aspect_ratio slice_channels
+TARGET_LIMITS_slvt_share     := --max 35
+TARGET_LIMITS_aspect_ratio   := --min 3.5 --max 4.5
+TARGET_LIMITS_slice_channels := --block cna_slice --max 10
+define layout_target_rules
+$(1)-$(subst _,-,$(2)): $(BUILD_DIR)/$(DESIGN_$(1))/final.odb scripts/layout_targets.py
+	@mkdir -p $(ITEMS_DIR) && rm -f $(ITEMS_DIR)/$(2).$(DESIGN_$(1)).items
+	python3 scripts/layout_targets.py $(2) $(BUILD_DIR)/$(DESIGN_$(1))/final.def \
+	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS_$(1))) $(TARGET_LIMITS_$(2)) \
+	  --key $(2)/$(DESIGN_$(1)) --items $(ITEMS_DIR)/$(2).$(DESIGN_$(1)).items
+endef
+$(foreach l,$(LEVELS),$(foreach t,$(LAYOUT_TARGETS_$(l)),$(eval $(call layout_target_rules,$(l),$(t)))))
+LAYOUT_TARGET_CHECKS := $(foreach l,$(LEVELS),$(addprefix $(l)-,$(subst _,-,$(LAYOUT_TARGETS_$(l)))))
+layout-targets: $(LAYOUT_TARGET_CHECKS)
+
+# each on small cases, with its exit status: within the target, beyond it, and an input it cannot measure
+TARGET_CASES_slvt_share     := under:0 over:1 unknown_master:2
+TARGET_CASES_aspect_ratio   := tall:0 wide:1 no_die:2
+TARGET_CASES_slice_channels := pitch:0 wide_gap:1 single:2
+layout-target-cases:
+	@cd tests/cases && $(foreach check,slvt_share aspect_ratio slice_channels,for entry in $(TARGET_CASES_$(check)); do \
+	  result=$$(python3 ../../scripts/layout_targets.py $(check) $(check)/$${entry%:*}.def --lef $(check)/cells.lef \
+	    $(TARGET_LIMITS_$(check)) 2>&1); status=$$?; \
+	  echo "$(check)/$${entry%:*}: exit $$status, expected $${entry#*:}: $$result"; \
+	  test $$status -eq $${entry#*:} || exit 1; \
+	done;)
+.PHONY: layout-targets layout-target-cases $(LAYOUT_TARGET_CHECKS)
 
 # early drop analysis of the top's grid
 top-drop: $(BUILD_DIR)/cna_top/power_drop.log
@@ -234,8 +274,10 @@ doc/img/$(DESIGN_$(1))_routed.png: $(BUILD_DIR)/$(DESIGN_$(1))/final.odb $(FLOW_
 	  $(OPENROAD) $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/$(DESIGN_$(1))/picture_routed.log 2>&1
 
 $(1)-check: $(BUILD_DIR)/$(DESIGN_$(1))/place.odb
+	@mkdir -p $(ITEMS_DIR) && rm -f $(ITEMS_DIR)/check_floorplan.$(DESIGN_$(1)).items
 	DEF=$(BUILD_DIR)/$(DESIGN_$(1))/place.def SETTINGS=$(FLOW_DIR)/$(DESIGN_$(1)).tcl \
 	  MACRO_LEFS="$(MACRO_LEFS_$(1))" UTILIZATION_MAX=$(UTILIZATION_MAX) \
+	  ITEMS=$(ITEMS_DIR)/check_floorplan.$(DESIGN_$(1)).items \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/$(DESIGN_$(1))/check.log | grep -v "^\[INFO"; \
 	  exit $$$${PIPESTATUS[0]}
 endef
@@ -243,7 +285,23 @@ PICTURE_WIDTH_slice := 640
 PICTURE_WIDTH_top   := 400
 $(foreach l,$(LEVELS),$(eval $(call view_rules,$(l))))
 
+# drop maps from each level's sign-off run, red at the level's share of the drop target
+DROP_LIMIT_slice := 0.4
+DROP_LIMIT_top   := 2.0
+DROP_BIN_slice   := 1
+DROP_BIN_top     := 2
+drop-maps: $(foreach l,$(LEVELS),doc/img/$(DESIGN_$(l))_drop.png)
+define drop_rules
+doc/img/$(DESIGN_$(1))_drop.png: $(BUILD_DIR)/signoff/$(DESIGN_$(1))/ir/VDD.voltage.csv \
+                                $(BUILD_DIR)/signoff/$(DESIGN_$(1))/ir/VSS.voltage.csv scripts/drop_map.py
+	python3 scripts/drop_map.py --power $$(word 1,$$^) --ground $$(word 2,$$^) --volts 0.7 \
+	  --def $(BUILD_DIR)/$(DESIGN_$(1))/final.def --limit $(DROP_LIMIT_$(1)) --bin $(DROP_BIN_$(1)) --out $$@
+endef
+$(foreach l,$(LEVELS),$(eval $(call drop_rules,$(l))))
+.PHONY: drop-maps
+
 clean: $(foreach l,$(LEVELS),$(l)-clean)
 include ci.mk
 include $(TOOLS_DIR)/checks.mk
 include handoff.mk
+include $(TOOLS_DIR)/gatesim.mk
