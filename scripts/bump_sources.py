@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
 """Feed points of the top's supply nets for sign-off's drop analysis.
 
-Bumps lie on a 50 um pitch from the die's corner, VDD and VSS alternating as a checkerboard. Each bump
-feeds the M9 stripe of its own net nearest its centre, at three points along its 16 um footprint.
-Prints the [power] sources lines of signoff/cna_top.toml.
+Bumps lie on a 50 um pitch from the die's corner, VDD and VSS alternating as a checkerboard. A bump's
+16 um pad joins every M9 stripe of its net that lies under it, so each of those stripes is fed at points
+2 um apart along the pad. Prints the [power] sources lines of signoff/cna_top.toml.
 """
 import re
 import sys
 
 PITCH = 50.0
 BUMP = 16.0
+STEP = 2.0
 
 
 def stripes(def_path):
@@ -35,7 +36,8 @@ def stripes(def_path):
                 wire = re.search(r"M9 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\d+) \)", line)
                 if wire and net in found and wire.group(4) in ("*", wire.group(2)):
                     x = float(wire.group(2)) / units
-                    found[net].append((x, float(wire.group(3)) / units, float(wire.group(5)) / units))
+                    found[net].append((x, float(wire.group(3)) / units, float(wire.group(5)) / units,
+                                       float(wire.group(1)) / units))
     return die, found
 
 
@@ -53,12 +55,14 @@ def main():
             if x > die[0] or y > die[1]:
                 continue
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
-            stripe = min(found[net], key=lambda s: abs(s[0] - x))
-            if abs(stripe[0] - x) > BUMP / 2:
+            under = [s for s in found[net] if abs(s[0] - x) < (BUMP + s[3]) / 2]
+            if not under:
                 sys.exit(f"no {net} stripe under the bump at {x:.1f} {y:.1f}")
-            for dy in (-BUMP * 3 / 8, 0.0, BUMP * 3 / 8):
-                if stripe[1] <= y + dy <= stripe[2]:
-                    points[net].append((stripe[0], y + dy))
+            for stripe in sorted(under):
+                for step in range(int(BUMP / STEP) + 1):
+                    dy = step * STEP - BUMP / 2
+                    if stripe[1] <= y + dy <= stripe[2]:
+                        points[net].append((stripe[0], y + dy))
     for net in ("VDD", "VSS"):
         print(f"sources.{net} = [")
         for x, y in points[net]:
