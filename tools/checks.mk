@@ -1,5 +1,6 @@
 # The netlist of a level is its final.v once the flow writes it, else its place.v; NETLIST_slice and
-# NETLIST_top choose another. Each check writes into a folder of its own under build/<design>/checks/.
+# NETLIST_top choose another. Each check writes into a folder of its own under build/<design>/checks/, and
+# its keyed item into ITEMS_DIR.
 
 SIMULATOR   := poppy sim -nospecify --threads $(THREADS)
 EQUIV_WALL  ?= 3600
@@ -22,6 +23,12 @@ EQUIV_STAGES_top   ?=
 
 SUBMAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
+# $(call log_item,CHECK,LEVEL,STATUS,LOG,PASS,FAIL): the item CHECK/DESIGN from the exit status and the
+# log's verdict, which also gives the recipe's status; each check first removes its last item
+item_file = $(ITEMS_DIR)/$(1).$(DESIGN_$(2)).items
+log_item = python3 scripts/log_item.py --key $(1)/$(DESIGN_$(2)) --status $(3) --log $(strip $(4)) \
+  --pass '$(strip $(5))' --fail '$(strip $(6))' --items $(call item_file,$(1),$(2))
+
 CHECKS_ALL := $(foreach l,$(LEVELS),$(l)-chains $(l)-shift $(l)-xcheck $(l)-xdata $(l)-equiv)
 CHECKS_BAD := $(foreach l,$(LEVELS),$(l)-shift-cut $(l)-xcheck-bad $(l)-equiv-bad) chains-cases
 .PHONY: checks checks-bad $(CHECKS_ALL) $(CHECKS_BAD) $(foreach l,$(LEVELS),$(l)-shift-run)
@@ -30,19 +37,23 @@ checks-bad: $(CHECKS_BAD)
 
 # scan chains
 CHAIN_VIEWS := $(foreach lef,$(CELL_LEFS) $(REGFILE_LEF),--lef $(lef))
+# cell functions, so that the wiring between the ports and the chains may pass any logic open in shift
+CHAIN_FUNCTIONS := $(foreach lib,$(LIBS_ss),$(if $(findstring _RVT_,$(lib)),--liberty $(lib)))
 
 slice-chains:
-	@mkdir -p $(CHECKS_slice)/chains
-	python3 scripts/scan_chains.py $(NETLIST_slice) --top cna_slice $(CHAIN_VIEWS) --end-lockup \
+	@mkdir -p $(CHECKS_slice)/chains && rm -f $(call item_file,scan_chains,slice)
+	python3 scripts/scan_chains.py $(NETLIST_slice) --top cna_slice $(CHAIN_VIEWS) $(CHAIN_FUNCTIONS) --end-lockup \
 	  --json $(CHAINS_slice).json --text $(CHAINS_slice).txt | tee $(CHECKS_slice)/chains/chains.log; \
-	  exit $${PIPESTATUS[0]}
+	  $(call log_item,scan_chains,slice,$${PIPESTATUS[0]},$(CHECKS_slice)/chains/chains.log,\
+	    ^SCAN CHAINS PASS,^SCAN CHAINS FAIL)
 
 top-chains: slice-chains
-	@mkdir -p $(CHECKS_top)/chains
-	python3 scripts/scan_chains.py $(NETLIST_top) --top cna_top $(CHAIN_VIEWS) \
+	@mkdir -p $(CHECKS_top)/chains && rm -f $(call item_file,scan_chains,top)
+	python3 scripts/scan_chains.py $(NETLIST_top) --top cna_top $(CHAIN_VIEWS) $(CHAIN_FUNCTIONS) --hold test_mode=1 \
 	  --block $(NETLIST_slice) --block-chains $(CHAINS_slice).json \
 	  --json $(CHAINS_top).json --text $(CHAINS_top).txt | tee $(CHECKS_top)/chains/chains.log; \
-	  exit $${PIPESTATUS[0]}
+	  $(call log_item,scan_chains,top,$${PIPESTATUS[0]},$(CHECKS_top)/chains/chains.log,\
+	    ^SCAN CHAINS PASS,^SCAN CHAINS FAIL)
 
 # the chain check's own cases: the good one passes, each bad one fails
 CHAIN_CASES_BAD := cut unbalanced no_lockup no_end_lockup
@@ -79,6 +90,7 @@ $(foreach l,$(LEVELS),$(l)-shift): %-shift: %-chains
 # a netlist rewritten after its chains were traced would be checked against another's description
 SHIFT_FRESH := yes
 $(foreach l,$(LEVELS),$(l)-shift-run): %-shift-run:
+	@rm -f $(call item_file,scan_shift,$*)
 	@test -z "$(SHIFT_FRESH)" || for pair in $(sort $(foreach l,slice $*,$(NETLIST_$(l)):$(CHAINS_$(l)).json)); do \
 	  test $${pair#*:} -nt $${pair%%:*} || { echo "$${pair%%:*} is newer than $${pair#*:}"; exit 1; }; \
 	done
@@ -91,7 +103,7 @@ $(foreach l,$(LEVELS),$(l)-shift-run): %-shift-run:
 	  > $(CHECKS_$*)/shift/shift.log 2>&1; status=$$?; \
 	echo "$$(( $$(date +%s) - start )) s" | tee -a $(CHECKS_$*)/shift/shift.log; \
 	grep -E "^(scan|SCAN|ERROR)" $(CHECKS_$*)/shift/shift.log; \
-	test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" $(CHECKS_$*)/shift/shift.log
+	$(call log_item,scan_shift,$*,$$status,$(CHECKS_$*)/shift/shift.log,^SCAN SHIFT PASS,SCAN SHIFT FAIL)
 
 # the failing case: one SI pin of the slice left open; the chain check and both shift runs must fail
 CUT_CHAIN    := 3
@@ -101,9 +113,10 @@ $(foreach l,$(LEVELS),$(l)-shift-cut): %-shift-cut: top-chains
 	@mkdir -p $(CUT_DIR)
 	python3 tests/cases/cut_scan.py $(NETLIST_slice) $(CHAINS_slice).json --chain $(CUT_CHAIN) \
 	  --position $(CUT_POSITION) -o $(CUT_DIR)/cut.v
-	! $(SUBMAKE) slice-chains NETLIST_slice=$(CUT_DIR)/cut.v CHAINS_slice=$(CUT_DIR)/scan_chains CHECKS_slice=$(CUT_DIR)
+	! $(SUBMAKE) slice-chains NETLIST_slice=$(CUT_DIR)/cut.v CHAINS_slice=$(CUT_DIR)/scan_chains \
+	  CHECKS_slice=$(CUT_DIR) ITEMS_DIR=$(CUT_DIR)/items
 	! $(SUBMAKE) $*-shift-run NETLIST_slice=$(CUT_DIR)/cut.v \
-	  CHECKS_$*=$(CHECKS_$*)/cut SHIFT_FRESH=""
+	  CHECKS_$*=$(CHECKS_$*)/cut SHIFT_FRESH="" ITEMS_DIR=$(CHECKS_$*)/cut/items
 
 # four-state reset check of the RTL, from an unknown start
 XCHECK_MODELS := $(SIM_CELL_FILES) $(STDCELL_SIM)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/models/fakeregfile_128x64.sv
@@ -111,25 +124,28 @@ XCHECK_BENCH_slice := tests/xcheck/xcheck_slice_tb.sv
 XCHECK_BENCH_top   := tests/xcheck/xcheck_top_tb.sv
 
 $(foreach l,$(LEVELS),$(l)-xcheck): %-xcheck:
-	@mkdir -p $(CHECKS_$*)/xcheck
+	@mkdir -p $(CHECKS_$*)/xcheck && rm -f $(call item_file,xcheck_control,$*)
 	@for file in $(XCHECK_MODELS) $(RTL_FILES_$*) $(XCHECK_BENCH_$*); do echo $$file; done > $(CHECKS_$*)/xcheck/files.f
 	@start=$$(date +%s); \
 	$(SIMULATOR) -f $(CHECKS_$*)/xcheck/files.f --top $(basename $(notdir $(XCHECK_BENCH_$*))) $(XCHECK_ARGS) \
 	  > $(CHECKS_$*)/xcheck/xcheck.log 2>&1; status=$$?; \
 	echo "$$(( $$(date +%s) - start )) s" | tee -a $(CHECKS_$*)/xcheck/xcheck.log; \
 	grep -E "^(CONTROL|XCHECK CONTROL|ERROR|echoes|reset)" $(CHECKS_$*)/xcheck/xcheck.log; \
-	test $$status -eq 0 && grep -q "^XCHECK CONTROL PASS" $(CHECKS_$*)/xcheck/xcheck.log
+	$(call log_item,xcheck_control,$*,$$status,$(CHECKS_$*)/xcheck/xcheck.log,\
+	  ^XCHECK CONTROL PASS,XCHECK CONTROL FAIL)
 
 # data outputs while their valid is high, from the same run
 $(foreach l,$(LEVELS),$(l)-xdata): %-xdata:
-	@log=$(CHECKS_$*)/xcheck/xcheck.log; test -f $$log || { echo "no $$log: make $*-xcheck first"; exit 1; }; \
-	  grep "^DATA X" $$log | head -20; grep "^XCHECK DATA" $$log && grep -q "^XCHECK DATA PASS" $$log
+	@rm -f $(call item_file,xcheck_data,$*); log=$(CHECKS_$*)/xcheck/xcheck.log; \
+	  test -f $$log || echo "no $$log: make $*-xcheck first"; grep -s "^DATA X" $$log | head -20; \
+	  $(call log_item,xcheck_data,$*,0,$$log,^XCHECK DATA PASS,^XCHECK DATA FAIL)
 
 # the bad input: a power-up without one of the resets must fail
 XCHECK_OMIT_slice := +omit_reset
 XCHECK_OMIT_top   := +omit_reset=axi_rst_n
 $(foreach l,$(LEVELS),$(l)-xcheck-bad): %-xcheck-bad:
-	! $(SUBMAKE) $*-xcheck CHECKS_$*=$(CHECKS_$*)/bad XCHECK_ARGS=$(XCHECK_OMIT_$*)
+	! $(SUBMAKE) $*-xcheck CHECKS_$*=$(CHECKS_$*)/bad XCHECK_ARGS=$(XCHECK_OMIT_$*) \
+	  ITEMS_DIR=$(CHECKS_$*)/bad/items
 
 # equivalence of the netlist with the RTL; the top's slices are black boxes, compared at their pins
 EQUIV_LIBS := $(LIBS_ss) $(REGFILE_LIB)
@@ -161,7 +177,7 @@ define equiv_stages
 endef
 
 $(foreach l,$(LEVELS),$(l)-equiv): %-equiv:
-	@rm -rf $(CHECKS_$*)/equiv && mkdir -p $(CHECKS_$*)/equiv/in $(CHECKS_$*)/equiv/synth
+	@rm -rf $(CHECKS_$*)/equiv $(call item_file,equivalence,$*) && mkdir -p $(CHECKS_$*)/equiv/in $(CHECKS_$*)/equiv/synth
 	$(if $(EQUIV_STAGES_$*),cp -r $(EQUIV_STAGES_$*) $(CHECKS_$*)/equiv/in/stages,$(call equiv_stages,$*,$(CHECKS_$*)/equiv))
 	gatesyn ref --top $(DESIGN_$*) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	  $(foreach box,$(BLACKBOXES_$*),--blackbox $(box)) --remove-port scan_out \
@@ -191,11 +207,13 @@ $(foreach l,$(LEVELS),$(l)-equiv): %-equiv:
 	@start=$$(date +%s); \
 	cd $$(realpath $(CHECKS_$*)/equiv) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	echo "exit $$status after $$(( $$(date +%s) - start )) s" >> run.log; \
-	tail -15 run.log; test $$status -eq 0
+	tail -15 run.log; cd $(CURDIR) && \
+	$(call log_item,equivalence,$*,$$status,$(CHECKS_$*)/equiv/run.log,\
+	  Verdict: EQUIVALENT,Verdict: NOT-EQUIVALENT)
 
 # the bad input: one gate of the netlist given another function must fail
 $(foreach l,$(LEVELS),$(l)-equiv-bad): %-equiv-bad:
 	@mkdir -p $(CHECKS_$*)/equiv_bad
 	python3 tests/cases/change_gate.py $(NETLIST_$*) -o $(CHECKS_$*)/equiv_bad/changed.v
 	! $(SUBMAKE) $*-equiv NETLIST_$*=$(CHECKS_$*)/equiv_bad/changed.v \
-	  CHECKS_$*=$(CHECKS_$*)/equiv_bad
+	  CHECKS_$*=$(CHECKS_$*)/equiv_bad ITEMS_DIR=$(CHECKS_$*)/equiv_bad/items
