@@ -285,6 +285,61 @@ PICTURE_WIDTH_slice := 640
 PICTURE_WIDTH_top   := 400
 $(foreach l,$(LEVELS),$(eval $(call view_rules,$(l))))
 
+# scan-chain descriptions of the routed levels, kept in doc/chains: chain-description writes them and
+# chain-description-check fails where a routed level's chains differ from them
+CHAIN_DOCS        := doc/chains
+chain_trace        = $(BUILD_DIR)/$(DESIGN_$(1))/chain_description
+CHAIN_TRACE_slice := --end-lockup
+CHAIN_TRACE_top    = --hold test_mode=1 --block $(BUILD_DIR)/cna_slice/final.v --block-chains $(call chain_trace,slice).json
+CHAIN_BLOCKS_top   = --block-chains $(call chain_trace,slice).json
+chain_description  = python3 scripts/chain_description.py $(1) $(call chain_trace,$(2)).json $(CHAIN_BLOCKS_$(2)) \
+  --def $(BUILD_DIR)/$(DESIGN_$(2))/final.def --scandef $(CHAIN_DOCS)/$(DESIGN_$(2)).scandef \
+  --table $(CHAIN_DOCS)/$(DESIGN_$(2)).rst
+
+# a trace that fails leaves no description, which the next step reports
+.PHONY: chain-description chain-description-check chain-description-cases $(foreach l,$(LEVELS),$(l)-chain-trace)
+$(foreach l,$(LEVELS),$(l)-chain-trace): %-chain-trace:
+	@rm -f $(call chain_trace,$*).json
+	@python3 scripts/scan_chains.py $(BUILD_DIR)/$(DESIGN_$*)/final.v --top $(DESIGN_$*) $(CHAIN_VIEWS) \
+	  $(CHAIN_FUNCTIONS) $(CHAIN_TRACE_$*) --json $(call chain_trace,$*).json --text $(call chain_trace,$*).txt \
+	  > $(call chain_trace,$*).log 2>&1; tail -1 $(call chain_trace,$*).log
+top-chain-trace: slice-chain-trace
+
+chain-description: top-chain-trace
+	@mkdir -p $(CHAIN_DOCS)
+	$(call chain_description,write,slice)
+	$(call chain_description,write,top)
+
+chain-description-check: top-chain-trace
+	@mkdir -p $(ITEMS_DIR); status=0; \
+	  for level in $(LEVELS); do rm -f $(ITEMS_DIR)/chain_description.$(DESIGN_$$level).items; done; \
+	  $(call chain_description,compare,slice) --items $(ITEMS_DIR)/chain_description.$(DESIGN_slice).items || status=1; \
+	  $(call chain_description,compare,top) --items $(ITEMS_DIR)/chain_description.$(DESIGN_top).items || status=1; \
+	  exit $$status
+
+# the comparison on two small netlists, each case with its exit status: the good descriptions, one with two
+# cells swapped and one with a chain cut short
+CHAIN_CASES      := tests/cases/chain_description
+CHAIN_CASE_DIR    = $(BUILD_DIR)/chain-description-cases
+CHAIN_CASE_LIST  := mini:mini:0 mini_top:mini_top:0 mini:mini_swapped:1 mini:mini_cut:1
+chain-description-cases:
+	@mkdir -p $(CHAIN_CASE_DIR)
+	@python3 scripts/scan_chains.py tests/cases/mini_good.v --top mini --chains 2 --end-lockup \
+	  --lef $(word 2,$(CELL_LEFS)) $(CHAIN_FUNCTIONS) --hold test_mode=1 \
+	  --json $(CHAIN_CASE_DIR)/mini.json --text $(CHAIN_CASE_DIR)/mini.txt > $(CHAIN_CASE_DIR)/mini.log
+	@python3 scripts/scan_chains.py $(CHAIN_CASES)/mini_top.v --top mini_top --chains 1 \
+	  --lef $(word 2,$(CELL_LEFS)) $(CHAIN_FUNCTIONS) --hold test_mode=1 \
+	  --block tests/cases/mini_good.v --block-chains $(CHAIN_CASE_DIR)/mini.json \
+	  --json $(CHAIN_CASE_DIR)/mini_top.json --text $(CHAIN_CASE_DIR)/mini_top.txt > $(CHAIN_CASE_DIR)/mini_top.log
+	@for entry in $(CHAIN_CASE_LIST); do \
+	  IFS=: read trace file expected <<< "$$entry"; \
+	  result=$$(python3 scripts/chain_description.py compare $(CHAIN_CASE_DIR)/$$trace.json \
+	    --block-chains $(CHAIN_CASE_DIR)/mini.json --scandef $(CHAIN_CASES)/$$file.scandef \
+	    --table $(CHAIN_CASES)/$$trace.rst); status=$$?; \
+	  echo "$$file: exit $$status, expected $$expected: $${result##*$$'\n'}"; \
+	  test $$status -eq $$expected || exit 1; \
+	done
+
 # drop maps from each level's sign-off run, red at the level's share of the drop target
 DROP_LIMIT_slice := 0.4
 DROP_LIMIT_top   := 2.0

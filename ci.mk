@@ -2,38 +2,96 @@
 CI_OUT := $(BUILD_DIR)/ci
 SIGNOFF_JOBS := 6
 
-.PHONY: ci ci-function ci-flow ci-early ci-layout ci-checks
+# CI runs in three lanes of one make: the flow, then the top's layout run; the slice's function run, early
+# run, checks and layout run; the top's function run, early run and checks. Each lane holds one job, so the
+# flow is never kept waiting, and each step waits for its level's files besides the step before it. The
+# top's layout run comes last in the flow's lane and ends CI, so it has six cores, the other sign-off runs
+# three or four, and the flow and the project's checks four, which keeps CI near 12 cores.
+CI_JOBS := 3
+CI_FUNCTION_JOBS := 4
+CI_SIGNOFF_JOBS := 3
+CI_TOP_LAYOUT_JOBS := 6
+CI_STATUS := $(CI_OUT)/status
+
+# A lane's step keeps its exit status for the end and lets the lane go on. A project check exits non-zero
+# on any failing item, listed or not, so its status is left out and its items are judged against
+# signoff/pending instead; a check that leaves no items fails there.
+CI_RECORDED := ci-slice-function ci-top-function ci-slice-early ci-top-early ci-slice-layout ci-top-layout ci-cases
+ci_status = echo $$? > $(CI_STATUS)/$@
+.PHONY: ci ci-run ci-flow ci-slice-checks ci-top-checks $(CI_RECORDED)
 ci: tools-check
 	signoff lock
-	$(MAKE) -j 2 ci-function ci-layout
+	@rm -rf $(CI_STATUS) && mkdir -p $(CI_STATUS)
+	$(MAKE) -k -j $(CI_JOBS) ci-run; status=$$?; \
+	  for step in $(CI_RECORDED); do \
+	    result=$$(cat $(CI_STATUS)/$$step 2>/dev/null || echo "none, it did not run"); \
+	    echo "$$step: exit $$result"; test "$$result" = 0 || status=1; \
+	  done; \
+	  python3 scripts/pending_items.py $(PROJECT_ITEMS) --complete --not-run flat_timing/cna_top || status=1; \
+	  exit $$status
+ci-run: ci-flow ci-top-layout ci-cases ci-top-checks
 
 # bench, coverage and mutants on the RTL; the slice is tested where it stands, in the top's bench
-ci-function:
-	signoff run signoff/cna_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/cna_top.function
-	signoff run signoff/cna_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/cna_slice.function
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+ci-slice-function ci-top-function: ci-%-function:
+	signoff run signoff/$(DESIGN_$*).toml -j $(CI_FUNCTION_JOBS) --only $(FUNCTION_CHECKS) \
+	  --out $(CI_OUT)/$(DESIGN_$*).function; $(ci_status)
 
-# the flow at full size through detailed routing and GDS, and the floorplan and scan targets
-ci-flow:
-	$(MAKE) all
-	$(MAKE) check || grep -q '^check_floorplan ' signoff/pending
+# the flow at full size through detailed routing and GDS, with the pictures and the top's early drop
+ci-flow: all
 
 # constraints and taps on each placed level
-ci-early: ci-flow
-	signoff run signoff/cna_slice.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/cna_slice/place.def --out $(CI_OUT)/cna_slice.early
-	signoff run signoff/cna_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/cna_top/place.def --out $(CI_OUT)/cna_top.early
+ci-slice-early: $(BUILD_DIR)/cna_slice/place.odb ci-slice-function
+	signoff run signoff/cna_slice.toml -j $(CI_SIGNOFF_JOBS) --early $(BUILD_DIR)/cna_slice/place.def \
+	  --out $(CI_OUT)/cna_slice.early; $(ci_status)
+ci-top-early: $(BUILD_DIR)/cna_top/place.odb ci-top-function
+	signoff run signoff/cna_top.toml -j $(CI_SIGNOFF_JOBS) --early $(BUILD_DIR)/cna_top/place.def \
+	  --out $(CI_OUT)/cna_top.early; $(ci_status)
+
+# The project's own checks of each level, one after the other in a make of their own: the floorplan
+# check, scan wiring and layout targets, then chains, shift, reset and equivalence on the last netlist.
+# The top's chain check traces the slice's chains again, so it waits for the slice's checks.
+LEVEL_CHECKS = $(1)-check $(1)-scan-wiring $(addprefix $(1)-,$(subst _,-,$(LAYOUT_TARGETS_$(1)))) \
+  $(1)-chains $(1)-shift $(1)-xcheck $(1)-xdata $(1)-equiv
+ci-slice-checks: $(BUILD_DIR)/cna_slice/final.gds ci-slice-early
+	-$(MAKE) -k -j 1 $(call LEVEL_CHECKS,slice)
+ci-top-checks: $(BUILD_DIR)/cna_top/final.gds ci-top-early ci-slice-checks
+	-$(MAKE) -k -j 1 $(call LEVEL_CHECKS,top) chain-description-check
 
 # illegal macros, unconnected supplies, unrouted nets, router violations, unconstrained endpoints, exceptions
-# that match nothing and negative slack on each routed level, failing unless signoff/pending lists it; then the
-# project's chain, shift, reset, equivalence and scan wiring checks on each level's last netlist
+# that match nothing and negative slack on each routed level, failing unless signoff/pending lists it
 LAYOUT_CHECKS := placement,macros,grid,routing,parasitics,slack,constrained,exceptions
-ci-layout: ci-early
-	signoff run signoff/cna_slice.toml -j $(SIGNOFF_JOBS) --only $(LAYOUT_CHECKS) --out $(CI_OUT)/cna_slice.layout
-	signoff run signoff/cna_top.toml -j $(SIGNOFF_JOBS) --only $(LAYOUT_CHECKS) --out $(CI_OUT)/cna_top.layout
-	$(MAKE) slice-chains slice-shift slice-xcheck slice-equiv
-	$(MAKE) top-chains top-shift top-xcheck top-equiv
-	$(MAKE) scan-wiring-cases
-	$(MAKE) slice-scan-wiring || grep -q '^scan_wiring ' signoff/pending
-	$(MAKE) top-scan-wiring || grep -q '^scan_wiring ' signoff/pending
+ci-slice-layout: $(BUILD_DIR)/cna_slice/final.gds ci-slice-checks
+	signoff run signoff/cna_slice.toml -j $(CI_SIGNOFF_JOBS) --only $(LAYOUT_CHECKS) \
+	  --out $(CI_OUT)/cna_slice.layout; $(ci_status)
+ci-top-layout: $(BUILD_DIR)/cna_top/final.gds slice-abstract
+	signoff run signoff/cna_top.toml -j $(CI_TOP_LAYOUT_JOBS) --only $(LAYOUT_CHECKS) \
+	  --out $(CI_OUT)/cna_top.layout; $(ci_status)
+
+# each project check seen to fail on its bad inputs, at the end of the slice's lane
+ci-cases: ci-slice-layout
+	$(MAKE) scan-wiring-cases layout-target-cases pending-items-cases chain-description-cases; $(ci_status)
+
+# The comparison on small cases: a listed failure passes; an unlisted one fails, and so do a row for an
+# item that passes or is never printed, a row for a check that cannot run, and a check that left its
+# items missing, empty or garbled.
+PENDING_CASES := listed:0 unlisted:1 passing:1 unknown:1 run_row:1 missing:1 empty:1 garbled:1
+.PHONY: pending-items-cases
+pending-items-cases:
+	@cd tests/cases/pending_items && for entry in $(PENDING_CASES); do \
+	  case=$${entry%:*}; result=$$(python3 ../../../scripts/pending_items.py $$(sed "s#^#$$case/#" $$case/checks) \
+	    --pending $$case/pending --complete); status=$$?; \
+	  echo "$$case: exit $$status, expected $${entry#*:}: $$(grep -m1 '^FAIL' <<< "$$result" || tail -1 <<< "$$result")"; \
+	  test $$status -eq $${entry#*:} || exit 1; \
+	done
+
+# every project check and its items, as CI and the whole sign-off run them
+PROJECT_ITEM_CHECKS = check_floorplan scan_wiring $(LAYOUT_TARGETS_$(1)) scan_chains scan_shift xcheck_control \
+  xcheck_data equivalence chain_description
+PROJECT_ITEMS = $(foreach l,$(LEVELS),$(foreach check,$(call PROJECT_ITEM_CHECKS,$(l)),\
+  $(ITEMS_DIR)/$(check).$(DESIGN_$(l)).items))
+.PHONY: project-checks
+project-checks: $(foreach l,$(LEVELS),$(call LEVEL_CHECKS,$(l))) chain-description-check
 
 # flat timing across the hierarchy, from each level's whole sign-off run (routed netlist and parasitics)
 FLAT_MODES := func bist shift capture
@@ -52,17 +110,27 @@ flat_corner = $(word 2,$(subst _, ,$(1)))
 
 # Every run starts afresh and is made with -k, so that a miss leaves every other run's report, and
 # the summary is written before the status is returned. A run without a summary line did not finish.
+# Each run gives the item flat_timing/cna_top/MODE_CORNER, which passes where its .met was made.
+FLAT_ITEMS := $(ITEMS_DIR)/flat_timing.cna_top.items
 .PHONY: flat-timing
 flat-timing:
-	@mkdir -p $(FLAT_DIR)
-	@rm -f $(FLAT_DIR)/*.met $(FLAT_DIR)/*.sum $(FLAT_DIR)/*.rpt $(FLAT_DIR)/*.log
+	@mkdir -p $(FLAT_DIR) $(ITEMS_DIR)
+	@rm -f $(FLAT_DIR)/*.met $(FLAT_DIR)/*.sum $(FLAT_DIR)/*.rpt $(FLAT_DIR)/*.log $(FLAT_ITEMS)
 	@for input in $(FLAT_INPUTS); do test -f $$input || echo "flat timing: no $$input"; done
 	@$(MAKE) -k -j 4 $(FLAT_RUNS:%=$(FLAT_DIR)/%.met); status=$$?; \
 	  { echo "mode corner setup_wns_ps setup_tns_ps setup_fails hold_wns_ps hold_tns_ps hold_fails"; \
 	  for run in $(FLAT_RUNS); do \
 	    cat $(FLAT_DIR)/$$run.sum 2>/dev/null || echo "$${run%_*} $${run#*_} unfinished"; \
 	  done; } > $(FLAT_DIR)/summary.txt; \
-	  cat $(FLAT_DIR)/summary.txt; exit $$status
+	  cat $(FLAT_DIR)/summary.txt; \
+	  for run in $(FLAT_RUNS); do \
+	    if ! read mode corner setup setup_tns setup_fails hold hold_tns hold_fails < $(FLAT_DIR)/$$run.sum; then \
+	      printf 'FAIL\tflat_timing/cna_top/%s/run\tno summary, the run did not finish\n' $$run; \
+	    else \
+	      printf '%s\tflat_timing/cna_top/%s\tsetup WNS %s ps (%s failing), hold WNS %s ps (%s failing)\n' \
+	        $$(test -f $(FLAT_DIR)/$$run.met && echo PASS || echo FAIL) $$run $$setup $$setup_fails $$hold $$hold_fails; \
+	    fi; \
+	  done 2>/dev/null > $(FLAT_ITEMS); exit $$status
 
 $(FLAT_DIR)/%.met: $(FLAT_INPUTS)
 	@echo "flat timing $*"
@@ -75,10 +143,11 @@ $(FLAT_DIR)/%.met: $(FLAT_INPUTS)
 	@touch $@
 
 # the whole sign-off: both levels rebuilt, the command at each level (the slice first), then the project's
-# own checks; each failure is the next work
+# own checks and flat timing, judged against signoff/pending; each failure is the next work
 .PHONY: signoff
 signoff:
 	$(MAKE) all
 	signoff run signoff/cna_slice.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/cna_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) checks flat-timing
+	-$(MAKE) -k project-checks flat-timing
+	python3 scripts/pending_items.py $(PROJECT_ITEMS) $(ITEMS_DIR)/flat_timing.cna_top.items --complete

@@ -7,11 +7,31 @@ source $::env(SETTINGS)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set misses 0
-proc miss {text} {
+set prefix check_floorplan/[$block getName]
+
+# each rule gives one item, PASS or FAIL with its figure; rules that look at many objects count the
+# misses and name the first few
+set items {}
+proc item {name passed text} {
+  global items prefix
+  lappend items [list [expr {$passed ? "PASS" : "FAIL"}] $prefix/$name $text]
+}
+set misses [dict create]
+proc miss {rule text} {
   global misses
-  puts "MISS $text"
-  incr misses
+  dict lappend misses $rule $text
+}
+proc tally {rule total what} {
+  global misses
+  set found [expr {[dict exists $misses $rule] ? [dict get $misses $rule] : {}}]
+  set text "[llength $found] of $total $what"
+  if {[llength $found]} {
+    append text ": [join [lrange $found 0 2] {; }]"
+    if {[llength $found] > 3} {
+      append text " and [expr {[llength $found] - 3}] more"
+    }
+  }
+  item $rule [expr {[llength $found] == 0}] $text
 }
 proc um {value} {
   global dbu
@@ -20,9 +40,8 @@ proc um {value} {
 
 # outline
 set die [$block getDieArea]
-if {[um [$die dx]] != [format %.3f $die_width] || [um [$die dy]] != [format %.3f $die_height]} {
-  miss "outline [um [$die dx]] x [um [$die dy]] um, settings $die_width x $die_height"
-}
+item outline [expr {[um [$die dx]] == [format %.3f $die_width] && [um [$die dy]] == [format %.3f $die_height]}] \
+  "[um [$die dx]] x [um [$die dy]] um, settings $die_width x $die_height um"
 
 # macros: orientation, grid, keep-outs
 set site [[lindex [$block getRows] 0] getSite]
@@ -41,17 +60,17 @@ foreach inst $macros {
   set name [$inst getName]
   set orient [$inst getOrient]
   if {$orient ni {R0 R180 MX MY}} {
-    miss "macro $name turned $orient"
+    miss macro_orientation "$name turned $orient"
   }
   set box [$inst getBBox]
   if {[$box xMin] % [$site getWidth] || [$box yMin] % [$site getHeight]} {
-    miss "macro $name at ([um [$box xMin]], [um [$box yMin]]) is off the placement grid"
+    miss macro_grid "$name at ([um [$box xMin]], [um [$box yMin]]) is off the placement grid"
   }
   if {[info exists macro_grid] && [$box yMin] % round($macro_grid * $dbu)} {
-    miss "macro $name at y [um [$box yMin]] is off the $macro_grid um track grid"
+    miss macro_grid "$name at y [um [$box yMin]] is off the $macro_grid um track grid"
   }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-    miss "macro $name is [$inst getPlacementStatus], not fixed"
+    miss macro_fixed "$name is [$inst getPlacementStatus]"
   }
   set macro_area [expr {$macro_area + double([$box getDX]) * [$box getDY]}]
   set halo [expr {round($macro_halo * $dbu)}]
@@ -60,20 +79,21 @@ foreach inst $macros {
     if {[[$other getMaster] isCore] &&
         [$other_box xMin] < [$box xMax] + $halo && [$other_box xMax] > [$box xMin] - $halo &&
         [$other_box yMin] < [$box yMax] + $halo && [$other_box yMax] > [$box yMin] - $halo} {
-      miss "cell [$other getName] inside the keep-out of $name"
+      miss macro_keepout "[$other getName] inside the keep-out of $name"
       break
     }
   }
 }
-puts "macros: [llength $macros]"
+tally macro_orientation [llength $macros] "macros turned off R0, R180, MX and MY"
+tally macro_grid [llength $macros] "macros off the placement or track grid"
+tally macro_fixed [llength $macros] "macros not fixed"
+tally macro_keepout [llength $macros] "macros with a cell inside the keep-out"
 
 # utilization of the standard-cell area
 set free_area [expr {double([$die dx]) * [$die dy] - $macro_area}]
 set utilization [expr {$cell_area / $free_area}]
-puts [format "utilization: %.1f %% of the core less macros (at most %.1f %%)" [expr {100 * $utilization}] [expr {100 * $::env(UTILIZATION_MAX)}]]
-if {$utilization > $::env(UTILIZATION_MAX)} {
-  miss "utilization [format %.3f $utilization] over $::env(UTILIZATION_MAX)"
-}
+item utilization [expr {$utilization <= $::env(UTILIZATION_MAX)}] \
+  [format "%.1f %% of the core less macros, at most %.1f %%" [expr {100 * $utilization}] [expr {100 * $::env(UTILIZATION_MAX)}]]
 
 # taps: every row piece has one
 set taps [dict create]
@@ -94,12 +114,14 @@ foreach row [$block getRows] {
     }
   }
   if {!$found} {
-    miss "row [$row getName] has no tap"
+    miss taps [$row getName]
   }
 }
+tally taps [llength [$block getRows]] "rows without a tap"
 
 # pins: side and layer
 lassign [split $signal_layers -] lowest highest
+set pins 0
 set top_level [[[$block getTech] findLayer $highest] getRoutingLevel]
 set pin_layers [concat $pin_layers_horizontal $pin_layers_vertical]
 foreach bterm [$block getBTerms] {
@@ -107,6 +129,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name [$bterm getName]
+  incr pins
   set wanted ""
   foreach {region patterns} $pin_regions {
     foreach pattern $patterns {
@@ -119,7 +142,7 @@ foreach bterm [$block getBTerms] {
     foreach box [$bpin getBoxes] {
       set layer [[$box getTechLayer] getName]
       if {$layer ni $pin_layers || [[$box getTechLayer] getRoutingLevel] > $top_level} {
-        miss "pin $name on $layer"
+        miss pin_layers "$name on $layer"
       }
       set side ""
       if {[$box xMin] == [$die xMin]} { set side left }
@@ -127,11 +150,14 @@ foreach bterm [$block getBTerms] {
       if {[$box yMin] == [$die yMin]} { set side bottom }
       if {[$box yMax] == [$die yMax]} { set side top }
       if {$side ne $wanted} {
-        miss "pin $name on the $side edge, wanted $wanted"
+        miss pin_sides "$name on the $side edge, wanted $wanted"
       }
     }
   }
 }
+
+tally pin_layers $pins "signal pins off the pin layers"
+tally pin_sides $pins "signal pins off their edge"
 
 # the net's source port, traced back through buffers and pairs of inverters
 proc source_port {net} {
@@ -192,11 +218,13 @@ proc shift_loads {net} {
   return $loads
 }
 set chains {}
+set scan_inputs 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {![string match scan_in* [$bterm getName]] || $net eq "NULL"} {
     continue
   }
+  incr scan_inputs
   set length 0
   set gates 0
   set gated_in 0
@@ -205,14 +233,14 @@ foreach bterm [$block getBTerms] {
     set loads [shift_loads $net]
     if {[llength $loads] != 1} {
       if {$length > 0 || [llength $loads] > 1} {
-        miss "chain from [$bterm getName] forks or ends after $length flops at net [$net getName]"
+        miss scan_chain_trace "[$bterm getName] forks or ends after $length flops at net [$net getName]"
       }
       break
     }
     lassign [lindex $loads 0] kind load
     if {$kind eq "port"} {
       if {!$gated_in || !$gated_out} {
-        miss "chain from [$bterm getName] is not gated by scan_en at both ends"
+        miss scan_chain_gates "[$bterm getName] is not gated by scan_en at both ends"
       }
       lappend chains [list [$bterm getName] $length]
       break
@@ -223,7 +251,7 @@ foreach bterm [$block getBTerms] {
       set net [[$load findITerm QN] getNet]
     } elseif {$kind eq "gate"} {
       if {[incr gates] > 2} {
-        miss "chain from [$bterm getName] passes more than two scan_en gates"
+        miss scan_chain_gates "[$bterm getName] passes more than two scan_en gates"
       }
       if {$length == 0} {
         set gated_in 1
@@ -235,42 +263,53 @@ foreach bterm [$block getBTerms] {
       set net [[$load findITerm Q] getNet]
     }
     if {$net eq "NULL" || $length > 100000} {
-      miss "chain from [$bterm getName] breaks after $length flops"
+      miss scan_chain_trace "[$bterm getName] breaks after $length flops"
       break
     }
   }
 }
 
+tally scan_chain_trace $scan_inputs "scan inputs whose chain forks, ends or breaks"
+tally scan_chain_gates $scan_inputs "scan inputs whose chain lacks a scan_en gate at an end or passes more than two"
+
 # scan ports wired to a block's pin pass a gate as well
+set scan_ports 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {![regexp {^scan_(in|out)\[} [$bterm getName]] || $net eq "NULL"} {
     continue
   }
+  incr scan_ports
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
-      miss "scan port [$bterm getName] is wired straight to [[$iterm getInst] getName]"
+      miss scan_port_gates "[$bterm getName] is wired straight to [[$iterm getInst] getName]"
     }
   }
 }
+tally scan_port_gates $scan_ports "scan ports wired straight to a block"
 
-puts "scan chains: [llength $chains]"
-if {[llength $chains] != $scan_chains} {
-  miss "[llength $chains] scan chains traced, settings ask for $scan_chains"
-}
+item scan_chain_count [expr {[llength $chains] == $scan_chains}] \
+  "[llength $chains] chains traced, settings ask for $scan_chains"
 if {[llength $chains]} {
   set lengths [lmap chain $chains {lindex $chain 1}]
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
-  puts "chain lengths: $shortest to $longest flops"
-  if {$shortest == 0 || ($longest - $shortest) > 0.02 * $longest} {
-    miss "chain lengths $shortest to $longest differ by more than 2 %"
-  }
+  item scan_chain_balance [expr {$shortest > 0 && ($longest - $shortest) <= 0.02 * $longest}] \
+    "$shortest to $longest flops, within 2 % of the longest"
+} else {
+  item scan_chain_balance 0 "no chain traced"
 }
 
-if {$misses} {
-  puts "FAIL: $misses misses"
-  exit 1
+# the items, printed and written for the pending list's comparison
+set failed 0
+set file [open $::env(ITEMS) w]
+foreach entry $items {
+  lassign $entry status key text
+  puts [format "%-4s  %s  %s" $status $key $text]
+  puts $file [join $entry "\t"]
+  if {$status ne "PASS"} {
+    incr failed
+  }
 }
-puts "PASS"
-exit 0
+close $file
+exit [expr {$failed > 0}]

@@ -6,7 +6,6 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"^SDF[HL]")
-CLOCK_GATE = re.compile(r"^ICG")
 LOCKUP = re.compile(r"^DLL")
 BUFFER = re.compile(r"^(BUF|INV|HB)")
 LEF_TOKEN = re.compile(r'"[^"]*"|#[^\n]*|\S+')
@@ -17,6 +16,7 @@ NET_KEYWORDS = {"SHIELDNET", "XTALK", "NONDEFAULTRULE", "SOURCE", "FIXEDBUMP", "
 USES = {"SIGNAL", "POWER", "GROUND", "CLOCK", "TIEOFF", "ANALOG", "SCAN", "RESET"}
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 PUNCTUATION = {"(", ")", "*", "+", "-", ";"}
+CONTROL_PORTS = ("scan_en", "test_mode")
 
 
 class InputError(Exception):
@@ -29,11 +29,6 @@ def base(master):
 
 def plain(name):
     return name.replace("\\", "")
-
-
-def scan_input(pin):
-    pin = plain(pin)
-    return pin.startswith("scan_in") or pin == "scan_en"
 
 
 def scan_output(pin):
@@ -386,6 +381,7 @@ class Level:
         self.drivers = {}
         self.outputs = {}
         self.inputs = {}
+        self.port_nets = {}
         for instance, master in design["components"].items():
             if master not in macros:
                 raise InputError(f"no LEF macro for {master} (component {instance})")
@@ -393,6 +389,8 @@ class Level:
             self.loads[name], self.drivers[name] = [], []
             for instance, pin in net["connections"]:
                 direction = self.direction(name, instance, pin)
+                if instance is None:
+                    self.port_nets[plain(pin)] = name
                 if direction in ("INPUT", "INOUT", "FEEDTHRU"):
                     self.loads[name].append((instance, pin))
                     if instance is not None:
@@ -401,8 +399,6 @@ class Level:
                     self.drivers[name].append((instance, pin))
                     if instance is not None:
                         self.outputs.setdefault(instance, []).append(name)
-        self.starts = {}
-        self.ends = {}
 
     # direction seen from the net: a level's input port drives it
     def direction(self, net, instance, pin):
@@ -428,119 +424,153 @@ class Level:
         macro = self.macros[self.design["components"][instance]]
         return macro["class"] != "BLOCK" and "CLK" not in macro["pins"]
 
-    def repeater(self, instance):
-        return BUFFER.match(self.cell(instance)) or LOCKUP.match(self.cell(instance))
+    # the nets that a control port drives through repeaters
+    def tree(self, port):
+        start = self.port_nets.get(port)
+        if start is None or self.design["ports"].get(port) != "INPUT":
+            return set()
+        nets, pending = set(), [start]
+        while pending:
+            net = pending.pop()
+            nets.add(net)
+            for instance, _ in self.loads[net]:
+                if instance is not None and BUFFER.match(self.cell(instance)):
+                    pending += [out for out in self.outputs.get(instance, []) if out not in nets]
+        return nets
 
-    # a chain end is a scan port of the level or a block's scan pin, reached through repeaters
-    def reaches_end(self, net, seen):
-        if net in self.ends:
-            return self.ends[net]
-        seen.add(net)
-        found = False
-        for instance, pin in self.loads[net]:
-            if instance is None:
-                found = scan_output(pin)
-            elif self.block(instance):
-                found = scan_input(pin)
-            elif self.repeater(instance):
-                found = any(self.reaches_end(out, seen) for out in self.outputs.get(instance, []) if out not in seen)
-            if found:
-                break
-        self.ends[net] = found
-        return found
-
-    def from_start(self, net, seen):
-        if net in self.starts:
-            return self.starts[net]
-        seen.add(net)
-        found = False
-        for instance, pin in self.drivers[net]:
-            if instance is None:
-                found = plain(pin).startswith("scan_in")
-            elif self.block(instance):
-                found = scan_output(pin)
-            elif self.repeater(instance):
-                found = any(self.from_start(source, seen) for source in self.inputs.get(instance, [])
-                            if source not in seen)
-            if found:
-                break
-        self.starts[net] = found
-        return found
-
-    def chain_end(self, instance):
-        return (any(self.reaches_end(net, set()) for net in self.outputs.get(instance, []))
-                or any(self.from_start(net, set()) for net in self.inputs.get(instance, [])))
-
-    def feeds_scan(self, instance, scan):
-        outputs = self.outputs.get(instance, [])
-        return bool(outputs) and all(net in scan for net in outputs)
-
-    def scan_sink(self, instance, pin, scan):
-        if instance is None:
-            return scan_output(pin)
+    # Where scan data goes from a load: None where it stops at a scan input, else the nets it goes on
+    # to. From the level's scan inputs and the blocks' scan outputs it passes any gate, because a wire
+    # shared with function still ends at a scan port; from a flop it passes only repeaters, lockup
+    # latches and gates whose other inputs are scan_en or test_mode, so that function is not followed.
+    def onward(self, net, instance, pin, from_port, controls):
         pin = plain(pin)
-        cell = self.cell(instance)
+        if instance is None:
+            return None if scan_output(pin) else []
         if self.block(instance):
-            return scan_input(pin)
+            return None if pin.startswith("scan_in") else []
+        cell = self.cell(instance)
         if SCAN_FLOP.match(cell):
-            return pin in ("SI", "SE")
-        if CLOCK_GATE.match(cell):
-            return pin == "SE"
+            return None if pin == "SI" else []
         if LOCKUP.match(cell):
-            return pin == "D" and self.feeds_scan(instance, scan)
-        if BUFFER.match(cell):
-            return self.feeds_scan(instance, scan)
-        if self.combinational(instance):
-            return self.feeds_scan(instance, scan) and self.chain_end(instance)
-        return False
+            return self.outputs.get(instance, []) if pin == "D" else []
+        if not self.combinational(instance):
+            return []
+        others = list(self.inputs.get(instance, []))
+        others.remove(net)
+        if BUFFER.match(cell) or from_port or all(other in controls for other in others):
+            return self.outputs.get(instance, [])
+        return []
 
-    def scan_nets(self):
-        scan = set()
+    def scan_nets(self, controls):
+        # scan sources, and whether each may pass any gate
+        starts = []
+        for name, drivers in self.drivers.items():
+            for instance, pin in drivers:
+                if instance is None:
+                    port = plain(pin).startswith("scan_in")
+                    flop = False
+                elif self.block(instance):
+                    port = scan_output(pin)
+                    flop = False
+                else:
+                    port = False
+                    flop = bool(SCAN_FLOP.match(self.cell(instance)) or LOCKUP.match(self.cell(instance)))
+                if port or flop:
+                    starts.append((name, port))
+
+        # every load of every net reached, with where it leads
+        reached = {}
+        pending = [start for start in starts if start[0] not in controls]
+        while pending:
+            name, from_port = pending.pop()
+            if (name, from_port) in reached:
+                continue
+            steps = []
+            for instance, pin in self.loads[name]:
+                onward = self.onward(name, instance, pin, from_port, controls)
+                steps.append(onward)
+                for out in onward or []:
+                    if out not in controls and (out, from_port) not in reached:
+                        pending.append((out, from_port))
+            reached[(name, from_port)] = steps
+
+        # the nets on a way to a scan input
+        path = set()
         changed = True
         while changed:
             changed = False
-            for name, loads in self.loads.items():
-                if name in scan or not loads:
-                    continue
-                if all(self.scan_sink(instance, pin, scan) for instance, pin in loads):
-                    scan.add(name)
+            for (name, _), steps in reached.items():
+                if name not in path and any(step is None or path.intersection(step) for step in steps):
+                    path.add(name)
                     changed = True
-        return scan
+
+        # scan wiring has no load off the way; a net with one carries function as well
+        scan, shared = set(), set()
+        for (name, _), steps in reached.items():
+            if name not in path:
+                continue
+            if all(step is None or path.intersection(step) for step in steps):
+                scan.add(name)
+            else:
+                shared.add(name)
+        return scan, shared - scan
 
 
 def measure(design, macros):
     level = Level(design, macros)
-    scan = level.scan_nets()
     units = design["units"]
     wired = {name: net for name, net in design["nets"].items() if net["use"] not in ("POWER", "GROUND")}
     total = sum(net["wire"] for net in wired.values()) / units
-    clock = sum(net["wire"] for net in wired.values() if net["use"] == "CLOCK") / units
     if not total:
         raise InputError(f"{design['name']} holds no routed wire")
+
+    def length(nets):
+        return sum(design["nets"][name]["wire"] for name in nets) / units
+
+    trees = {port: level.tree(port) for port in CONTROL_PORTS}
+    controls = set().union(*trees.values())
+    scan, shared = level.scan_nets(controls)
+    if not scan:
+        raise InputError(f"{design['name']}: no scan data net found from the scan ports")
     lengths = {name: design["nets"][name]["wire"] / units for name in scan}
-    scan_total = sum(lengths.values())
     longest = sorted(lengths.items(), key=lambda item: (-item[1], item[0]))
     return {
         "design": design["name"],
-        "share": scan_total / total,
+        "share": length(scan) / total,
         "total_um": round(total, 3),
-        "clock_um": round(clock, 3),
-        "scan_um": round(scan_total, 3),
+        "clock_um": round(sum(net["wire"] for net in wired.values() if net["use"] == "CLOCK") / units, 3),
+        "scan_um": round(length(scan), 3),
         "scan_nets": len(scan),
-        "longest": [{"net": name, "um": round(length, 3)} for name, length in longest[:10]],
-        "nets": {name: round(length, 3) for name, length in longest},
+        "shared_um": round(length(shared), 3),
+        "shared_nets": len(shared),
+        "trees": {port: {"nets": len(nets), "um": round(length(nets), 3),
+                         "percent": round(100 * length(nets) / total, 3)}
+                  for port, nets in trees.items() if nets},
+        "longest": [{"net": name, "um": round(value, 3)} for name, value in longest[:10]],
+        "nets": {name: round(value, 3) for name, value in longest},
     }
 
 
+def write_items(path, items):
+    with open(path, "w") as file:
+        for status, key, text in items:
+            file.write(f"{status}\t{key}\t{text}\n")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="routed length of the nets that serve only scan, against "
+    parser = argparse.ArgumentParser(description="routed length of the wire that carries scan data, against "
                                                  "the level's routed wire")
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro views")
     parser.add_argument("--limit", type=float, required=True, help="highest share in percent")
     parser.add_argument("--json")
+    parser.add_argument("--items", help="file for the keyed item")
+    parser.add_argument("--key", help="the item's key, scan_wiring/DESIGN unless given")
     args = parser.parse_args()
 
+    for path in (args.json, args.items):
+        if path and os.path.exists(path):
+            os.remove(path)
     try:
         library = {"macros": {}, "layers": set(), "vias": set()}
         for path in args.lef:
@@ -552,8 +582,8 @@ def main():
     except (InputError, IndexError, KeyError, ValueError, RecursionError, UnicodeDecodeError) as error:
         message = str(error) if isinstance(error, InputError) else f"cannot read the input ({error!r})"
         print(f"scan_wiring: error: {message}", file=sys.stderr)
-        if args.json and os.path.exists(args.json):
-            os.remove(args.json)
+        if args.items:
+            write_items(args.items, [("FAIL", f"{args.key or 'scan_wiring'}/run", message)])
         return 2
 
     share = 100 * figures.pop("share")
@@ -562,19 +592,32 @@ def main():
     print(f"level {figures['design']}")
     print(f"  routed wire, signal and clock nets  {figures['total_um']:14.1f} um")
     print(f"  of which clock nets                 {figures['clock_um']:14.1f} um")
-    print(f"  scan-only wire                      {figures['scan_um']:14.1f} um")
-    print(f"  scan-only share                     {share:14.2f} %")
-    print(f"  scan-only nets                      {figures['scan_nets']:14d}")
-    print("  longest scan-only nets")
+    print(f"  scan wiring                         {figures['scan_um']:14.1f} um")
+    print(f"  scan wiring share                   {share:14.2f} %")
+    print(f"  scan wiring nets                    {figures['scan_nets']:14d}")
+    print(f"  functional nets with a scan load    {figures['shared_um']:14.1f} um in {figures['shared_nets']} nets,"
+          " not counted")
+    for port in CONTROL_PORTS:
+        tree = figures["trees"].get(port)
+        if tree:
+            print(f"  {port + ' tree':36}{tree['um']:14.1f} um, {tree['percent']:.2f} % in {tree['nets']} nets,"
+                  " not counted")
+        else:
+            print(f"  {port + ' tree':36}{'none':>14}")
+    print("  longest scan wiring nets")
     for entry in figures["longest"]:
         print(f"    {entry['um']:10.1f} um  {entry['net']}")
-    verdict = "under" if figures["passed"] else "at or above"
-    print(f"scan wiring of {figures['design']} is {share:.2f} %, {verdict} the "
-          f"{args.limit:g} % limit")
+    key = args.key or f"scan_wiring/{figures['design']}"
+    status = "PASS" if figures["passed"] else "FAIL"
+    text = (f"{share:.2f} % of routed wire ({figures['scan_um']:.1f} of {figures['total_um']:.1f} um), "
+            f"under {args.limit:g} %")
+    print(f"{status}  {key}  {text}")
     if args.json:
         with open(args.json, "w") as file:
             json.dump(figures, file, indent=1)
             file.write("\n")
+    if args.items:
+        write_items(args.items, [(status, key, text)])
     return 0 if figures["passed"] else 1
 
 

@@ -155,4 +155,49 @@ MACRO NAND2x1_ASAP7_75t_R
   END Y
 END NAND2x1_ASAP7_75t_R
 
+MACRO mini_block
+  CLASS BLOCK ;
+  SIZE 40 BY 20 ;
+  PIN clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.1 0.05 0.12 0.2 ;
+    END
+  END clk
+  PIN scan_en
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.1 0.05 0.12 0.2 ;
+    END
+  END scan_en
+  PIN scan_in
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.1 0.05 0.12 0.2 ;
+    END
+  END scan_in
+  PIN scan_out
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.1 0.05 0.12 0.2 ;
+    END
+  END scan_out
+  PIN fail
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.1 0.05 0.12 0.2 ;
+    END
+  END fail
+END mini_block
+
 END LIBRARY

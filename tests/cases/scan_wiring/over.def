@@ -61,11 +61,11 @@ NETS 11 ;
     - scan_in ( PIN scan_in ) ( f1 SI ) + USE SIGNAL
       + ROUTED M2 ( 6000 10000 ) ( 10000 * ) ;
     - scan_en ( PIN scan_en ) ( f1 SE ) ( f2 SE ) ( g2 B ) + USE SIGNAL
-      + ROUTED M3 ( 8000 0 ) ( * 8000 )
-      NEW M4 ( 8000 8000 ) ( 28000 * ) ;
+      + ROUTED M3 ( 8000 0 ) ( * 8000 ) ;
     - n2 ( b1 Y ) ( f2 SI ) + USE SIGNAL
-      + ROUTED M2 ( 107000 10000 ) RECT ( -20 -9 20 9 )
-      NEW M2 ( 107000 10000 ) ( 110000 * 10 ) VIA12 ;
+      + ROUTED M3 ( 107000 10000 ) ( * 40000 )
+      NEW M2 ( 107000 40000 ) ( 110000 * )
+      NEW M3 ( 110000 40000 ) ( * 10000 ) VIA23 ;
     - n5 ( l1 Q ) ( g2 A ) + USE SIGNAL
       + ROUTED M2 ( 150000 10000 ) ( 152000 * ) ;
     - so ( g2 Y ) ( PIN scan_out ) + USE SIGNAL

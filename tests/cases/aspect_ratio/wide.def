@@ -1,0 +1,10 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN mini_top ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 160000 480000 ) ;
+COMPONENTS 1 ;
+    - buf_0 BUFx2_ASAP7_75t_R + PLACED ( 0 0 ) N ;
+END COMPONENTS
+END DESIGN
