@@ -340,6 +340,22 @@ chain-description-cases:
 	  test $$status -eq $$expected || exit 1; \
 	done
 
+# The proof behind the false path from the fail registers to the slice chains' scan_out ports: whatever
+# those registers hold, each port carries its slice's scan data or zero. The bad case swaps the select.
+SCAN_SELECT_PROOF = yosys -q -p "read_verilog -sv -formal rtl/cna_feed.sv $(1) tests/formal/cells.v \
+  tests/formal/scan_select_proof.sv; prep -top scan_select_proof; flatten; chformal -lower; \
+  sat -prove-asserts -verify -seq 1"
+.PHONY: scan-select-proof scan-select-cases
+scan-select-proof:
+	@mkdir -p $(ITEMS_DIR) $(BUILD_DIR)/formal
+	@$(call SCAN_SELECT_PROOF,rtl/cna_scan_select.sv) > $(BUILD_DIR)/formal/scan_select.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
+	  printf '%s\tscan_select_proof/cna_top\tthe fail registers never reach scan_out 8 to 71 (exit %s)\n' \
+	    $$result $$status | tee $(ITEMS_DIR)/scan_select_proof.cna_top.items; exit $$status
+scan-select-cases:
+	@! $(call SCAN_SELECT_PROOF,tests/cases/scan_select/swapped.sv) > /dev/null 2>&1 && \
+	  echo "swapped select: the proof fails"
+
 # drop maps from each level's sign-off run, red at the level's share of the drop target
 DROP_LIMIT_slice := 0.4
 DROP_LIMIT_top   := 2.0

@@ -56,7 +56,7 @@ LEVEL_CHECKS = $(1)-check $(1)-scan-wiring $(addprefix $(1)-,$(subst _,-,$(LAYOU
 ci-slice-checks: $(BUILD_DIR)/cna_slice/final.gds ci-slice-early
 	-$(MAKE) -k -j 1 $(call LEVEL_CHECKS,slice)
 ci-top-checks: $(BUILD_DIR)/cna_top/final.gds ci-top-early ci-slice-checks
-	-$(MAKE) -k -j 1 $(call LEVEL_CHECKS,top) chain-description-check
+	-$(MAKE) -k -j 1 $(call LEVEL_CHECKS,top) chain-description-check scan-select-proof
 
 # illegal macros, unconnected supplies, unrouted nets, router violations, unconstrained endpoints, exceptions
 # that match nothing and negative slack on each routed level, failing unless signoff/pending lists it
@@ -70,7 +70,7 @@ ci-top-layout: $(BUILD_DIR)/cna_top/final.gds slice-abstract
 
 # each project check seen to fail on its bad inputs, at the end of the slice's lane
 ci-cases: ci-slice-layout
-	$(MAKE) scan-wiring-cases layout-target-cases pending-items-cases chain-description-cases; $(ci_status)
+	$(MAKE) scan-wiring-cases layout-target-cases pending-items-cases chain-description-cases scan-select-cases; $(ci_status)
 
 # The comparison on small cases: a listed failure passes; an unlisted one fails, and so do a row for an
 # item that passes or is never printed, a row for a check that cannot run, and a check that left its
@@ -87,11 +87,12 @@ pending-items-cases:
 
 # every project check and its items, as CI and the whole sign-off run them
 PROJECT_ITEM_CHECKS = check_floorplan scan_wiring $(LAYOUT_TARGETS_$(1)) scan_chains scan_shift xcheck_control \
-  xcheck_data equivalence chain_description
+  xcheck_data equivalence chain_description $(PROOFS_$(1))
 PROJECT_ITEMS = $(foreach l,$(LEVELS),$(foreach check,$(call PROJECT_ITEM_CHECKS,$(l)),\
   $(ITEMS_DIR)/$(check).$(DESIGN_$(l)).items))
 .PHONY: project-checks
-project-checks: $(foreach l,$(LEVELS),$(call LEVEL_CHECKS,$(l))) chain-description-check
+PROOFS_top := scan_select_proof
+project-checks: $(foreach l,$(LEVELS),$(call LEVEL_CHECKS,$(l))) chain-description-check scan-select-proof
 
 # flat timing across the hierarchy, from each level's whole sign-off run (routed netlist and parasitics)
 FLAT_MODES := func bist shift capture

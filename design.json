@@ -24,6 +24,7 @@
     "rtl/cna_ram_128x64.sv",
     "rtl/cna_reset_sync.sv",
     "rtl/cna_rr_arbiter.sv",
+    "rtl/cna_scan_select.sv",
     "rtl/cna_skid.sv",
     "rtl/cna_slice.sv",
     "rtl/cna_slice_input.sv",

@@ -110,7 +110,67 @@ Second review
    * - S5. The scan outputs of the slices could share the ``bist_fail`` wires during shift, and scan inputs
        the configuration wires, to bring the top's scan wiring share under 4 %.
      - serious
-     - Not taken yet. Measured on the routed top at 16.78 %, the share stays on the pending list with its
-       cause; sharing the wires would bring it to about 5 %, and is to be weighed against the slice's pins
-       and timing view.
-     - the project's scan wiring script on the routed top (run r05)
+     - Not taken at first (16.78 % on the routed top of run r05). Taken for the scan outputs after that
+       run, and reviewed as the third review below; the configuration wires are shared by all slices, so
+       the inputs keep their feeds.
+     - the project's scan wiring script on the routed top (runs r05 and r06)
+
+Third review
+------------
+
+After run r05 the plan changed in three ways, and the changed plan was reviewed against the requirements
+alone. Scan wiring now counts only the wire that carries scan data, the top's feeds to and from the slices
+included, with the scan-enable and test-mode trees reported beside the share. This narrows the rule of
+finding R6 to scan data and keeps the feeds in. The slices' scan outputs reach the north band on their BIST
+fail wires in shift, and the slice outline grew by four rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1. The feed registers at the slice's north edge are scanned, so a select at their D input passes
+       nothing in shift, and a select after their Q leaves the path from the slice's end lockup latch
+       under 1 ns to the port if the port counts from the rising edge.
+     - serious
+     - The select stands after the feed register's output. Each slice chain's ``scan_out`` counts from the
+       falling edge at which its end lockup latch opens (``set_output_delay -clock_fall``), so the path
+       has the tester's full 60 %.
+     - shift setup and hold at SS and FF at the top (sign-off slack) and in flat timing
+   * - T2. The top misses 4 % by design: the 64 input feeds run at least 16.4 mm down the outline, 5.0 % of
+       about 330 mm.
+     - serious
+     - No change that keeps 72 independent chains at the boundary. Eight scan inputs broadcast to every
+       slice on the shared configuration bus would remove the feeds, but would leave 64 of the 72 scan
+       inputs unread and load the eight slices with identical data. The miss is listed with its figure
+       and cause.
+     - the project's scan wiring script on the routed top
+   * - T3. The slice misses as well: chains stitched in placement order are longer than the least Steiner
+       length of their flops, which the scan-enable tree nearly reaches at 4.4 %.
+     - serious
+     - The slice joins the risks, and its stitching is measured under the new rule.
+     - the project's scan wiring script on the routed slice
+   * - T4. A fail wire forks to the BIST controller and to the scan output gate, and the branch to the gate
+       counts as functional wire.
+     - minor
+     - None. The gate stands in the north band beside the controller, and the gate-to-port net counts as
+       scan wiring.
+     - the scan wiring script's net listing
+   * - T5. 2,455 / 3,960 um\ :sup:`2` is 62.0 %, and whole rows from 3,897 um\ :sup:`2` give 206, not 208.
+     - minor
+     - The placed area moves with the outline: 206 rows placed 2,477 um\ :sup:`2` at 63.6 %, so the
+       slice takes 208 rows, derived from that figure.
+     - the project's floorplan check on the placed slice (utilization)
+   * - T6. The die height, the north band and the pin channel's derivation did not add up.
+     - minor
+     - The north band is 108 rows (29.16 um), and the pin channel's derivation subtracts the 0.44 um
+       between the backs of neighbouring pairs.
+     - the floorplan check (die and rows)
+
+The review also asked for figures on two paths, which are timed at sign-off: the BIST fail path from
+slice 0 to the controller at 0.8 ns (bist setup at SS) and shift hold on the short input feeds of slice 7
+(shift hold at FF).
+

@@ -23,19 +23,19 @@ Levels
    * - slice
      - ``cna_slice``
      - 256 connections, estimator lanes, forwarding, coalescer, picker, flush, BIST engine
-     - 35,000 (12,185 at the first synthesis, run r01)
+     - 13,398 at synthesis of the frozen RTL (35,000 in the specification's estimate)
      - 10 ``fakeregfile_128x64``
    * - top
      - ``cna_top``
      - steering, time base, echo merge, notification merge, AXI4-Lite registers and counters, clocks and
        resets, TAP, BIST controller
-     - 30,000 own (13,484 at the first synthesis, run r01)
+     - 13,907 own at synthesis of the frozen RTL (30,000 in the specification's estimate)
      - 8 slices
 
 The slice is hardened once and placed eight times. The top instantiates it with no parameter override, so
 nothing in a slice depends on its position, and the top adds the slice number to echoes and notifications.
-The sizing parameter ``PATHS`` is 16 (allowed range 6 to 24). The first synthesis gave about a third of
-the planned cells, and ``PATHS`` stays at 16 because it is the largest value that keeps ten macros a slice. A path word is 16 x ``PATHS`` bits in
+The sizing parameter ``PATHS`` is 16 (allowed range 6 to 24). Synthesis gives about 40 % of the
+specification's estimate of cells, and ``PATHS`` stays at 16 because it is the largest value that keeps ten macros a slice. A path word is 16 x ``PATHS`` bits in
 2 x ceil(16 x ``PATHS`` / 64) macros of two 128-row banks, so the slice keeps ten macros for ``PATHS`` from
 13 to 16. The notification's bitmap field stays 32 bits at every setting.
 
@@ -225,8 +225,8 @@ about 24 um wide. Headers enter on the west and echoes and notifications leave o
 flows. The backs of neighbouring pairs stand 0.44 um apart, which keeps their obstructions clear of each
 other.
 
-The outline follows the first synthesis (run r01: 12,185 cells a slice, 2,022 um\ :sup:`2` of cells after
-the scan swap) and the specification's 4:1 rectangle.
+The outline follows the placed cell area of the frozen netlist and the specification's 4:1 rectangle, with
+the slice at 63 % of its core less the macros.
 
 .. list-table::
    :header-rows: 1
@@ -235,21 +235,23 @@ the scan swap) and the specification's 4:1 rectangle.
      - Value
      - Derivation
    * - slice logic area
-     - 3,829 um\ :sup:`2`
-     - 2,022 um\ :sup:`2` x 1.15 for tree and repair / 0.63 = 3,690 um\ :sup:`2`, rounded up to whole rows
+     - 3,960 um\ :sup:`2`
+     - 2,477 um\ :sup:`2` of cells placed from the frozen netlist at 206 rows / 0.63 = 3,932 um\ :sup:`2`,
+       rounded up to whole rows
    * - slice
-     - 120.5 x 55.1 um (204 rows)
+     - 120.5 x 56.2 um (208 rows), 6,769 um\ :sup:`2`
      - the logic area plus 2,809 um\ :sup:`2` of macros; the width is ten macros of 8.36 um and five pin
        channels
    * - pin channel
      - 7.0 um
-     - the pair pitch of 24.19 um, on a 0.432 um grid, less two macros
+     - the pair pitch of 24.19 um, on a 0.432 um grid, less two macros and the 0.44 um between the backs of
+       neighbouring pairs
    * - slice pitch in the die
      - 64.8 um
      - 15 x 4.32 um, so that the rows and M4 tracks of both levels line up
    * - channels between slices
-     - 9.7 um
-     - 64.8 - 55.1, at most 10 um
+     - 8.6 um
+     - 64.8 - 56.2, at most 10 um
    * - west strip
      - 5.2 um
      - header spine, steering registers
@@ -258,7 +260,7 @@ the scan swap) and the specification's 4:1 rectangle.
      - echo spine, notification skid buffers, and the echo and notification buses of three slices past the
        fourth on M3, M5 and M7
    * - north band
-     - 30.2 um
+     - 29.2 um
      - AXI, configuration, counters, TAP, BIST controller, scan ports
    * - die
      - 138.0 x 538.9 um, 3.90:1
@@ -267,9 +269,11 @@ the scan swap) and the specification's 4:1 rectangle.
 The first outline (150 x 70 um a slice, 163 x 646 um die) assumed 35,000 cells a slice. The first
 synthesis gave about a third of that, and an outline derived for 150 um of width made the die only 2.7:1
 (run r02), so the slice was narrowed until the die came to 4:1 (run r03). Routing the top then needed a
-wider east strip for the buses of the slices past the fourth (run r04), which set the die at 3.90:1. A slice's utilization is its
-routed standard-cell area over its core area less the macros, so the outline allows for the growth from the
-scan netlist to routing (8 to 24 % on this kit). The slices stand in one column, slice 0 at the south, header
+wider east strip for the buses of the slices past the fourth (run r04), which set the die at 3.90:1. The
+slice then placed at 64.1 % (run r05). The placed area moves with the outline (2,431 to 2,477 um\ :sup:`2`
+of the same netlist), so the slice was given four more rows, which the channels between slices take from 9.7
+to 8.6 um at the same pitch. A slice's utilization is its placed standard-cell area over its
+core area less the macros. The slices stand in one column, slice 0 at the south, header
 side west and echo side east, as the ports do. Slice pins: ``clk``, ``reset``, ``tick`` and ``hdr_`` on the
 west edge, ``echo_`` and ``ntf_`` on the east edge, configuration, BIST and scan pins on the north edge, on M4
 and M5. The top's signals cross the slices only on M7, which is vertical, and cross the die from west to east
@@ -324,6 +328,12 @@ nearest own bump is 71 um away, and sign-off feeds each rail only at its bumps. 
 0.4 % inside a slice, because the two levels' drops add. At about 250 mW on 0.1 mm\ :sup:`2` (the macros
 alone 160 mW at the estimated 2.0 mW each) the upper grid is sized by an early drop run of the top.
 
+The specification takes 2.0 mW a regfile. The kit's regfile view carries power tables of its own, which gave
+about 8.9 mW a regfile at the workload (run r05), so sign-off reads a copy of that view with its power groups
+removed and adds the 2.0 mW to each regfile. The copy is written into the build folder from the installed kit
+file by ``make regfile-view``; timing and pins are the kit's. With it the slice draws 28.3 mW at the
+workload, against 96.9 mW with the kit's power tables.
+
 Test
 ----
 
@@ -332,12 +342,24 @@ order after global placement: 72 at the boundary. Flip-flops are swapped for ``S
 floorplan. The TAP, the reset synchronizers and the divider are not scanned. A chain that crosses between the
 ``clk`` and ``axi_clk`` branches gets a ``DLLx1`` lockup latch, and every slice chain ends in one before its
 ``scan_out``. Clock gates are ``ICGx*`` cells behind a wrapper with the test enable driven by ``scan_en``.
-Scan wiring is counted per level as the routed length of every net that serves only scan in that level, the
-top's 128 feeds between the north scan ports and the slices included. Those feeds are at least 37 mm, because
-the scan ports are on the north edge and the slices are stacked down the 4:1 outline, against an estimated
-0.4 to 0.5 m of top wiring, so the top is expected to miss the 4 % target at about 9 %. The routed top of
-run r05 has 0.33 m of wire and 16.8 % scan wiring. The slice's scan-enable tree to its 3,700 flops alone is
-4.4 % of the slice's wire, so the slice misses too, at 5.9 %.
+
+The slices' chains reach the north ports as follows. Each slice's eight scan outputs travel to the north band
+on that slice's own BIST fail wires: in shift the feed registers at the slice's north edge pass the slice's
+``scan_out[k]`` in place of fail bit k, selected by ``scan_en``, and in the north band an AND gate with
+``scan_en`` takes fail bit k of slice s to ``scan_out[8 + 8s + k]``. Fail bits 8 and 9 carry nothing in shift.
+Each slice's ``scan_out[k]`` pin stands beside its ``bist_fail[k]`` pin. The scan inputs keep feeds of their
+own from the north ports, each behind an AND gate with ``scan_en`` at the port, because no functional wire
+runs from the north band to one slice alone: configuration reaches the feed registers of all eight slices on
+one shared bus. Both sets of gates hold the feeds low at speed, and they stand in the RTL.
+
+Scan wiring is the wire that carries scan data: the chains' own stitching from each scan output or lockup
+latch to the next scan input, the lockup latches' nets, and the nets between a level's scan ports and its
+chains, the top's feeds to and from the slices' pins included. A functional wire that also carries scan data
+in shift counts as functional wire. The scan-enable and test-mode trees reach every scan flop whatever the
+chain order, so they are reported beside the share and are not part of it. The slice's scan-enable tree is
+4.4 % of its wire (run r05), close to the least Steiner length of its 3,700 sinks. At the top the 64 input
+feeds run from the north edge down the 4:1 outline to the slices and are about 18 mm, against about 0.33 m of
+top wiring, so the top is expected to miss the 4 % target at about 6 to 8 %.
 
 BIST runs March C- (10 operations per row) over each slice's ten macros in parallel at 1.25 GHz, about 1,300
 cycles. The TAP's request is a level: a rise starts a run and a fall during a run aborts it, so a TAP reset
@@ -351,4 +373,5 @@ Risks
 - Hold in shift across the slice boundary, and BIST wiring to every macro.
 - The top's drop depends mainly on the upper grid's strap width and the bump feed, and the macro power is an
   estimate.
-- The top's scan wiring share, as noted under Test.
+- Both levels' scan wiring shares, as noted under Test. Chains stitched in placement order run longer than
+  the least Steiner length of their flops, which the slice's scan-enable tree already nearly reaches at 4.4 %.

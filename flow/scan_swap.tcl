@@ -48,46 +48,8 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SE] connect $enable_net
   incr swapped
 }
-# Chains of blocks below run straight between ports and the blocks' pins. Each gets an AND gate
-# with scan_en at its port before placement buffers it, so that the feed is quiet at speed.
-set gate_master [$db findMaster $scan_gate_master]
-set feeds 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || ![regexp {^scan_(in|out)\[([0-9]+)\]$} [$bterm getName] -> direction index]} {
-    continue
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      lappend pins $iterm
-    }
-  }
-  if {[llength $pins] == 0} {
-    continue
-  }
-  # the port keeps its net and the block's pins move, because a netlist writer would otherwise give the
-  # port's name to a net that no longer reaches it
-  set gate [odb::dbInst_create $block $gate_master scan_feed_${direction}_gate_$index]
-  [$gate findITerm B] connect $enable_net
-  if {$direction eq "in"} {
-    set inner [odb::dbNet_create $block scan_feed_${direction}_gate_${index}_y]
-    [$gate findITerm A] connect $net
-    [$gate findITerm Y] connect $inner
-  } else {
-    set inner [odb::dbNet_create $block scan_feed_${direction}_gate_${index}_a]
-    [$gate findITerm A] connect $inner
-    [$gate findITerm Y] connect $net
-  }
-  foreach iterm $pins {
-    $iterm disconnect
-    $iterm connect $inner
-  }
-  incr feeds
-}
 global_connect
 
-puts "scan feeds of blocks gated: $feeds"
 puts "scan flops: $swapped"
 puts "flops left out by name: [llength $excluded]"
 foreach name $excluded {

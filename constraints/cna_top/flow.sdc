@@ -10,6 +10,10 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 set_false_path -setup -from [get_ports scan_en]
 
+# A slice chain's output reaches the BIST controller's fail register through the fail-wire select only
+# while scan_en is high, at the tester's clock. Hold stays here too.
+set_false_path -setup -through [get_pins {u_slice_*/scan_out[*]}]
+
 # placement and repair time functional clocking, with the AXI registers on the divided clock alone;
 # the test-mode clock mux is timed by the shift and capture modes at sign-off
 set_case_analysis 0 [get_ports test_mode]

@@ -64,6 +64,11 @@ set_output_delay {*}$outside -min 0 [get_ports $own_chains]
 set_output_delay {*}$outside -clock_fall -max $scan_budget [get_ports $slice_chains]
 set_output_delay {*}$outside -clock_fall -min 0 [get_ports $slice_chains]
 
+# The fail registers beside each slice share the fail wire with the slice's scan output, and the port is
+# scan_en AND (scan_en ? scan data : fail bit), so no fail bit reaches it. The path is timed only in
+# capture, where scan_en is free; make scan-select-proof proves that it is false.
+set_false_path -from [get_cells {g_feed*.u_feed.bist_fail_q*}] -to [get_ports $slice_chains]
+
 # AXI4-Lite
 set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready
                            axi_arvalid axi_araddr[*] axi_rready}]
