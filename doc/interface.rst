@@ -402,9 +402,13 @@ AXI4-Lite behaviour
 
 The slave takes a write when ``axi_awvalid`` and ``axi_wvalid`` are both high: it raises ``axi_awready``
 and ``axi_wready`` together for one cycle, then offers ``axi_bvalid`` until ``axi_bready``. It takes a read
-with ``axi_arready`` for one cycle and offers ``axi_rvalid`` until ``axi_rready``. It holds one transaction
-of each kind at a time. Where a write and a read can both be taken in one cycle, the write is taken first and
-the read in a later cycle, so a read of the same register returns the written value. Address bits 1:0 are
+with ``axi_arready`` for one cycle, raises ``axi_rvalid`` at the edge that takes the address, so that the
+master sees it at the next edge, and offers it until ``axi_rready``. The edge that takes the address is also
+a ``clk`` edge *n*, and the read returns every counter as it stood before edge *n* - 1. ``HDR_COUNT``,
+``DROP_COUNT``, ``MARK_COUNT`` and ``TRIM_COUNT`` then count the headers sampled up to edge *n* - 4, and
+``ECHO_COUNT`` and ``NTF_COUNT`` the echoes sampled and notifications taken up to edge *n* - 3. It holds one
+transaction of each kind at a time. Where a write and a read can both be taken in one cycle, the write is
+taken first and the read in a later cycle, so a read of the same register returns the written value. Address bits 1:0 are
 ignored. A write to a read-only register answers ``OKAY`` and changes nothing. ``COUNTER_CLEAR`` acts only
 with ``axi_wstrb[0]`` set.
 
@@ -517,8 +521,12 @@ flag is cleared and traffic resumes while the request stays high. Done clears wh
 of the request during a run aborts it: the engines stop, every valid flag is cleared and traffic resumes,
 with done clear. The fail map holds until the next start. No notification is raised while BIST holds the
 slices; notifications already raised still leave. The top waits 16 cycles from the stop of steering before
-it hands the macros over. The fail map is cleared at each start, so an aborted run leaves it zero. The status is read through ``BIST_STATUS``; its fail map
-field reads zero from the start of a run, or a TAP reset, until done is seen on ``tck``, and then holds.
+it hands the macros over. A run that is not aborted sets done 805 cycles after it starts. Steering stops for
+the same 805 cycles, and with a header in every cycle a run drops 805 headers in a row.
+The fail map is cleared at each start, so an aborted run leaves it zero. The status is read through ``BIST_STATUS``; its fail map
+field reads zero from the start of a run, or a TAP reset, until done is seen on ``tck``, and then holds. Its
+done bit reads as set from the same ``tck`` edge as the fail map, so a read that shows done shows the whole
+map.
 
 Slice ports
 -----------
@@ -592,8 +600,9 @@ slice registers each configuration input at its boundary and uses the decay shif
 before ``in``, the interval and weights from one edge after, and the flush enable from two edges before. While ``bist_run`` is high the slice stops its flush at once, and its engine takes the macros after six
 consecutive edges with no ``hdr_valid``, which lets the last write-back land. It then runs March C- once,
 reading each row in one cycle and writing it in the next with an idle cycle between elements, so no cycle
-reads and writes one row. ``bist_done`` rises about 785 cycles after ``bist_run`` and holds while
-``bist_run`` stays high; ``bist_fail`` is cleared when a run starts and by reset. A header presented while
+reads and writes one row. With ``bist_run`` first sampled high at edge 0, ``bist_done`` is first sampled
+high at edge 785 and holds while ``bist_run`` stays high; ``bist_fail`` is cleared when a run starts and
+by reset. A header presented while
 the engine holds the macros is ignored without an echo, so the top sends none. When ``bist_run`` falls the
 slice clears every valid flag at that edge, stops its engine, clears ``bist_done`` and resumes; a flush may
 enter at that same edge.
