@@ -145,10 +145,13 @@ $(FLAT_DIR)/%.met: $(FLAT_INPUTS)
 
 # the whole sign-off: both levels rebuilt, the command at each level (the slice first), then the project's
 # own checks and flat timing, judged against signoff/pending; each failure is the next work
+# SIGNOFF_FLAGS=--release applies the release bars to both runs.
 .PHONY: signoff
 signoff:
 	$(MAKE) all
-	signoff run signoff/cna_slice.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/cna_top.toml -j $(SIGNOFF_JOBS)
-	-$(MAKE) -k project-checks flat-timing
-	python3 scripts/pending_items.py $(PROJECT_ITEMS) $(ITEMS_DIR)/flat_timing.cna_top.items --complete
+	status=0; \
+	  signoff run signoff/cna_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	  signoff run signoff/cna_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) -k project-checks flat-timing; \
+	  python3 scripts/pending_items.py $(PROJECT_ITEMS) $(ITEMS_DIR)/flat_timing.cna_top.items --complete || status=1; \
+	  exit $$status

@@ -81,7 +81,9 @@ set clock_wire_layer M5
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # 70 ps at the slow corner gives about 51 ps at the typical one, against its limit of 60
 set clock_max_slew  70
-set hold_margin     10
+# hold inside the slice reads 4 to 6 ps worse across the hierarchy than in the slice's own run, which
+# gave 6.6 ps at a 10 ps margin
+set hold_margin     16
 # Each regfile clock pin loads 25 fF. Hung on the nearest leaf after the tree, a pair of regfiles
 # slowed a BUFx4 leaf to 260 ps of slew and clocked its flops 130 ps late, so the tree builder
 # takes the regfiles as sinks of the register tree and balances them with the flops.

@@ -239,6 +239,65 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts "chain $chain: [$in_port getName] -> [$out_port getName], [expr {$last - $first + 1}] flops"
 }
 puts "scan chains: $scan_chains, flops: $total, lockup latches: $lockups"
+
+# The gates between the scan ports and the chains of blocks below stand at their ports, with any buffer
+# between. An output gate whose data also loads a register stands beside that register instead, so that
+# the wire it shares forks toward the port only there.
+proc shared_load {gate} {
+  foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst ne $gate && [[$other getMTerm] getName] eq "D"} {
+        return $inst
+      }
+    }
+  }
+  return ""
+}
+proc move_to_port {block inst bterm {beside ""}} {
+  set master [$inst getMaster]
+  set die [$block getDieArea]
+  if {$beside ne ""} {
+    lassign [$beside getLocation] x y
+  } else {
+    lassign [port_location $bterm] x y
+  }
+  set x [expr {max([$die xMin], min($x, [$die xMax] - [$master getWidth]))}]
+  set y [expr {max([$die yMin], min($y, [$die yMax] - [$master getHeight]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[([0-9]+)\]$} [$bterm getName] -> direction index] || $index < $scan_chains} {
+    continue
+  }
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      set name [[$cell getMaster] getName]
+      if {($direction eq "out") != [$iterm isOutputSignal] || ![string match {[AB][NU][DF]*} $name]} {
+        continue
+      }
+      if {[string match BUF* $name]} {
+        move_to_port $block $cell $bterm
+        set pin [expr {$direction eq "out" ? "A" : "Y"}]
+        set next [[$cell findITerm $pin] getNet]
+      } elseif {[string match AND2* $name]} {
+        move_to_port $block $cell $bterm [expr {$direction eq "out" ? [shared_load $cell] : ""}]
+        incr moved
+      }
+    }
+    set net $next
+  }
+}
+puts "gates moved to their scan ports: $moved"
 global_connect
 
 write_db $out_dir/$stage.odb

@@ -504,16 +504,19 @@ class Level:
                     path.add(name)
                     changed = True
 
-        # scan wiring has no load off the way; a net with one carries function as well
-        scan, shared = set(), set()
-        for (name, _), steps in reached.items():
-            if name not in path:
-                continue
-            if all(step is None or path.intersection(step) for step in steps):
-                scan.add(name)
-            else:
-                shared.add(name)
-        return scan, shared - scan
+        # Scan wiring has no load off the way, directly or through the repeaters and gates after it; a net
+        # with one carries function as well, as does a net before a fork to a functional load.
+        scan = {name for (name, _) in reached if name in path}
+        changed = True
+        while changed:
+            changed = False
+            for (name, _), steps in reached.items():
+                if name in scan and not all(step is None or (step and all(out in scan for out in step))
+                                            for step in steps):
+                    scan.discard(name)
+                    changed = True
+        shared = {name for (name, _) in reached if name in path} - scan
+        return scan, shared
 
 
 def measure(design, macros):
