@@ -54,3 +54,13 @@ bist-gatesim-bad:
 	! $(SUBMAKE) bist-gatesim-bist BIST_GATESIM_DIR=$(BIST_GATESIM_DIR)/bad \
 	  BIST_EXTRA_PLUSARGS=+ram_fail=$(BIST_BAD_MACRO)
 	grep -q "^ERROR.* fail map .* after a passing run" $(BIST_GATESIM_DIR)/bad/bist/bist.log
+
+# both runs and the bad input, as one keyed item of the top
+bist-gatesim-check:
+	@mkdir -p $(ITEMS_DIR) $(BIST_GATESIM_DIR) && rm -f $(ITEMS_DIR)/bist_gatesim.cna_top.items
+	@status=0; $(SUBMAKE) bist-gatesim bist-gatesim-bad > $(BIST_GATESIM_DIR)/check.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ]; then result=PASS; text="bist and bist_fail pass on both routed netlists, one more failing macro fails"; \
+	  else result=FAIL; text="exit $$status, see $(BIST_GATESIM_DIR)/check.log"; fi; \
+	  printf '%s\tbist_gatesim/cna_top\t%s\n' $$result "$$text" | tee $(ITEMS_DIR)/bist_gatesim.cna_top.items; \
+	  exit $$status
+.PHONY: bist-gatesim-check
