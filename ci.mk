@@ -56,7 +56,7 @@ LEVEL_CHECKS = $(1)-check $(1)-scan-wiring $(addprefix $(1)-,$(subst _,-,$(LAYOU
 ci-slice-checks: $(BUILD_DIR)/cna_slice/final.gds ci-slice-early
 	-$(MAKE) -k -j 1 $(call LEVEL_CHECKS,slice)
 ci-top-checks: $(BUILD_DIR)/cna_top/final.gds ci-top-early ci-slice-checks
-	-$(MAKE) -k -j 1 $(call LEVEL_CHECKS,top) chain-description-check scan-select-proof
+	-$(MAKE) -k -j 1 $(call LEVEL_CHECKS,top) chain-description-check scan-select-proof bist-gatesim-check
 
 # illegal macros, unconnected supplies, unrouted nets, router violations, unconstrained endpoints, exceptions
 # that match nothing and negative slack on each routed level, failing unless signoff/pending lists it
@@ -91,8 +91,9 @@ PROJECT_ITEM_CHECKS = check_floorplan scan_wiring $(LAYOUT_TARGETS_$(1)) scan_ch
 PROJECT_ITEMS = $(foreach l,$(LEVELS),$(foreach check,$(call PROJECT_ITEM_CHECKS,$(l)),\
   $(ITEMS_DIR)/$(check).$(DESIGN_$(l)).items))
 .PHONY: project-checks
-PROOFS_top := scan_select_proof
-project-checks: $(foreach l,$(LEVELS),$(call LEVEL_CHECKS,$(l))) chain-description-check scan-select-proof
+PROOFS_top := scan_select_proof bist_gatesim
+project-checks: $(foreach l,$(LEVELS),$(call LEVEL_CHECKS,$(l))) chain-description-check scan-select-proof \
+  bist-gatesim-check
 
 # flat timing across the hierarchy, from each level's whole sign-off run (routed netlist and parasitics)
 FLAT_MODES := func bist shift capture
