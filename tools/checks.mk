@@ -158,10 +158,8 @@ CLOCKS_slice    := 'clk'
 CLOCKS_top      := 'clk', 'tck'
 JOB_EXTRA_slice :=
 JOB_EXTRA_top   := "control_rule: off"
-# The RTL wires the slices' scan inputs straight to the top's ports, where the layout gates them with
-# scan_en, so those ports are held at 0 as well.
 HOLD_slice      := scan_en: 0
-HOLD_top        := scan_en: 0$(foreach i,$(shell seq 8 71),$(comma) 'scan_in[$(i)]': 0)
+HOLD_top        := scan_en: 0
 
 # stages from a rerun of synthesis; they only guide the proof, so a rerun that no longer gives the
 # layout's netlist is noted and the proof goes on
