@@ -156,8 +156,8 @@ fail wires in shift, and the slice outline grew by four rows.
    * - T4. A fail wire forks to the BIST controller and to the scan output gate, and the branch to the gate
        counts as functional wire.
      - minor
-     - None. The gate stands in the north band beside the controller, and the gate-to-port net counts as
-       scan wiring.
+     - The gate stands beside the controller's register for that fail bit, so the wire forks there, and
+       the gate-to-port net counts as scan wiring. The placer puts those registers mid-die (run r06).
      - the scan wiring script's net listing
    * - T5. 2,455 / 3,960 um\ :sup:`2` is 62.0 %, and whole rows from 3,897 um\ :sup:`2` give 206, not 208.
      - minor

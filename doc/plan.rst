@@ -345,8 +345,8 @@ floorplan. The TAP, the reset synchronizers and the divider are not scanned. A c
 
 The slices' chains reach the north ports as follows. Each slice's eight scan outputs travel to the north band
 on that slice's own BIST fail wires: in shift the feed registers at the slice's north edge pass the slice's
-``scan_out[k]`` in place of fail bit k, selected by ``scan_en``, and in the north band an AND gate with
-``scan_en`` takes fail bit k of slice s to ``scan_out[8 + 8s + k]``. Fail bits 8 and 9 carry nothing in shift.
+``scan_out[k]`` in place of fail bit k, selected by ``scan_en``, and an AND gate with ``scan_en`` beside the
+BIST controller's register for that fail bit takes bit k of slice s to ``scan_out[8 + 8s + k]``. Fail bits 8 and 9 carry nothing in shift.
 Each slice's ``scan_out[k]`` pin stands beside its ``bist_fail[k]`` pin. The scan inputs keep feeds of their
 own from the north ports, each behind an AND gate with ``scan_en`` at the port, because no functional wire
 runs from the north band to one slice alone: configuration reaches the feed registers of all eight slices on
@@ -357,9 +357,10 @@ latch to the next scan input, the lockup latches' nets, and the nets between a l
 chains, the top's feeds to and from the slices' pins included. A functional wire that also carries scan data
 in shift counts as functional wire. The scan-enable and test-mode trees reach every scan flop whatever the
 chain order, so they are reported beside the share and are not part of it. The slice's scan-enable tree is
-4.4 % of its wire (run r05), close to the least Steiner length of its 3,700 sinks. At the top the 64 input
-feeds run from the north edge down the 4:1 outline to the slices and are about 18 mm, against about 0.33 m of
-top wiring, so the top is expected to miss the 4 % target at about 6 to 8 %.
+3.5 % of its wire, close to the least Steiner length of its 3,700 sinks, and its scan wiring 1.35 % (run
+r06). At the top the 64 input feeds run from the north edge down the 4:1 outline to the slices and are
+17.8 mm, and the BIST controller's fail registers, where the shared fail wires end, stand mid-die, so the top
+misses the 4 % target at 12.9 % of its 0.32 m (run r06, with the attempts in its record).
 
 BIST runs March C- (10 operations per row) over each slice's ten macros in parallel at 1.25 GHz, about 1,300
 cycles. The TAP's request is a level: a rise starts a run and a fall during a run aborts it, so a TAP reset

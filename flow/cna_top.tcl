@@ -69,7 +69,9 @@ set regfile_master  fakeregfile_128x64
 set clock_wire_layer M5
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_slew  70
-set hold_margin     10
+# Flat timing reads the top's port paths against the mean arrival of every register, the slices' too,
+# which lies 7 ps before the top's own at FF, so the top keeps 20 ps of hold margin.
+set hold_margin     20
 # own trunk on the west strip, routed on M7: a root buffer at the port, a spine buffer for each half of
 # the slices, and a tap buffer beside each slice's clock pin; the level's registers hang on one tree
 # below a core buffer at the port

@@ -118,3 +118,23 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      - 0
      - 76.2 % with slices
      - `r05 <r05_second_whole_pass.rst>`_
+   * - r06
+     - slice
+     - whole sign-off, passed
+     - +37.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 61.4 % placed, 78.8 % with macros
+     - `r06 <r06_closure.rst>`_
+   * - r06
+     - top
+     - whole sign-off, passed; scan wiring listed
+     - +22.6
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 77.9 % with slices
+     - `r06 <r06_closure.rst>`_

@@ -18,17 +18,17 @@ cna_slice,wire_length_um,100960
 cna_top,bench_cycles,4803
 cna_top,bench_echo_latency_cycles,11
 cna_top,bench_headers_per_kcycle,1000
-cna_top,cell_area_um2,3357.73
+cna_top,cell_area_um2,3544.02
 cna_top,core_area_um2,74383.9
 cna_top,die_area_um2,74383.9
-cna_top,excepted_endpoints,960
-cna_top,exceptions,18
-cna_top,hold_slack_ns,0.010222
+cna_top,excepted_endpoints,1024
+cna_top,exceptions,19
+cna_top,hold_slack_ns,0.004425
 cna_top,max_delays_ns,0.8
 cna_top,multicycles,3
 cna_top,period_ns,0.8
-cna_top,power_mw,785.42
-cna_top,setup_slack_ns,0.014711
-cna_top,synth_cells,13907
+cna_top,power_mw,237.71
+cna_top,setup_slack_ns,0.022557
+cna_top,synth_cells,13919
 cna_top,timed_endpoints,41124
-cna_top,wire_length_um,326563
+cna_top,wire_length_um,322361

@@ -1,0 +1,399 @@
+Choiseul-CNA integration
+========================
+
+Choiseul-CNA is delivered as one hard block, ``cna_top``, in ASAP7, to be placed beside the receive MAC of
+the NIC. Parsed headers enter on its west edge, echoes for the ACK generator and notifications for the
+transmit scheduler leave on its east edge, and register access, test and the TAP are on its north edge. The
+block contains eight hardened ``cna_slice`` blocks and 80 ``fakeregfile_128x64`` macros. Its ports,
+formats, registers and resets are specified in the Choiseul-CNA interface. Both levels passed the sign-off
+command whole in run r06 (``SIGNOFF PASS``, 28 checks at the slice and 29 at the top), and the items still
+open are listed at the end.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 138.024 x 538.920 um (74,384 um\ :sup:`2`, 3.90:1). The eight slices stand in one
+column at a 64.8 um pitch, slice 0 at the south edge, each 120.528 x 56.16 um (208 rows) with 8.64 um
+channels between them, a 5.184 um strip to their west and a 12.312 um strip to their east. The north band
+above slice 7 is 29.16 um high. Pins stand on the block's boundary, on M4 and M6 on the west and east edges
+and on M5 and M7 on the north edge, and the south edge has none. Positions below are those of the run r06
+layout, measured from the block's south-west corner. The hand-off LEF gives every pin's shape.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Span along the edge
+   * - west
+     - ``clk``
+     - 252.7 um
+   * - west
+     - ``hdr_valid``, ``hdr_data``
+     - 254.1 to 294.6 um
+   * - west
+     - ``rst_n``
+     - 319.0 um
+   * - east
+     - ``echo_valid``, ``echo_data``
+     - 221.3 to 313.7 um
+   * - east
+     - ``ntf_valid``, ``ntf_data``, ``ntf_ready``
+     - 262.8 to 350.0 um
+   * - north
+     - AXI4-Lite, ``axi_aclk``, ``axi_rst_n``
+     - 10.8 to 129.1 um (``axi_aclk`` at 21.5 um, ``axi_rst_n`` at 43.5 um)
+   * - north
+     - ``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``, ``tdo_en``
+     - 116.6 to 126.6 um
+   * - north
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 8.1 to 130.0 um (``scan_out`` from 120.0 um)
+
+The block routes its signals on M2 to M7 and its supply on every layer up to M9, and M8 and M9 straps cover
+the whole outline. The abstract blocks every layer that the block uses over the whole outline, so no chip
+wiring crosses it, and the chip's channels run around it.
+
+Ports and budgets
+-----------------
+
+The ports are listed and specified in the Choiseul-CNA interface, section Top-level ports. The chip must meet
+the budgets below outside the block, and the block meets its own part inside. Budgets on ``clk`` count from
+the mean clock arrival of the block's registers on port paths, which is 303.2 ps at SS, 226.1 ps at TT and
+183.4 ps at FF after the ``clk`` pin (run r06), so the chip's registers on these paths should be clocked at
+that latency. The AXI ports count from ``axi_aclk`` at its pin. Every input is assumed driven by a
+``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF. The minimum delays outside are 0, so the chip's data
+may change from the reference edge on, and the block's own sign-off meets hold against that. Flat timing of
+run r06, with every slice's own netlist in place, misses it by up to 3.7 ps at FF on the header inputs (Open
+items). The functional interfaces' figures are those at speed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside the block
+     - Left inside
+   * - header in
+     - ``hdr_valid``, ``hdr_data[47:0]``
+     - ``clk``
+     - 320 ps
+     - 455 ps
+   * - echo out
+     - ``echo_valid``, ``echo_data[63:0]``
+     - ``clk``
+     - 360 ps
+     - 415 ps
+   * - notification out
+     - ``ntf_valid``, ``ntf_data[127:0]``
+     - ``clk``
+     - 440 ps
+     - 335 ps
+   * - notification ready in
+     - ``ntf_ready``
+     - ``clk``
+     - 440 ps
+     - 335 ps
+   * - AXI4-Lite, 106 ports
+     - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - ``axi_aclk`` at its pin
+     - 800 ps of 1.6 ns
+     - 775 ps
+   * - TAP
+     - ``tms`` and ``tdi`` in, ``tdo`` and ``tdo_en`` out (launched on the falling edge)
+     - ``tck``
+     - 8 ns of 20 ns (40 %)
+     - 12 ns in, and 2 ns out from the falling edge to the next rising edge, each less 25 ps
+   * - scan and test
+     - ``scan_in[71:0]``, ``scan_en`` and ``test_mode`` in, ``scan_out[71:0]`` out
+     - ``clk``
+     - 4 ns of 10 ns (40 %)
+     - 6 ns less 25 ps
+
+In shift and capture every other port has 40 % of the tester's 10 ns as well. The ``scan_out`` ports of
+the slices' chains, 8 to 71, are launched from the falling edge of ``clk`` (Choiseul-CNA test, section Scan),
+and the tester strobes ``scan_out`` no earlier than the second edge after ``scan_en`` rises.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Use
+   * - ``clk``
+     - in, west
+     - 0.8 ns at speed, 10 ns in shift and capture
+     - the core, the slices and the BIST engines, with 25 ps setup and 8 ps hold uncertainty
+   * - ``axi_aclk``
+     - out, north
+     - 1.6 ns (``clk`` divided by two), and ``clk`` itself in shift and capture
+     - the AXI master outside, which must run on this clock
+   * - ``tck``
+     - in, north
+     - 20 ns
+     - the TAP, asynchronous to ``clk``
+
+``axi_aclk`` is forwarded from the branch that clocks the block's AXI registers. Its phase against ``clk``
+depends on which reset is released first, and it stops only while both ``rst_n`` and ``axi_rst_n`` are
+asserted. The block's AXI ports are timed against its arrival at the pin, so the chip must clock the AXI
+master from this pin and not from a divider of its own.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` may be asserted and released at any time, because each enters a
+synchronizer. ``trst_n`` resets the TAP directly and must be released with ``tms`` high, so that the TAP
+stays in Test-Logic-Reset whichever ``tck`` edge meets the release. What each reset clears is given in the
+Choiseul-CNA interface, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - Active
+     - Least length
+   * - ``rst_n``
+     - west
+     - low
+     - 16 ``clk`` cycles
+   * - ``axi_rst_n``
+     - north
+     - low
+     - 16 ``clk`` cycles
+   * - ``trst_n``
+     - north
+     - low
+     - one ``tck`` cycle
+
+Power
+-----
+
+The block has one supply, VDD, and ground, VSS, with no power switching. It is timed at SS (0.63 V,
+100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), and its power and drop are taken at TT. The top's grid has
+M7 straps 0.544 um wide on a 10.8 um pitch, joined to every slice's M6 straps, and M8 and M9 straps 2.0 um
+wide on a 6.48 um pitch over the whole outline, M9 vertical. The supply enters only at the bumps, on M9.
+The block draws 237.7 mW at the workload (run r06), each slice 28.45 mW and the top's own cells 10.1 mW,
+with each regfile at the specification's estimated 2.0 mW. The basis is given in the Choiseul-CNA test,
+section Static drop.
+
+Bumps
+-----
+
+The block takes 33 bumps of 16 um on a 50 um pitch from its south-west corner, VDD and VSS alternating as a
+checkerboard (17 VDD and 16 VSS), so that each rail's nearest own bump is 71 um away. Each bump's pad lands on
+every M9 strap of its own net beneath it, two or three of them. Sign-off feeds each of those straps at points
+2 um apart along the pad, 459 points on VDD and 378 on VSS, which ``scripts/bump_sources.py`` generates into
+``signoff/cna_top.toml`` from the routed top's DEF. Bump centres, in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y
+     - x = 25
+     - x = 75
+     - x = 125
+     - Over
+   * - 525
+     - VDD
+     - VSS
+     - VDD
+     - north band
+   * - 475
+     - VSS
+     - VDD
+     - VSS
+     - slice 7
+   * - 425
+     - VDD
+     - VSS
+     - VDD
+     - slice 6
+   * - 375
+     - VSS
+     - VDD
+     - VSS
+     - slice 5
+   * - 325
+     - VDD
+     - VSS
+     - VDD
+     - slice 5
+   * - 275
+     - VSS
+     - VDD
+     - VSS
+     - slice 4
+   * - 225
+     - VDD
+     - VSS
+     - VDD
+     - slice 3
+   * - 175
+     - VSS
+     - VDD
+     - VSS
+     - slice 2
+   * - 125
+     - VDD
+     - VSS
+     - VDD
+     - channel between slices 1 and 2
+   * - 75
+     - VSS
+     - VDD
+     - VSS
+     - slice 1
+   * - 25
+     - VDD
+     - VSS
+     - VDD
+     - slice 0
+
+Drop budget
+~~~~~~~~~~~
+
+The specification allows 3 % static drop on each rail at 1.25 times the workload's power, counted from the
+bumps. The block's own drop at that power is 1.25 times the sum of the top's and a slice's drop at the
+workload's power, and the chip's supply to the bumps may drop the rest:
+
+    chip's share = 3 % - 1.25 x (top's drop + slice's drop)
+
+At the block's own shares (2.0 % and 0.4 %) the block would take the whole 3 %. The drops of run r06, with
+the regfiles at 2.0 mW, leave the chip a share on each rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top
+     - Slice
+     - Block at 1.25 times
+     - Chip's share
+   * - VDD
+     - 1.510 %
+     - 0.234 %
+     - 2.18 %
+     - 0.82 %
+   * - VSS
+     - 1.519 %
+     - 0.227 %
+     - 2.18 %
+     - 0.82 %
+
+For information, at run r05's drops with the regfiles at the kit's Liberty power (6.94 % and 6.68 % at the
+top, 0.26 % in a slice) the block took 9.0 % on VDD and 8.7 % on VSS and left nothing. The chip's share
+holds only while each regfile draws no more than the estimated 2.0 mW.
+
+Test access
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - In test
+   * - ``test_mode``
+     - 1 in shift and capture, where it clocks the AXI registers from ``clk``, and 0 in functional use and
+       BIST
+   * - ``scan_en``
+     - 1 to shift, free in capture, 0 in functional use and BIST
+   * - ``scan_in``, ``scan_out``
+     - 72 chains at 100 MHz: 0 to 7 the top's own (511 or 512 flops), 8 + 8 *s* + *c* chain *c* of slice *s*
+       (462 or 463 flops)
+   * - ``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``, ``tdo_en``
+     - IEEE 1149.1 TAP, IDCODE 0x1CA0_0001, the memory BIST's request and status
+
+The TAP's IDCODE has a zero manufacturer field, which the chip sets. The chains, their lockup latches and
+their timing, and the BIST's instructions, registers, run length and test sequence are given in the
+Choiseul-CNA test, sections Scan and Memory BIST. Every chain's cells, lockup latches and port
+wiring are listed in Scan chains of cna_top and Scan chains of cna_slice, together with a DEF SCANCHAINS
+description of each level for the chip's test tools.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level into ``build/handoff/cna_top/`` and
+``build/handoff/cna_slice/``, and a manifest of them into ``build/handoff/``. The chip uses the views of
+``cna_top``, and the slice's serve checks inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Content
+     - Rests on the regfile's typical-only model
+   * - GDS
+     - ``cna_top.gds``
+     - the routed layout merged with the kit's cells and the slices' own GDS
+     - no, but the regfile has no layout in the kit. Its 80 instances are empty cells that the chip fills
+       with the regfile's layout, and DRC and LVS treat them as black boxes.
+   * - LEF
+     - ``cna_top.lef``
+     - abstract with the pins and the blocked layers
+     - no
+   * - Liberty
+     - ``cna_top_ss.lib``, ``_tt``, ``_ff``
+     - the routed block's timing view at each corner, from its own parasitics
+     - yes. No port arc passes through a regfile, but the block's timing inside, to and from every
+       regfile, was closed against the regfile's typical view derated by 10 %, an estimate
+   * - netlist with physical cells
+     - ``cna_top_physical.v``
+     - every cell, with taps, fill and decaps, for LVS
+     - no
+   * - netlist without physical cells
+     - ``cna_top.v``
+     - the logic, for simulation and equivalence
+     - no
+   * - SPEF
+     - ``cna_top_ss.spef``, ``_tt``, ``_ff``
+     - the routed block's parasitics at each corner
+     - no
+   * - SDC
+     - ``cna_top_func.sdc``, ``_bist``, ``_shift``, ``_capture``
+     - each mode's constraints with every value resolved on the built clock tree, at the slow corner
+     - no
+   * - manifest
+     - ``manifest.txt``
+     - every view's size and SHA-256 sum, written only once every view is present and every SDC resolved
+     - no
+
+The power and drop figures rest on the regfile's estimated 2.0 mW, and all timing to and from the regfiles
+on its typical view, so they are estimates until the regfile has views of its own at each corner.
+
+Open items
+----------
+
+Every check of the sign-off command passes at both levels, and flat timing across both levels meets setup in
+every mode. The project's own checks on the routed levels (floorplan, chains, shift, equivalence, reset, scan
+wiring, SLVT share, aspect ratio, channels, chain descriptions, the scan select proof, the gate-level BIST and
+flat timing) each print a keyed item, and ``signoff/pending``, which is the reference, lists the items that
+stay open. At run r06 it holds the scan wiring of the top, and flat timing leaves four more items failing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Level
+     - State
+   * - ``scan_wiring/cna_top``
+     - top
+     - 12.91 % of the routed wire (41.6 of 322.4 mm) against 4 %. The 64 scan input feeds run from the north
+       ports down the outline to the slices, 17.8 mm or 5.5 % alone, because no functional wire runs from
+       the north band to one slice. The slice chains' outputs ride the BIST fail wires only as far as the
+       controller's fail registers, which the placer puts mid-die, and the 12.5 mm from there to the ports
+       stays scan wiring. Because the input feeds alone exceed 4 %, no arrangement that keeps 72 independent
+       chains at the boundary meets the target.
+   * - ``flat_timing/cna_top/func_FF``, ``bist_FF``, ``shift_FF``, ``capture_FF``
+     - top with the slices, flat
+     - Hold at FF misses by up to 3.7 ps on header inputs into the steering register (``hdr_data`` to
+       ``u_steer.data_q``), 14 endpoints in ``func`` and ``bist``, 7 in ``shift`` and 11 in ``capture``. The
+       top's own sign-off meets the same paths by +4.4 ps. In the flat run the top's registers arrive 12.2 ps
+       after the slices' registers on average at FF, and every path across the slice boundary meets hold by
+       at least 31.2 ps. Setup meets in every mode (+37.5 ps at SS).

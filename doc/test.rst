@@ -1,0 +1,548 @@
+Choiseul-CNA test
+=================
+
+Choiseul-CNA is tested in production through its 72 scan chains and through a March C- BIST of its 80
+regfile macros, which a tester or a board test starts and reads through the IEEE 1149.1 TAP. Both levels
+passed sign-off whole in run r06, and the figures below come from that run unless another is named beside
+them. The ports and the TAP's state machine are specified in the Choiseul-CNA interface.
+
+Memory BIST
+-----------
+
+Each slice has a BIST engine that runs March C- over its ten macros in parallel at the core clock, and the
+top's BIST controller hands the macros over to the engines and collects their results into an 80-bit fail
+map. The TAP starts a run with a private request register and reads the result through a private status
+register. The behaviour at the ports is specified in the Choiseul-CNA interface, sections Test access port
+and BIST.
+
+TAP instructions
+~~~~~~~~~~~~~~~~
+
+The instruction register is 5 bits and captures ``5'b00001``. Test-Logic-Reset selects ``IDCODE`` and
+clears the request. Codes not listed select ``BYPASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+     - Length
+   * - ``IDCODE``
+     - 5'b00001
+     - identification, reads 0x1CA0_0001
+     - 32
+   * - ``BIST_CTRL``
+     - 5'b01000
+     - BIST request
+     - 1
+   * - ``BIST_STATUS``
+     - 5'b01001
+     - BIST status and fail map, read only
+     - 82
+   * - ``BYPASS``
+     - 5'b11111
+     - bypass, captures 0
+     - 1
+
+Private registers
+~~~~~~~~~~~~~~~~~
+
+Data registers shift least significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Field
+     - Function
+   * - ``BIST_CTRL``
+     - 0
+     - request
+     - Update-DR loads it and Capture-DR reads it back. A rise starts a run, and a fall during a run
+       aborts it.
+   * - ``BIST_STATUS``
+     - 0
+     - done
+     - the controller's done, through a two-stage synchronizer on ``tck``, read as set only from the
+       ``tck`` edge at which the fail map becomes readable
+   * -
+     - 1
+     - running
+     - the controller's running, through the same synchronizer
+   * -
+     - 81:2
+     - fail map
+     - bit 2 + 10 *s* + *m* for macro *m* of slice *s*, reading zero from the start of a run, or a TAP
+       reset, until done is seen on ``tck``
+
+Done and the fail map become readable together, one ``tck`` edge after done has passed the synchronizer, so
+every read that shows done also shows the whole fail map.
+
+Within a slice, macro *m* is bank *b* of path-word column *c* for *m* = 4 *b* + *c*, and the coalescer
+banks are 8 and 9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - *m*
+     - Instance in ``u_slice_``\ *s*
+     - *m*
+     - Instance in ``u_slice_``\ *s*
+   * - 0
+     - ``u_word_c0_b0``
+     - 5
+     - ``u_word_c1_b1``
+   * - 1
+     - ``u_word_c1_b0``
+     - 6
+     - ``u_word_c2_b1``
+   * - 2
+     - ``u_word_c2_b0``
+     - 7
+     - ``u_word_c3_b1``
+   * - 3
+     - ``u_word_c3_b0``
+     - 8
+     - ``u_coal_b0``
+   * - 4
+     - ``u_word_c0_b1``
+     - 9
+     - ``u_coal_b1``
+
+Run length
+~~~~~~~~~~
+
+Counts are in ``clk`` cycles at 0.8 ns. The first two rows were measured in the gate-level runs below and
+are the same in every slice and every run, and the third follows from the controller's registers. A run
+starts at the edge at which steering stops, and the bench asserts the 805 cycles from there to done that the
+Choiseul-CNA interface, section BIST, specifies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Made of
+   * - request's Update-DR to ``bist_run`` at the slices
+     - 21
+     - the two-stage synchronizer on ``clk`` (one cycle more or less with the phase of ``tck``), the
+       controller's start and its 16-cycle drain, and the feed register at the slice
+   * - ``bist_run`` to ``bist_done`` at the slices
+     - 785
+     - 1 to start, 6 without a header before the engine takes the macros, 6 march elements of 128 rows and
+       one idle cycle each (774), 4 to finish
+   * - ``bist_done`` at the slices to done in the controller
+     - 2
+     - the controller's register of all eight slices' done, then its done register
+   * - request's Update-DR to done in the controller
+     - 808
+     - 3 to the start (the synchronizer and the controller's state register), then 805, in all 646.4 ns
+
+A Capture-DR of ``BIST_STATUS`` reads done from the fourth ``tck`` rising edge after done is set in the
+controller, because two edges pass the synchronizer and one more makes the fail map readable. Headers that
+arrive while steering is stopped are dropped and counted in ``DROP_COUNT``, and every valid flag is cleared
+at the end, so a run loses the connection state.
+
+Test sequence
+~~~~~~~~~~~~~
+
+A tester or a board test runs BIST with ``clk`` at its functional 1.25 GHz, ``test_mode`` and ``scan_en``
+low, and both resets released for at least 16 ``clk`` cycles:
+
+#. Reset the TAP with ``trst_n`` low for one ``tck`` cycle, or with five ``tck`` cycles of ``tms`` high, and
+   go to Run-Test/Idle.
+#. Optionally, shift ``IDCODE`` (5'b00001) into the instruction register and read 32 bits, which must be
+   0x1CA0_0001.
+#. Shift ``BIST_CTRL`` (5'b01000) into the instruction register, then a 1 through the 1-bit data register.
+   The request rises at the rising ``tck`` edge that leaves Update-DR.
+#. Stay in Run-Test/Idle until at least 809 ``clk`` cycles and then four ``tck`` cycles have passed. With a
+   20 ns ``tck`` and a 0.8 ns ``clk``, 40 ``tck`` cycles are enough.
+#. Shift ``BIST_STATUS`` (5'b01001) into the instruction register and read 82 bits, shifting in zeros. If
+   done (bit 0) is 0, wait and read again. The run passes if done is 1 and bits 81:2 are all zero. Each
+   bit set names a failing macro by the tables above.
+#. Shift ``BIST_CTRL`` again and write 0. Done clears, and the fail map holds until the next start or TAP
+   reset.
+
+A core reset during a run ends it without a result, and neither a core reset nor a TAP reset starts one.
+The AXI register ``STATUS`` shows running, done and failed as well.
+
+Runs
+~~~~
+
+``make bist-gatesim`` runs the bench's ``bist`` and ``bist_fail`` tests, with the plusargs that the design
+file lists, on the top's routed netlist of run r06 with the slice's routed netlist of the same run in place
+of the RTL slice, so all eight slices and all 80 macros are gate-level at once. Both netlists are
+``final.v`` with their physical cells. The kit's cell models stand for every cell, the regfile's simulation
+model for each macro, and the bench drives ``clk`` at 0.8 ns. The simulation has no delays. The logs are
+written to ``build/bist_gatesim/``, and an observer on the TAP pins prints what each scan carried, as a
+tester would read it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Tests
+     - Result
+   * - ``make bist-gatesim``
+     - both levels' routed netlists together, gate-level
+     - ``bist``, ``bist_fail``
+     - both pass
+   * - ``make bist-gatesim-bad``
+     - the same, with ``u_slice_3.u_word_c2_b1`` made to fail in the ``bist`` run
+     - ``bist``
+     - fails as it must, with fail map bit 36 and ``STATUS`` 6
+   * - sign-off gatesim check
+     - each level's synthesized and routed netlist with the rest as RTL, from four start states
+     - all twelve bench runs
+     - every run passes at both levels
+   * - sign-off bench check
+     - RTL
+     - all twelve bench runs
+     - pass at both levels
+
+The project's check ``bist_gatesim/cna_top`` gives the three gate-level runs as one item, and passes.
+
+The ``bist`` run sends a header every cycle to every slice across the start and the end of two runs, and
+reads ``IDCODE``, ``BYPASS`` and an unlisted code first. Its log::
+
+    tap: IDCODE 1ca00001
+    tap: BIST_CTRL request 1, read back 0, at clk cycle 6314
+    slices: bist_run rises at clk cycle 6335, 21 cycles after the request's Update-DR
+    slices: bist_done in all eight at clk cycle 7120, 785 cycles after bist_run; each slice's: 785 785 785 785 785 785 785 785
+    tap: BIST_STATUS done 0 running 1 fail map 00000000000000000000, captured at clk cycle 6664
+    tap: BIST_STATUS done 1 running 0 fail map 00000000000000000000, captured at clk cycle 9114
+    run bist: 6712 echoes notified and 261 flush notifications in all; since the last core reset 12497 headers processed, 1610 dropped, 6973 notifications taken; 0 errors
+    BENCH PASS
+
+The ``bist_fail`` run makes twelve macros read bit 5 as one, so that every slice and every macro position
+fails at least once, and checks the map on two runs, after the request falls and after a TAP reset. The
+fail map of the first run, read through the TAP::
+
+    fakeregfile_128x64: cna_tb.dut.u_slice_0.u_word_c0_b0.u_macro reads bit 5 stuck at one
+    ...
+    tap: BIST_STATUS done 1 running 0 fail map 20040882100200440901, captured at clk cycle 3664
+    tap: fail map bit 0: u_slice_0.u_word_c0_b0
+    tap: fail map bit 8: u_slice_0.u_coal_b0
+    tap: fail map bit 11: u_slice_1.u_word_c1_b0
+    tap: fail map bit 18: u_slice_1.u_coal_b0
+    tap: fail map bit 22: u_slice_2.u_word_c2_b0
+    tap: fail map bit 33: u_slice_3.u_word_c3_b0
+    tap: fail map bit 44: u_slice_4.u_word_c0_b1
+    tap: fail map bit 49: u_slice_4.u_coal_b1
+    tap: fail map bit 55: u_slice_5.u_word_c1_b1
+    tap: fail map bit 59: u_slice_5.u_coal_b1
+    tap: fail map bit 66: u_slice_6.u_word_c2_b1
+    tap: fail map bit 77: u_slice_7.u_word_c3_b1
+    ...
+    run bist_fail: 64 echoes notified and 0 flush notifications in all; since the last core reset 301 headers processed, 0 dropped, 64 notifications taken; 0 errors
+    BENCH PASS
+
+Because the simulation has no delays, the run at 1.25 GHz rests on the timing of the ``bist`` mode, which
+the sign-off command times at SS and FF with every path from the engines to the macros and back. Its worst
+setup slack at SS is +37.5 ps in the slice and +22.6 ps in the top, and its worst hold slack at FF +14.8 ps in
+the slice and +4.4 ps in the top. Each of these paths is shared with the ``func`` mode.
+
+Flat timing of run r06 (``make flat-timing``, the top's routed netlist with all eight copies of the slice's)
+gives the ``bist`` mode +37.5 ps of setup slack at SS and -3.7 ps of hold slack at FF. The 14 hold misses, of
+at most 3.7 ps, are all header inputs into the steering register (``hdr_data`` to ``u_steer.data_q``), none of
+them a BIST path, and every path across the slice boundary meets hold by at least 31.2 ps.
+
+Scan
+----
+
+Each level has eight chains of its own, and the top passes the scan ports 8 to 71 to the slices' chains, so
+the block has 72 chains at its boundary. Chain *c* of slice *s* is on ``scan_in`` and ``scan_out``
+8 + 8 *s* + *c*. The chains shift at 100 MHz (``clk`` at 10 ns) with ``test_mode`` high, which clocks the
+AXI registers from ``clk``. The TAP, the reset synchronizers and the clock divider are not scanned. Every
+chain, its cells in order, its lockup latches and the nets that join it to its ports are listed in Scan
+chains of cna_top and Scan chains of cna_slice. ``make chain-description`` writes both from the routed
+levels, and CI fails where a routed level's chains differ from them (item ``chain_description``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Flops
+     - Lockup latches
+   * - top, 8
+     - 0 to 7
+     - 511 or 512 (4,093 in all)
+     - one, in chain 7
+   * - slice, 8 in each of 8 slices
+     - 8 to 71
+     - 462 or 463 (chains 3 and 7 of each slice 463, 3,698 a slice)
+     - one at the end of every chain
+
+Slice chains at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice chain's data enters at its ``scan_in`` port, passes an AND gate with ``scan_en`` beside the port and
+runs down a feed of its own to the slice's ``scan_in[``\ *c*\ ``]`` pin. It leaves the slice at
+``scan_out[``\ *c*\ ``]``, which stands beside the slice's ``bist_fail[``\ *c*\ ``]`` pin, and rides fail wire *c*
+toward the BIST controller. In shift the feed register at the slice's north edge passes the scan data onto
+the wire in place of fail bit *c* (``rtl/cna_feed.sv``). The select is built from kit cells
+(``rtl/cna_scan_select.sv``), so that case analysis on ``scan_en`` cuts the unselected input in every mode.
+Beside the BIST controller's fail registers an AND gate with ``scan_en`` takes the wire to the ``scan_out``
+port. Fail bits 8 and 9 carry nothing in shift. Both sets of AND gates stand in the RTL (``rtl/cna_top.sv``)
+and hold the feeds low at speed. The top's nets and gates on each of these paths are listed in Scan chains
+of cna_top, section Slice chain wiring.
+
+Each slice's fail registers in the feed drive the same fail wire as the slice's scan data, but no value of
+theirs reaches ``scan_out`` 8 to 71, because the port is ``scan_en`` AND (``scan_en`` ? scan data : fail
+bit). The constraints declare those paths false, and ``make scan-select-proof`` proves the claim on the RTL
+of the feed (item ``scan_select_proof/cna_top``). Its bad case swaps the select and must fail.
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+A ``DLLx1`` latch stands wherever a chain crosses between the ``clk`` branch and the AXI registers'
+branch, and at the end of every slice chain, where it crosses to the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Latch
+     - Where
+   * - top chain 7, from the ``clk`` branch to the AXI registers' branch
+     - ``scan_lockup_1``
+     - after element 382, before 130 AXI registers clocked through ``u_clocks.u_axi_clk_mux``
+   * - slice chain *c* to the top's ``scan_out``
+     - ``scan_lockup_``\ *c + 1* in each slice
+     - after the chain's last flop, before ``scan_out[``\ *c*\ ``]`` of the slice
+
+Because each slice chain ends in a latch that opens on the falling edge, the top's ``scan_out`` 8 to 71
+are launched from the falling edge of ``clk``, and the constraints count their budget from it.
+
+Shift runs
+~~~~~~~~~~
+
+The scan shift check (``make slice-shift``, ``make top-shift``) traces every chain in the routed netlist,
+then shifts a distinct pseudo-random sequence through every chain with ``scan_en`` held high and compares
+each bit at ``scan_out`` against the traced length and inversion. At the top the slices are their own
+routed netlists, so all 72 chains shift through both levels, over the fail-wire selects. Every chain passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains shifted
+     - Cycles
+     - Bits compared
+     - Item
+   * - slice
+     - 8
+     - 591
+     - 1,030
+     - ``scan_shift/cna_slice``
+   * - top with eight slices
+     - 72
+     - 640
+     - 12,403
+     - ``scan_shift/cna_top``
+
+::
+
+    chain7 scan_in[7] -> scan_out[7]: 512 flops, 1 lockups, true
+    feeds through blocks: 64 of 64 straight
+    SCAN CHAINS PASS: cna_top, 8 chains, lengths 511 to 512
+    scan shift: 72 channels, 640 cycles, scan_en held high
+    SCAN SHIFT PASS: 72 channels, 12403 bits compared
+
+The shift simulation has no delays, so it shows the chains' order, length and inversion only. Hold in
+shift, across the lockup latches and across the slice boundary, rests on the timing runs.
+
+Shift and capture timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack in each test mode in ps, from the sign-off command at each level and from flat timing across
+both levels. At each level the two modes share their worst paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Modes
+     - Setup, SS
+     - Setup, FF
+     - Hold, SS
+     - Hold, FF
+   * - slice
+     - shift, capture
+     - +4,827.7
+     - +4,903.1
+     - +30.0
+     - +9.5
+   * - top
+     - shift, capture
+     - +530.5
+     - +669.6
+     - +18.2
+     - +7.1
+   * - flat, both levels
+     - shift
+     - +530.5
+     - +669.6
+     - +3.6
+     - -3.4 (7 endpoints)
+   * - flat, both levels
+     - capture
+     - +530.5
+     - +669.6
+     - +3.4
+     - -3.5 (11 endpoints)
+
+The slice's worst hold paths are shift paths into ``SI`` pins, ``u_control.address_time[1]`` to
+``u_coalescer.prep_fallback[0]/SI`` at SS and ``scan_in[2]`` to ``u_picker.pick_load[2][6]/SI`` at FF. At the
+top the worst hold path at SS is a shift path as well (``u_config_pipe.stage_q[172]`` to ``stage_q[159]/SI``),
+and at FF it is the header input ``hdr_data[19]``, which the test modes time too. In flat timing the same
+header inputs are the only paths that miss hold at FF, and no scan path misses. The top's worst setup path
+at SS is not a scan path but BIST done from the controller into the TAP's synchronizer on ``tck``, and at FF
+the worst setup-side check is the recovery of ``trst_n`` into the TAP.
+
+Scan wiring
+~~~~~~~~~~~
+
+Scan wiring is the routed wire that carries scan data, as the Choiseul-CNA design plan, section Test,
+defines it. A functional wire that also carries scan data in shift, such as a fail wire, counts as
+functional, and the ``scan_en`` and ``test_mode`` trees are reported beside the share and not counted in it.
+The target is under 4 % of each level's routed wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Scan wiring
+     - Share
+     - ``scan_en`` tree, not counted
+     - Item
+   * - slice
+     - 1,361 of 100,960 um
+     - 1.35 %
+     - 3.48 %
+     - ``scan_wiring/cna_slice``, passes
+   * - top
+     - 41,623 of 322,361 um
+     - 12.91 %
+     - 2.98 %
+     - ``scan_wiring/cna_top``, fails, on the pending list
+
+The top's 64 input feeds run from the north ports down the outline to the slices, 17.8 mm or 5.5 % alone,
+because no functional wire runs from the north band to one slice. The slice chains' outputs ride the fail
+wires only as far as the controller's fail registers, which the placer puts mid-die, and the 12.5 mm from
+there to the ports stays scan wiring.
+
+Static drop
+-----------
+
+The specification allows 3 % drop on each rail at 1.25 times the workload's power. A static drop grows in
+proportion to the power, so that is 2.4 % at the workload's power, and because the drops of the two levels
+add, it is shared as 2.0 % for the top's grid and 0.4 % inside a slice. Sign-off analyses each level at the
+workload's power against its own share.
+
+Power basis
+~~~~~~~~~~~
+
+The workload is the bench's ``workload`` run with seed 1, which sends one header every cycle, every one
+marked, in bursts to one slice that turn through all eight, for 3,842 ns at 0.8 ns. Sign-off takes its
+activity from a run without delays and its power at TT (0.7 V, 25 C) in the ``func`` mode. Each regfile
+counts at the specification's estimated 2.0 mW. The kit's Liberty view of the regfile carries power groups
+that gave 8.86 mW each on this workload in run r05, so sign-off reads a copy of that view without them
+(``make regfile-view``), with the kit's timing and pins, and the 2.0 mW is counted as the macro's own power.
+The figures at the kit's power are kept beside, for information.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power at the workload, mW
+     - Regfiles at 2.0 mW (r06)
+     - Regfiles at the kit's Liberty power (r05, for information)
+   * - a slice's own cells
+     - 8.4
+     - 8.3
+   * - a slice's ten regfiles
+     - 20.0
+     - 88.6
+   * - a slice
+     - 28.5
+     - 96.9
+   * - the top's own cells
+     - 10.1
+     - 10.2
+   * - the block
+     - 237.7
+     - 785.4
+   * - the block at 1.25 times
+     - 297.1
+     - 981.8
+
+The top's run counts each slice with the 28.45 mW of the slice's own run.
+
+Supply feed
+~~~~~~~~~~~
+
+A slice is fed at its M6 power pins, 30 shapes of each net, as ideal supplies. The top is fed only at its
+bumps: 16 um bumps on a 50 um pitch from the die's corner, VDD and VSS alternating as a checkerboard (17
+VDD and 16 VSS). A bump's pad joins every M9 stripe of its own net that lies under it, so sign-off feeds
+each of those stripes at points 2 um apart along the pad, 459 points on VDD and 378 on VSS. The points in
+``signoff/cna_top.toml`` are generated by ``scripts/bump_sources.py`` from the routed top's DEF, and the
+bump map is given in the Choiseul-CNA integration, section Bumps.
+
+Drop
+~~~~
+
+The sign-off command's static drop at the workload's power, with the regfiles at 2.0 mW, and beside it, for
+information, run r05's drop with the regfiles at the kit's Liberty power (each slice at 96.9 mW, the block at
+785 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Budget
+     - Drop (r06)
+     - Worst at (r06)
+     - At the kit's regfile power (r05)
+   * - slice
+     - VDD
+     - 0.4 %
+     - 0.234 % (1.64 mV)
+     - ``clkbuf_leaf_70_clk`` (58.698, 42.930)
+     - 0.26 %
+   * - slice
+     - VSS
+     - 0.4 %
+     - 0.227 % (1.59 mV)
+     - ``clkbuf_leaf_70_clk`` (58.698, 43.200)
+     - 0.26 %
+   * - top
+     - VDD
+     - 2.0 %
+     - 1.510 % (10.6 mV)
+     - inside ``u_slice_0`` (65.448, 28.697)
+     - 6.94 %
+   * - top
+     - VSS
+     - 2.0 %
+     - 1.519 % (10.6 mV)
+     - inside ``u_slice_0`` (65.448, 28.269)
+     - 6.68 %
+
+Both levels pass their shares.
+
+.. image:: img/cna_slice_drop.png
+   :width: 480
+
+The slice's static drop at the workload's power in run r06, fed at its M6 pins, VDD on the left and VSS on
+the right. The scale runs from no drop (blue) to the slice's share of 0.4 % (red).
+
+.. image:: img/cna_top_drop.png
+   :width: 240
+
+The top's static drop at the workload's power in run r06, fed at the bumps, VDD on the left and VSS on the
+right. The scale runs from no drop (blue) to the top's share of 2.0 % (red).
