@@ -50,3 +50,15 @@ $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1))_$(2).lib: $(call handoff_deps,$(1))
 $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1))_$(2).spef: $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1))_$(2).lib ;
 endef
 $(foreach l,$(LEVELS),$(eval $(call handoff_rules,$(l)))$(foreach c,$(CORNERS),$(eval $(call handoff_corner_rules,$(l),$(c)))))
+
+# the manifest's own cases: a whole folder passes, an SDC that still sources or reads a variable fails, and
+# so does an empty view
+HANDOFF_CASES := good:0 unresolved:1 empty:1
+.PHONY: handoff-cases
+handoff-cases:
+	@mkdir -p $(BUILD_DIR)/handoff-cases
+	@for entry in $(HANDOFF_CASES); do \
+	  python3 scripts/handoff_manifest.py --root tests/cases/handoff/$${entry%:*} \
+	    --out $(BUILD_DIR)/handoff-cases/$${entry%:*}.txt block.lef block_func.sdc > /dev/null; status=$$?; \
+	  echo "$${entry%:*}: exit $$status, expected $${entry#*:}"; test $$status -eq $${entry#*:} || exit 1; \
+	done

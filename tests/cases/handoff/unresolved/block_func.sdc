@@ -1,0 +1,2 @@
+source ports.sdc
+set_input_delay $hdr_in -clock clk [get_ports {hdr_valid}]
