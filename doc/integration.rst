@@ -6,8 +6,11 @@ the NIC. Parsed headers enter on its west edge, echoes for the ACK generator and
 transmit scheduler leave on its east edge, and register access, test and the TAP are on its north edge. The
 block contains eight hardened ``cna_slice`` blocks and 80 ``fakeregfile_128x64`` macros. Its ports,
 formats, registers and resets are specified in the Choiseul-CNA interface. Both levels passed the sign-off
-command whole in run r06 (``SIGNOFF PASS``, 28 checks at the slice and 29 at the top), and the items still
-open are listed at the end.
+command whole in run r07 with the release bars applied, and the items still open are listed at the end. The
+verdicts of that run::
+
+    SIGNOFF PASS cna_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cna_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Outline and pins
 ----------------
@@ -16,7 +19,7 @@ The block is a rectangle of 138.024 x 538.920 um (74,384 um\ :sup:`2`, 3.90:1). 
 column at a 64.8 um pitch, slice 0 at the south edge, each 120.528 x 56.16 um (208 rows) with 8.64 um
 channels between them, a 5.184 um strip to their west and a 12.312 um strip to their east. The north band
 above slice 7 is 29.16 um high. Pins stand on the block's boundary, on M4 and M6 on the west and east edges
-and on M5 and M7 on the north edge, and the south edge has none. Positions below are those of the run r06
+and on M5 and M7 on the north edge, and the south edge has none. Positions below are those of the run r07
 layout, measured from the block's south-west corner. The hand-off LEF gives every pin's shape.
 
 .. list-table::
@@ -59,13 +62,13 @@ Ports and budgets
 
 The ports are listed and specified in the Choiseul-CNA interface, section Top-level ports. The chip must meet
 the budgets below outside the block, and the block meets its own part inside. Budgets on ``clk`` count from
-the mean clock arrival of the block's registers on port paths, which is 303.2 ps at SS, 226.1 ps at TT and
-183.4 ps at FF after the ``clk`` pin (run r06), so the chip's registers on these paths should be clocked at
+the mean clock arrival of the block's registers on port paths, which is 300.3 ps at SS, 223.9 ps at TT and
+181.6 ps at FF after the ``clk`` pin (run r07), so the chip's registers on these paths should be clocked at
 that latency. The AXI ports count from ``axi_aclk`` at its pin. Every input is assumed driven by a
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF. The minimum delays outside are 0, so the chip's data
 may change from the reference edge on, and the block's own sign-off meets hold against that. Flat timing of
-run r06, with every slice's own netlist in place, misses it by up to 3.7 ps at FF on the header inputs (Open
-items). The functional interfaces' figures are those at speed.
+run r07, with every slice's own netlist in place, meets it as well, by +3.7 ps at FF on the header inputs.
+The functional interfaces' figures are those at speed.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +181,7 @@ The block has one supply, VDD, and ground, VSS, with no power switching. It is t
 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), and its power and drop are taken at TT. The top's grid has
 M7 straps 0.544 um wide on a 10.8 um pitch, joined to every slice's M6 straps, and M8 and M9 straps 2.0 um
 wide on a 6.48 um pitch over the whole outline, M9 vertical. The supply enters only at the bumps, on M9.
-The block draws 237.7 mW at the workload (run r06), each slice 28.45 mW and the top's own cells 10.1 mW,
+The block draws 237.7 mW at the workload (run r07), each slice 28.45 mW and the top's own cells 10.1 mW,
 with each regfile at the specification's estimated 2.0 mW. The basis is given in the Choiseul-CNA test,
 section Static drop.
 
@@ -264,7 +267,7 @@ workload's power, and the chip's supply to the bumps may drop the rest:
 
     chip's share = 3 % - 1.25 x (top's drop + slice's drop)
 
-At the block's own shares (2.0 % and 0.4 %) the block would take the whole 3 %. The drops of run r06, with
+At the block's own shares (2.0 % and 0.4 %) the block would take the whole 3 %. The drops of run r07, with
 the regfiles at 2.0 mW, leave the chip a share on each rail:
 
 .. list-table::
@@ -319,8 +322,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level into ``build/handoff/cna_top/`` and
-``build/handoff/cna_slice/``, and a manifest of them into ``build/handoff/``. The chip uses the views of
-``cna_top``, and the slice's serve checks inside the block.
+``build/handoff/cna_slice/``, and a manifest of them into ``build/handoff/``. In run r07 the manifest lists
+28 files, 14 for each level. The chip uses the views of ``cna_top``, and the slice's serve checks inside the
+block.
 
 .. list-table::
    :header-rows: 1
@@ -370,11 +374,11 @@ on its typical view, so they are estimates until the regfile has views of its ow
 Open items
 ----------
 
-Every check of the sign-off command passes at both levels, and flat timing across both levels meets setup in
-every mode. The project's own checks on the routed levels (floorplan, chains, shift, equivalence, reset, scan
-wiring, SLVT share, aspect ratio, channels, chain descriptions, the scan select proof, the gate-level BIST and
-flat timing) each print a keyed item, and ``signoff/pending``, which is the reference, lists the items that
-stay open. At run r06 it holds the scan wiring of the top, and flat timing leaves four more items failing:
+Every check of the sign-off command passes at both levels, and flat timing across both levels meets setup and
+hold in every mode. The project's own checks on the routed levels (floorplan, chains, shift, equivalence,
+reset, scan wiring, SLVT share, aspect ratio, channels, chain descriptions, the scan select proof, the
+gate-level BIST and flat timing) each print a keyed item, and ``signoff/pending``, which is the reference,
+lists the items that stay open. At run r07 it holds the scan wiring of the top alone:
 
 .. list-table::
    :header-rows: 1
@@ -384,16 +388,19 @@ stay open. At run r06 it holds the scan wiring of the top, and flat timing leave
      - State
    * - ``scan_wiring/cna_top``
      - top
-     - 12.91 % of the routed wire (41.6 of 322.4 mm) against 4 %. The 64 scan input feeds run from the north
+     - 12.93 % of the routed wire (41.7 of 322.7 mm) against 4 %. The 64 scan input feeds run from the north
        ports down the outline to the slices, 17.8 mm or 5.5 % alone, because no functional wire runs from
        the north band to one slice. The slice chains' outputs ride the BIST fail wires only as far as the
        controller's fail registers, which the placer puts mid-die, and the 12.5 mm from there to the ports
        stays scan wiring. Because the input feeds alone exceed 4 %, no arrangement that keeps 72 independent
        chains at the boundary meets the target.
-   * - ``flat_timing/cna_top/func_FF``, ``bist_FF``, ``shift_FF``, ``capture_FF``
-     - top with the slices, flat
-     - Hold at FF misses by up to 3.7 ps on header inputs into the steering register (``hdr_data`` to
-       ``u_steer.data_q``), 14 endpoints in ``func`` and ``bist``, 7 in ``shift`` and 11 in ``capture``. The
-       top's own sign-off meets the same paths by +4.4 ps. In the flat run the top's registers arrive 12.2 ps
-       after the slices' registers on average at FF, and every path across the slice boundary meets hold by
-       at least 31.2 ps. Setup meets in every mode (+37.5 ps at SS).
+
+The flat timing items of run r06, hold misses of up to 3.7 ps at FF on the header inputs into the steering
+register, are gone in run r07. The top's flow now keeps 20 ps of hold margin, which adds 32 um\ :sup:`2` of
+hold buffers, and flat timing meets hold at FF by +3.7 ps in ``shift`` and +3.9 ps in the other modes. Every
+path across the slice boundary meets hold by at least 31.4 ps, and setup meets in every mode (+37.5 ps at SS).
+
+The item ``chain_description/cna_top`` failed in run r07, because the run's sources held Scan chains of
+cna_top as written from the run r06 layout, whose port wiring of chain 0 names ``net11412`` where the r07
+layout has ``net11831``. The description now committed was written again from the top with the 20 ps hold
+margin, and it matches the r07 layout in all 73 stubs.

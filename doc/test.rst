@@ -3,8 +3,9 @@ Choiseul-CNA test
 
 Choiseul-CNA is tested in production through its 72 scan chains and through a March C- BIST of its 80
 regfile macros, which a tester or a board test starts and reads through the IEEE 1149.1 TAP. Both levels
-passed sign-off whole in run r06, and the figures below come from that run unless another is named beside
-them. The ports and the TAP's state machine are specified in the Choiseul-CNA interface.
+passed sign-off whole, with the release bars, in run r07, and the figures below come from that run unless
+another is named beside them. The ports and the TAP's state machine are specified in the Choiseul-CNA
+interface.
 
 Memory BIST
 -----------
@@ -172,7 +173,7 @@ Runs
 ~~~~
 
 ``make bist-gatesim`` runs the bench's ``bist`` and ``bist_fail`` tests, with the plusargs that the design
-file lists, on the top's routed netlist of run r06 with the slice's routed netlist of the same run in place
+file lists, on the top's routed netlist of run r07 with the slice's routed netlist of the same run in place
 of the RTL slice, so all eight slices and all 80 macros are gate-level at once. Both netlists are
 ``final.v`` with their physical cells. The kit's cell models stand for every cell, the regfile's simulation
 model for each macro, and the bench drives ``clk`` at 0.8 ns. The simulation has no delays. The logs are
@@ -242,13 +243,14 @@ fail map of the first run, read through the TAP::
 
 Because the simulation has no delays, the run at 1.25 GHz rests on the timing of the ``bist`` mode, which
 the sign-off command times at SS and FF with every path from the engines to the macros and back. Its worst
-setup slack at SS is +37.5 ps in the slice and +22.6 ps in the top, and its worst hold slack at FF +14.8 ps in
-the slice and +4.4 ps in the top. Each of these paths is shared with the ``func`` mode.
+setup slack at SS is +37.5 ps in the slice and +18.0 ps in the top, and its worst hold slack at FF +14.8 ps in
+the slice and +11.8 ps in the top. Each of these paths is shared with the ``func`` mode.
 
-Flat timing of run r06 (``make flat-timing``, the top's routed netlist with all eight copies of the slice's)
-gives the ``bist`` mode +37.5 ps of setup slack at SS and -3.7 ps of hold slack at FF. The 14 hold misses, of
-at most 3.7 ps, are all header inputs into the steering register (``hdr_data`` to ``u_steer.data_q``), none of
-them a BIST path, and every path across the slice boundary meets hold by at least 31.2 ps.
+Flat timing of run r07 (``make flat-timing``, the top's routed netlist with all eight copies of the slice's)
+gives the ``bist`` mode +37.5 ps of setup slack at SS and +3.9 ps of hold slack at FF. Its worst hold paths at
+FF are header inputs into the steering register (``hdr_data`` to ``u_steer.data_q``), none of them a BIST
+path, and every path across the slice boundary meets hold by at least 31.4 ps. The hold misses of run r06 on
+these inputs, of up to 3.7 ps, are gone.
 
 Scan
 ----
@@ -379,30 +381,30 @@ both levels. At each level the two modes share their worst paths.
      - +9.5
    * - top
      - shift, capture
-     - +530.5
-     - +669.6
-     - +18.2
-     - +7.1
+     - +519.6
+     - +661.4
+     - +30.2
+     - +13.4
    * - flat, both levels
      - shift
-     - +530.5
-     - +669.6
-     - +3.6
-     - -3.4 (7 endpoints)
+     - +519.6
+     - +661.4
+     - +13.0
+     - +3.7
    * - flat, both levels
      - capture
-     - +530.5
-     - +669.6
-     - +3.4
-     - -3.5 (11 endpoints)
+     - +519.6
+     - +661.4
+     - +12.4
+     - +3.9
 
 The slice's worst hold paths are shift paths into ``SI`` pins, ``u_control.address_time[1]`` to
 ``u_coalescer.prep_fallback[0]/SI`` at SS and ``scan_in[2]`` to ``u_picker.pick_load[2][6]/SI`` at FF. At the
-top the worst hold path at SS is a shift path as well (``u_config_pipe.stage_q[172]`` to ``stage_q[159]/SI``),
-and at FF it is the header input ``hdr_data[19]``, which the test modes time too. In flat timing the same
-header inputs are the only paths that miss hold at FF, and no scan path misses. The top's worst setup path
-at SS is not a scan path but BIST done from the controller into the TAP's synchronizer on ``tck``, and at FF
-the worst setup-side check is the recovery of ``trst_n`` into the TAP.
+top the worst hold paths are port inputs, which the test modes time too: ``ntf_ready`` into
+``u_ntf_merge.u_out_skid.head_data_q[99]`` at SS and the header input ``hdr_data[37]`` at FF. Flat timing
+finds the same worst paths and meets hold in both modes at both corners, and no scan path is among its ten
+worst. The top's worst setup path at SS is not a scan path but BIST done from the controller into the TAP's
+synchronizer on ``tck``, and at FF the worst setup-side check is the recovery of ``trst_n`` into the TAP.
 
 Scan wiring
 ~~~~~~~~~~~
@@ -426,9 +428,9 @@ The target is under 4 % of each level's routed wire.
      - 3.48 %
      - ``scan_wiring/cna_slice``, passes
    * - top
-     - 41,623 of 322,361 um
-     - 12.91 %
-     - 2.98 %
+     - 41,736 of 322,709 um
+     - 12.93 %
+     - 2.97 %
      - ``scan_wiring/cna_top``, fails, on the pending list
 
 The top's 64 input feeds run from the north ports down the outline to the slices, 17.8 mm or 5.5 % alone,
@@ -459,7 +461,7 @@ The figures at the kit's power are kept beside, for information.
    :header-rows: 1
 
    * - Power at the workload, mW
-     - Regfiles at 2.0 mW (r06)
+     - Regfiles at 2.0 mW (r07)
      - Regfiles at the kit's Liberty power (r05, for information)
    * - a slice's own cells
      - 8.4
@@ -477,7 +479,7 @@ The figures at the kit's power are kept beside, for information.
      - 237.7
      - 785.4
    * - the block at 1.25 times
-     - 297.1
+     - 297.2
      - 981.8
 
 The top's run counts each slice with the 28.45 mW of the slice's own run.
@@ -505,8 +507,8 @@ information, run r05's drop with the regfiles at the kit's Liberty power (each s
    * - Level
      - Rail
      - Budget
-     - Drop (r06)
-     - Worst at (r06)
+     - Drop (r07)
+     - Worst at (r07)
      - At the kit's regfile power (r05)
    * - slice
      - VDD

@@ -138,3 +138,23 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      - 0
      - 77.9 % with slices
      - `r06 <r06_closure.rst>`_
+   * - r07
+     - slice
+     - release run from a clean checkout, passed
+     - +37.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 61.4 % placed, 78.8 % with macros
+     - `r07 <r07_release.rst>`_
+   * - r07
+     - top
+     - release run from a clean checkout, passed; scan wiring listed
+     - +18.0
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 77.9 % with slices
+     - `r07 <r07_release.rst>`_
