@@ -25,8 +25,8 @@ SUBMAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # $(call log_item,CHECK,LEVEL,STATUS,LOG,PASS,FAIL): the item CHECK/DESIGN from the exit status and the
 # log's verdict, which also gives the recipe's status; each check first removes its last item
-item_file = $(ITEMS_DIR)/$(1).$(DESIGN_$(2)).items
-log_item = python3 scripts/log_item.py --key $(1)/$(DESIGN_$(2)) --status $(3) --log $(strip $(4)) \
+item_file = $(ITEMS_DIR)/$(1).$(ITEM_$(2)).items
+log_item = python3 scripts/log_item.py --key $(1)/$(ITEM_$(2)) --status $(3) --log $(strip $(4)) \
   --pass '$(strip $(5))' --fail '$(strip $(6))' --items $(call item_file,$(1),$(2))
 
 CHECKS_ALL := $(foreach l,$(LEVELS),$(l)-chains $(l)-shift $(l)-xcheck $(l)-xdata $(l)-equiv)
