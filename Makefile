@@ -16,6 +16,9 @@ DESIGN_slice     := cna_slice
 DESIGN_top       := cna_top
 BLACKBOXES_slice :=
 BLACKBOXES_top   := cna_slice
+# the name in each check's key; a top built by an ECO is checked under a name of its own
+ITEM_slice       := cna_slice
+ITEM_top         := cna_top
 
 # sources as listed in each level's design file, unless given on the command line
 design_files     = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
@@ -161,7 +164,7 @@ $(1)-layers: $(BUILD_DIR)/$(DESIGN_$(1))/final.odb
 endef
 $(foreach l,$(LEVELS),$(eval $(call layer_rules,$(l))))
 
-# Each project check prints its items, PASS or FAIL under a key CHECK/DESIGN/..., and writes them to
+# Each project check prints its items, PASS or FAIL under a key CHECK/NAME/..., and writes them to
 # ITEMS_DIR/CHECK.DESIGN.items, which scripts/pending_items.py compares with signoff/pending.
 ITEMS_DIR := $(BUILD_DIR)/items
 
@@ -169,11 +172,11 @@ ITEMS_DIR := $(BUILD_DIR)/items
 SCAN_WIRING_LIMIT := 4
 define scan_wiring_rules
 $(1)-scan-wiring: $(BUILD_DIR)/$(DESIGN_$(1))/final.odb scripts/scan_wiring.py
-	@mkdir -p $(ITEMS_DIR) && rm -f $(ITEMS_DIR)/scan_wiring.$(DESIGN_$(1)).items
+	@mkdir -p $(ITEMS_DIR) && rm -f $(ITEMS_DIR)/scan_wiring.$(ITEM_$(1)).items
 	python3 scripts/scan_wiring.py $(BUILD_DIR)/$(DESIGN_$(1))/final.def \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(1))) \
 	  --limit $(SCAN_WIRING_LIMIT) --json $(BUILD_DIR)/$(DESIGN_$(1))/scan_wiring.json \
-	  --key scan_wiring/$(DESIGN_$(1)) --items $(ITEMS_DIR)/scan_wiring.$(DESIGN_$(1)).items \
+	  --key scan_wiring/$(ITEM_$(1)) --items $(ITEMS_DIR)/scan_wiring.$(ITEM_$(1)).items \
 	  | tee $(BUILD_DIR)/$(DESIGN_$(1))/scan_wiring.log; exit $$$${PIPESTATUS[0]}
 endef
 $(foreach l,$(LEVELS),$(eval $(call scan_wiring_rules,$(l))))
@@ -200,10 +203,10 @@ TARGET_LIMITS_aspect_ratio   := --min 3.5 --max 4.5
 TARGET_LIMITS_slice_channels := --block cna_slice --max 10
 define layout_target_rules
 $(1)-$(subst _,-,$(2)): $(BUILD_DIR)/$(DESIGN_$(1))/final.odb scripts/layout_targets.py
-	@mkdir -p $(ITEMS_DIR) && rm -f $(ITEMS_DIR)/$(2).$(DESIGN_$(1)).items
+	@mkdir -p $(ITEMS_DIR) && rm -f $(ITEMS_DIR)/$(2).$(ITEM_$(1)).items
 	python3 scripts/layout_targets.py $(2) $(BUILD_DIR)/$(DESIGN_$(1))/final.def \
 	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS_$(1))) $(TARGET_LIMITS_$(2)) \
-	  --key $(2)/$(DESIGN_$(1)) --items $(ITEMS_DIR)/$(2).$(DESIGN_$(1)).items
+	  --key $(2)/$(ITEM_$(1)) --items $(ITEMS_DIR)/$(2).$(ITEM_$(1)).items
 endef
 $(foreach l,$(LEVELS),$(foreach t,$(LAYOUT_TARGETS_$(l)),$(eval $(call layout_target_rules,$(l),$(t)))))
 LAYOUT_TARGET_CHECKS := $(foreach l,$(LEVELS),$(addprefix $(l)-,$(subst _,-,$(LAYOUT_TARGETS_$(l)))))
@@ -274,10 +277,10 @@ doc/img/$(DESIGN_$(1))_routed.png: $(BUILD_DIR)/$(DESIGN_$(1))/final.odb $(FLOW_
 	  $(OPENROAD) $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/$(DESIGN_$(1))/picture_routed.log 2>&1
 
 $(1)-check: $(BUILD_DIR)/$(DESIGN_$(1))/place.odb
-	@mkdir -p $(ITEMS_DIR) && rm -f $(ITEMS_DIR)/check_floorplan.$(DESIGN_$(1)).items
+	@mkdir -p $(ITEMS_DIR) && rm -f $(ITEMS_DIR)/check_floorplan.$(ITEM_$(1)).items
 	DEF=$(BUILD_DIR)/$(DESIGN_$(1))/place.def SETTINGS=$(FLOW_DIR)/$(DESIGN_$(1)).tcl \
 	  MACRO_LEFS="$(MACRO_LEFS_$(1))" UTILIZATION_MAX=$(UTILIZATION_MAX) \
-	  ITEMS=$(ITEMS_DIR)/check_floorplan.$(DESIGN_$(1)).items \
+	  ITEMS=$(ITEMS_DIR)/check_floorplan.$(ITEM_$(1)).items ITEM_NAME=$(ITEM_$(1)) \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/$(DESIGN_$(1))/check.log | grep -v "^\[INFO"; \
 	  exit $$$${PIPESTATUS[0]}
 endef
@@ -293,8 +296,8 @@ CHAIN_TRACE_slice := --end-lockup
 CHAIN_TRACE_top    = --hold test_mode=1 --block $(BUILD_DIR)/cna_slice/final.v --block-chains $(call chain_trace,slice).json
 CHAIN_BLOCKS_top   = --block-chains $(call chain_trace,slice).json
 chain_description  = python3 scripts/chain_description.py $(1) $(call chain_trace,$(2)).json $(CHAIN_BLOCKS_$(2)) \
-  --def $(BUILD_DIR)/$(DESIGN_$(2))/final.def --scandef $(CHAIN_DOCS)/$(DESIGN_$(2)).scandef \
-  --table $(CHAIN_DOCS)/$(DESIGN_$(2)).rst
+  --def $(BUILD_DIR)/$(DESIGN_$(2))/final.def --scandef $(CHAIN_DOCS)/$(ITEM_$(2)).scandef \
+  --table $(CHAIN_DOCS)/$(ITEM_$(2)).rst
 
 # a trace that fails leaves no description, which the next step reports
 .PHONY: chain-description chain-description-check chain-description-cases $(foreach l,$(LEVELS),$(l)-chain-trace)
@@ -312,9 +315,9 @@ chain-description: top-chain-trace
 
 chain-description-check: top-chain-trace
 	@mkdir -p $(ITEMS_DIR); status=0; \
-	  for level in $(LEVELS); do rm -f $(ITEMS_DIR)/chain_description.$(DESIGN_$$level).items; done; \
-	  $(call chain_description,compare,slice) --items $(ITEMS_DIR)/chain_description.$(DESIGN_slice).items || status=1; \
-	  $(call chain_description,compare,top) --items $(ITEMS_DIR)/chain_description.$(DESIGN_top).items || status=1; \
+	  rm -f $(ITEMS_DIR)/chain_description.$(ITEM_slice).items $(ITEMS_DIR)/chain_description.$(ITEM_top).items; \
+	  $(call chain_description,compare,slice) --key chain_description/$(ITEM_slice) --items $(ITEMS_DIR)/chain_description.$(ITEM_slice).items || status=1; \
+	  $(call chain_description,compare,top) --key chain_description/$(ITEM_top) --items $(ITEMS_DIR)/chain_description.$(ITEM_top).items || status=1; \
 	  exit $$status
 
 # the comparison on two small netlists, each case with its exit status: the good descriptions, one with two
@@ -375,4 +378,5 @@ clean: $(foreach l,$(LEVELS),$(l)-clean)
 include ci.mk
 include $(TOOLS_DIR)/checks.mk
 include handoff.mk
+include eco.mk
 include $(TOOLS_DIR)/gatesim.mk

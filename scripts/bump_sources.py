@@ -3,7 +3,7 @@
 
 Bumps lie on a 50 um pitch from the die's corner, VDD and VSS alternating as a checkerboard. A bump's
 16 um pad joins every M9 stripe of its net that lies under it, so each of those stripes is fed at points
-2 um apart along the pad. Prints the [power] sources lines of signoff/cna_top.toml.
+2 um apart along the pad. Prints the [power] sources lines of signoff/cna_top.shared.toml.
 """
 import re
 import sys

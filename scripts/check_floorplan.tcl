@@ -7,7 +7,11 @@ source $::env(SETTINGS)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set prefix check_floorplan/[$block getName]
+set name [$block getName]
+if {[info exists ::env(ITEM_NAME)]} {
+  set name $::env(ITEM_NAME)
+}
+set prefix check_floorplan/$name
 
 # each rule gives one item, PASS or FAIL with its figure; rules that look at many objects count the
 # misses and name the first few
