@@ -375,8 +375,8 @@ $(foreach l,$(LEVELS),$(eval $(call drop_rules,$(l))))
 .PHONY: drop-maps
 
 clean: $(foreach l,$(LEVELS),$(l)-clean)
+include eco.mk
 include ci.mk
 include $(TOOLS_DIR)/checks.mk
 include handoff.mk
-include eco.mk
 include $(TOOLS_DIR)/gatesim.mk

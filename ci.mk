@@ -2,23 +2,26 @@
 CI_OUT := $(BUILD_DIR)/ci
 SIGNOFF_JOBS := 6
 
-# CI runs in three lanes of one make: the flow, then the top's layout run; the slice's function run, early
-# run, checks and layout run; the top's function run, early run and checks. Each lane holds one job, so the
-# flow is never kept waiting, and each step waits for its level's files besides the step before it. The
-# top's layout run comes last in the flow's lane and ends CI, so it has six cores, the other sign-off runs
-# three or four, and the flow and the project's checks four, which keeps CI near 12 cores.
-CI_JOBS := 3
+# CI runs in four lanes of one make: the flow, then the top's layout run; the slice's function run, early
+# run, checks and layout run; the top's function run, early run and checks; and release 1.1's ECO, its
+# function run, early run, checks and layout run. Each lane holds one job, so the flow is never kept
+# waiting, and each step waits for its level's files besides the step before it. The two top layout runs
+# come last and end CI, so they have six and four cores, the other sign-off runs three or four, and the
+# flow and the project's checks four.
+CI_JOBS := 4
 CI_FUNCTION_JOBS := 4
 CI_SIGNOFF_JOBS := 3
 CI_TOP_LAYOUT_JOBS := 6
+CI_ECO_LAYOUT_JOBS := 4
 CI_STATUS := $(CI_OUT)/status
 
 # A lane's step keeps its exit status for the end and lets the lane go on. A project check exits non-zero
 # on any failing item, listed or not, so its status is left out and its items are judged against
 # signoff/pending instead; a check that leaves no items fails there.
-CI_RECORDED := ci-slice-function ci-top-function ci-slice-early ci-top-early ci-slice-layout ci-top-layout ci-cases
+CI_RECORDED := ci-slice-function ci-top-function ci-eco-function ci-slice-early ci-top-early ci-eco-early \
+  ci-slice-layout ci-top-layout ci-eco-layout ci-cases
 ci_status = echo $$? > $(CI_STATUS)/$@
-.PHONY: ci ci-run ci-flow ci-slice-checks ci-top-checks $(CI_RECORDED)
+.PHONY: ci ci-run ci-flow ci-slice-checks ci-top-checks ci-eco-checks $(CI_RECORDED)
 ci: tools-check
 	signoff lock
 	@rm -rf $(CI_STATUS) && mkdir -p $(CI_STATUS)
@@ -27,15 +30,21 @@ ci: tools-check
 	    result=$$(cat $(CI_STATUS)/$$step 2>/dev/null || echo "none, it did not run"); \
 	    echo "$$step: exit $$result"; test "$$result" = 0 || status=1; \
 	  done; \
-	  python3 scripts/pending_items.py $(PROJECT_ITEMS) --complete --not-run flat_timing/cna_top || status=1; \
+	  python3 scripts/pending_items.py $(PROJECT_ITEMS) $(ECO_ITEMS) --complete \
+	    --not-run flat_timing/cna_top --not-run flat_timing/cna_top_eco || status=1; \
 	  exit $$status
-ci-run: ci-flow ci-top-layout ci-cases ci-top-checks
+ci-run: ci-flow ci-top-layout ci-cases ci-top-checks ci-eco-layout
 
 # bench, coverage and mutants on the RTL; the slice is tested where it stands, in the top's bench
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 ci-slice-function ci-top-function: ci-%-function:
 	signoff run signoff/$(DESIGN_$*).toml -j $(CI_FUNCTION_JOBS) --only $(FUNCTION_CHECKS) \
 	  --out $(CI_OUT)/$(DESIGN_$*).function; $(ci_status)
+
+# the ECO's bench on its patched sources; its mutants and coverage are left to the whole sign-off run
+ci-eco-function: $(ECO_DESIGN)
+	signoff run signoff/cna_top_eco.toml -j $(CI_FUNCTION_JOBS) --only lock,design,bench \
+	  --out $(CI_OUT)/cna_top_eco.function; $(ci_status)
 
 # the flow at full size through detailed routing and GDS, with the pictures and the top's early drop
 ci-flow: all
@@ -47,6 +56,9 @@ ci-slice-early: $(BUILD_DIR)/cna_slice/place.odb ci-slice-function
 ci-top-early: $(BUILD_DIR)/cna_top/place.odb ci-top-function
 	signoff run signoff/cna_top.toml -j $(CI_SIGNOFF_JOBS) --early $(BUILD_DIR)/cna_top/place.def \
 	  --out $(CI_OUT)/cna_top.early; $(ci_status)
+ci-eco-early: $(ECO_TOP)/final.gds ci-eco-function
+	signoff run signoff/cna_top_eco.toml -j $(CI_SIGNOFF_JOBS) --early $(ECO_TOP)/place.def \
+	  --out $(CI_OUT)/cna_top_eco.early; $(ci_status)
 
 # The project's own checks of each level, one after the other in a make of their own: the floorplan
 # check, scan wiring and layout targets, then chains, shift, reset and equivalence on the last netlist.
@@ -67,10 +79,19 @@ ci-slice-layout: $(BUILD_DIR)/cna_slice/final.gds ci-slice-checks
 ci-top-layout: $(BUILD_DIR)/cna_top/final.gds slice-abstract
 	signoff run signoff/cna_top.toml -j $(CI_TOP_LAYOUT_JOBS) --only $(LAYOUT_CHECKS) \
 	  --out $(CI_OUT)/cna_top.layout; $(ci_status)
+ci-eco-layout: $(ECO_TOP)/final.gds ci-eco-checks
+	signoff run signoff/cna_top_eco.toml -j $(CI_ECO_LAYOUT_JOBS) --only $(LAYOUT_CHECKS) \
+	  --out $(CI_OUT)/cna_top_eco.layout; $(ci_status)
+
+# the ECO's own checks: the top's checks on its layout, its start, and its proofs
+ECO_OWN_CHECKS := eco-start-check scan-input-proof eco-stall-proof
+ci-eco-checks: $(ECO_TOP)/final.gds ci-eco-early
+	-$(MAKE) -k -j 1 eco-checks $(ECO_OWN_CHECKS)
 
 # each project check seen to fail on its bad inputs, at the end of the slice's lane
 ci-cases: ci-slice-layout
-	$(MAKE) scan-wiring-cases layout-target-cases pending-items-cases chain-description-cases scan-select-cases handoff-cases; $(ci_status)
+	$(MAKE) scan-wiring-cases layout-target-cases pending-items-cases chain-description-cases scan-select-cases handoff-cases \
+	  eco-start-cases scan-input-cases eco-stall-proof-cases; $(ci_status)
 
 # The comparison on small cases: a listed failure passes; an unlisted one fails, and so do a row for an
 # item that passes or is never printed, a row for a check that cannot run, and a check that left its
@@ -89,7 +110,11 @@ pending-items-cases:
 PROJECT_ITEM_CHECKS = check_floorplan scan_wiring $(LAYOUT_TARGETS_$(1)) scan_chains scan_shift xcheck_control \
   xcheck_data equivalence chain_description $(PROOFS_$(1))
 PROJECT_ITEMS = $(foreach l,$(LEVELS),$(foreach check,$(call PROJECT_ITEM_CHECKS,$(l)),\
-  $(ITEMS_DIR)/$(check).$(DESIGN_$(l)).items))
+  $(ITEMS_DIR)/$(check).$(ITEM_$(l)).items))
+# the ECO's top under its own name, and its own checks
+ECO_ITEM_CHECKS = check_floorplan scan_wiring $(LAYOUT_TARGETS_top) scan_chains scan_shift xcheck_control xcheck_data \
+  equivalence chain_description eco_start scan_input_proof stall_counter_proof
+ECO_ITEMS = $(foreach check,$(ECO_ITEM_CHECKS),$(ITEMS_DIR)/$(check).cna_top_eco.items)
 .PHONY: project-checks
 PROOFS_top := scan_select_proof bist_gatesim
 project-checks: $(foreach l,$(LEVELS),$(call LEVEL_CHECKS,$(l))) chain-description-check scan-select-proof \
@@ -112,8 +137,8 @@ flat_corner = $(word 2,$(subst _, ,$(1)))
 
 # Every run starts afresh and is made with -k, so that a miss leaves every other run's report, and
 # the summary is written before the status is returned. A run without a summary line did not finish.
-# Each run gives the item flat_timing/cna_top/MODE_CORNER, which passes where its .met was made.
-FLAT_ITEMS := $(ITEMS_DIR)/flat_timing.cna_top.items
+# Each run gives the item flat_timing/NAME/MODE_CORNER, which passes where its .met was made.
+FLAT_ITEMS = $(ITEMS_DIR)/flat_timing.$(ITEM_top).items
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(FLAT_DIR) $(ITEMS_DIR)
@@ -127,9 +152,9 @@ flat-timing:
 	  cat $(FLAT_DIR)/summary.txt; \
 	  for run in $(FLAT_RUNS); do \
 	    if ! read mode corner setup setup_tns setup_fails hold hold_tns hold_fails < $(FLAT_DIR)/$$run.sum; then \
-	      printf 'FAIL\tflat_timing/cna_top/%s/run\tno summary, the run did not finish\n' $$run; \
+	      printf 'FAIL\tflat_timing/$(ITEM_top)/%s/run\tno summary, the run did not finish\n' $$run; \
 	    else \
-	      printf '%s\tflat_timing/cna_top/%s\tsetup WNS %s ps (%s failing), hold WNS %s ps (%s failing)\n' \
+	      printf '%s\tflat_timing/$(ITEM_top)/%s\tsetup WNS %s ps (%s failing), hold WNS %s ps (%s failing)\n' \
 	        $$(test -f $(FLAT_DIR)/$$run.met && echo PASS || echo FAIL) $$run $$setup $$setup_fails $$hold $$hold_fails; \
 	    fi; \
 	  done 2>/dev/null > $(FLAT_ITEMS); exit $$status
@@ -144,15 +169,22 @@ $(FLAT_DIR)/%.met: $(FLAT_INPUTS)
 	  sta -threads 4 -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 || { tail -3 $(FLAT_DIR)/$*.log; exit 1; }
 	@touch $@
 
-# the whole sign-off: both levels rebuilt, the command at each level (the slice first), then the project's
-# own checks and flat timing, judged against signoff/pending; each failure is the next work
-# SIGNOFF_FLAGS=--release applies the release bars to both runs.
+# The whole sign-off: both levels of release 1.0 rebuilt and the ECO made on its top, the command on the
+# slice first, whose whole run the tops' level check asks for, then on both tops side by side, each with
+# its log; then the project's own checks and flat timing of both tops, judged against signoff/pending.
+# Each failure is the next work. SIGNOFF_FLAGS=--release applies the release bars to every run.
+SIGNOFF_TOP_JOBS := 5
 .PHONY: signoff
 signoff:
-	$(MAKE) all
+	$(MAKE) all eco
+	@mkdir -p $(BUILD_DIR)/logs
 	status=0; \
 	  signoff run signoff/cna_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	  signoff run signoff/cna_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) -k project-checks flat-timing; \
-	  python3 scripts/pending_items.py $(PROJECT_ITEMS) $(ITEMS_DIR)/flat_timing.cna_top.items --complete || status=1; \
+	  signoff run signoff/cna_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/logs/signoff_cna_top.log 2>&1 & top=$$!; \
+	  signoff run signoff/cna_top_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/logs/signoff_cna_top_eco.log 2>&1 & eco=$$!; \
+	  wait $$top || status=1; wait $$eco || status=1; \
+	  for run in cna_top cna_top_eco; do grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)" $(BUILD_DIR)/logs/signoff_$$run.log; done; \
+	  $(MAKE) -k project-checks flat-timing eco-checks eco-flat-timing $(ECO_OWN_CHECKS); \
+	  python3 scripts/pending_items.py $(PROJECT_ITEMS) $(ITEMS_DIR)/flat_timing.cna_top.items \
+	    $(ECO_ITEMS) $(ITEMS_DIR)/flat_timing.cna_top_eco.items --complete || status=1; \
 	  exit $$status

@@ -1,14 +1,19 @@
-# views of both levels for chip integration, from the closing databases
+# views of both levels for chip integration, from the closing databases; make handoff writes those of the
+# latest release, and the release that they make up is named in the manifest
 HANDOFF_DIR := $(BUILD_DIR)/handoff
+RELEASE ?= 1.0
+MODE_SDC_DIR_slice := $(CONSTRAINTS_DIR)/cna_slice
+MODE_SDC_DIR_top   := $(CONSTRAINTS_DIR)/cna_top
 
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).lef $(1).v $(1)_physical.v \
                   $(foreach c,$(CORNERS),$(1)_$(c).lib $(1)_$(c).spef) $(foreach m,$(MODES),$(1)_$(m).sdc))
 HANDOFF_FILES := $(foreach l,$(LEVELS),$(call handoff_files,$(DESIGN_$(l))))
 
-.PHONY: handoff $(foreach l,$(LEVELS),$(l)-handoff)
-handoff: $(HANDOFF_DIR)/manifest.txt
+.PHONY: handoff release-handoff $(foreach l,$(LEVELS),$(l)-handoff)
+release-handoff: $(HANDOFF_DIR)/manifest.txt
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
-	python3 scripts/handoff_manifest.py --root $(HANDOFF_DIR) --out $@ $(HANDOFF_FILES:$(HANDOFF_DIR)/%=%)
+	python3 scripts/handoff_manifest.py --root $(HANDOFF_DIR) --out $@ --release $(RELEASE) \
+	  $(HANDOFF_FILES:$(HANDOFF_DIR)/%=%)
 
 # $(call handoff_session,LEVEL,VIEW,LOG,SETTINGS)
 handoff_session = DESIGN=$(DESIGN_$(1)) OUT_DIR=$(BUILD_DIR)/$(DESIGN_$(1)) STAGE=handoff VIEW=$(2) \
@@ -39,7 +44,7 @@ $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1)).v $(HANDOFF_DIR)/$(DESIGN_$(1))/$(D
 # each mode's constraints, at the slow corner on which the layout was closed
 $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1))_%.sdc: $(call handoff_deps,$(1)) $(MACRO_LIBS_$(1))
 	$$(call handoff_session,$(1),constraints,$(BUILD_DIR)/$(DESIGN_$(1))/handoff_$$*.log,\
-	  MODE=$$* SDC=$(CONSTRAINTS_DIR)/$(DESIGN_$(1))/$$*.sdc MACRO_LIBS="$(MACRO_LIBS_$(1))")
+	  MODE=$$* SDC=$(MODE_SDC_DIR_$(1))/$$*.sdc MACRO_LIBS="$(MACRO_LIBS_$(1))")
 endef
 
 # timing view and parasitics, one session a corner

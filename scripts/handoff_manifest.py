@@ -33,6 +33,7 @@ def main():
     parser = argparse.ArgumentParser(description="Lists the hand-off views with their sizes and SHA-256 sums.")
     parser.add_argument("--root", required=True, help="hand-off folder, to which the views are relative")
     parser.add_argument("--out", required=True, help="manifest to write")
+    parser.add_argument("--release", help="the release that the views make up")
     parser.add_argument("views", nargs="+", help="every view that the hand-off must hold")
     args = parser.parse_args()
 
@@ -61,6 +62,8 @@ def main():
 
     with open(args.out, "w") as manifest:
         manifest.write("# written by scripts/handoff_manifest.py\n")
+        if args.release:
+            manifest.write(f"# release {args.release}\n")
         manifest.write("# sha256, bytes, file relative to this folder\n")
         manifest.write("\n".join(rows) + "\n")
     print(f"{args.out}: {len(rows)} views")

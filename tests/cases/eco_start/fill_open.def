@@ -1,0 +1,11 @@
+VERSION 5.8 ;
+DESIGN mini ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 1080 540 ) ;
+COMPONENTS 4 ;
+    - g1 GATE + PLACED ( 0 0 ) N ;
+    - n1 GATE + PLACED ( 216 0 ) N ;
+    - g2 GATE + PLACED ( 0 270 ) FS ;
+    - x1 FILLER + PLACED ( 216 270 ) N ;
+END COMPONENTS
+END DESIGN
