@@ -174,3 +174,55 @@ The review also asked for figures on two paths, which are timed at sign-off: the
 slice 0 to the controller at 0.8 ns (bist setup at SS) and shift hold on the short input feeds of slice 7
 (shift hold at FF).
 
+
+Review of release 1.1
+---------------------
+
+Release 1.1 adds the notification stall counter ``NTF_STALL_COUNT`` at 0x03C and the ``ID`` of version
+1.1, made as an ECO on the routed top of release 1.0. The ECO's plan was reviewed against the requirements
+alone before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1. The write side decodes the end of the map apart from the read mux (``LAST_WORD``). A change
+       that teaches only the read mux the new offset leaves a write to 0x03C answering ``SLVERR``.
+     - serious
+     - ``LAST_WORD`` moves to 0x03C in the RTL change, and the ECO rectifies the write error register
+       with a decode of word 0x00F.
+     - the 1.1 bench's write to 0x03C (``OKAY``, nothing changes) and write and read at 0x040
+       (``SLVERR``); equivalence of the ECO's netlist with the synthesis of the changed RTL
+   * - E2. The upper half of the counter counts only after a stall of 65,536 cycles, and the wrap at
+       2\ :sup:`32` is out of reach in simulation.
+     - serious
+     - The bench holds one stall for longer than 65,536 cycles, and a formal proof of the changed counter
+       covers every count and the wrap.
+     - the 1.1 bench's long stall; ``make eco-stall-proof``
+   * - E3. ``ntf_ready`` has 335 ps after its 440 ps input budget and already drives the output register's
+       load select and the ``taken`` event. A stall formed from the pin adds a load and a second long path
+       there.
+     - serious
+     - The stall is formed from registered copies: the counters' registered ``taken`` event and a
+       registered ``ntf_valid``. ``NTF_STALL_COUNT`` then keeps the read timing of ``NTF_COUNT``.
+     - sign-off's port budget and slack on ``ntf_ready`` in every mode at SS and FF; the 1.1 bench's
+       counting under random back-pressure
+   * - E4. New cells need free sites, and in the routed top every free site holds fill. Removing fill
+       changes the start of the frozen placement.
+     - minor
+     - Only fill on whose sites a new cell stands leaves the start, and every other start cell keeps its
+       master, place and orientation. Sign-off's frozen check counts no fill, so the project's own check
+       holds the start to that rule.
+     - sign-off's ``frozen`` check (placement, pins, pin order, outline, ports); ``make eco-start-check``
+   * - E5. Registers added to an existing clock leaf slow that leaf, which cuts hold on the paths between
+       its registers.
+     - serious
+     - The new registers get a leaf buffer of their own, of the neighbouring leaf's master and from the
+       same branch net. Every endpoint whose slack the ECO lowered is listed, and hold below the flow's
+       margin on such an endpoint is repaired by a scripted round on the routed database.
+     - the ECO's comparison of every endpoint and clock pin against the start; sign-off's slack in every
+       mode at SS and FF; flat timing with the release's slices

@@ -192,7 +192,7 @@ The block takes 33 bumps of 16 um on a 50 um pitch from its south-west corner, V
 checkerboard (17 VDD and 16 VSS), so that each rail's nearest own bump is 71 um away. Each bump's pad lands on
 every M9 strap of its own net beneath it, two or three of them. Sign-off feeds each of those straps at points
 2 um apart along the pad, 459 points on VDD and 378 on VSS, which ``scripts/bump_sources.py`` generates into
-``signoff/cna_top.toml`` from the routed top's DEF. Bump centres, in um:
+``signoff/cna_top.shared.toml`` from the routed top's DEF. Bump centres, in um:
 
 .. list-table::
    :header-rows: 1
@@ -317,6 +317,19 @@ their timing, and the BIST's instructions, registers, run length and test sequen
 Choiseul-CNA test, sections Scan and Memory BIST. Every chain's cells, lockup latches and port
 wiring are listed in Scan chains of cna_top and Scan chains of cna_slice, together with a DEF SCANCHAINS
 description of each level for the chip's test tools.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one register added at the top. ``NTF_STALL_COUNT`` at 0x03C counts the
+``clk`` edges at which the block offers a notification that the transmit scheduler does not take, and
+``ID`` reads 0x434E_0101. Offsets from 0x040 up answer ``SLVERR`` as before, and 0x03C now answers ``OKAY``.
+Ports, pins, outline, placement of every release 1.0 cell, echo latency, throughput, the slices and the
+modes are unchanged, so the LEF and the pin map stand. The hand-off views of release 1.1 (``make handoff``)
+are the ECO's top with release 1.0's slice, and their manifest names the release. The top's Liberty, SPEF,
+netlists and GDS change, and so do the ``func`` and ``bist`` constraints, which now hold no path into the
+first flop of each of the top's chains. The scan chains of the top are four or five flops longer, as
+``doc/chains`` gives them.
 
 Hand-off views
 --------------

@@ -322,8 +322,8 @@ access answers ``OKAY``. Bits not listed read zero and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x434E_0100
-     - block identifier and version 1.0
+     - 0x434E_0101
+     - block identifier and version: 0x434E_0101 from release 1.1, 0x434E_0100 in release 1.0
    * - 0x004
      - ``CONFIG``
      - RW
@@ -394,8 +394,15 @@ access answers ``OKAY``. Bits not listed read zero and ignore writes.
      - RO
      - 0
      - [0] BIST running, [1] BIST done, [2] BIST failed
+   * - 0x03C
+     - ``NTF_STALL_COUNT``
+     - RO
+     - 0
+     - ``clk`` edges at which ``ntf_valid`` is high and ``ntf_ready`` low, from release 1.1; in release 1.0
+       the offset is outside the map
 
-Counters are 32 bits and wrap. They count in the core domain and are cleared by the core reset.
+Counters are 32 bits and wrap. They count in the core domain and are cleared by the core reset. The map ends
+at 0x03C from release 1.1 and at 0x038 in release 1.0, so every offset from 0x040 up answers ``SLVERR``.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -406,7 +413,8 @@ with ``axi_arready`` for one cycle, raises ``axi_rvalid`` at the edge that takes
 master sees it at the next edge, and offers it until ``axi_rready``. The edge that takes the address is also
 a ``clk`` edge *n*, and the read returns every counter as it stood before edge *n* - 1. ``HDR_COUNT``,
 ``DROP_COUNT``, ``MARK_COUNT`` and ``TRIM_COUNT`` then count the headers sampled up to edge *n* - 4, and
-``ECHO_COUNT`` and ``NTF_COUNT`` the echoes sampled and notifications taken up to edge *n* - 3. It holds one
+``ECHO_COUNT`` and ``NTF_COUNT`` the echoes sampled and notifications taken up to edge *n* - 3, and
+``NTF_STALL_COUNT`` the stalled edges up to edge *n* - 3. It holds one
 transaction of each kind at a time. Where a write and a read can both be taken in one cycle, the write is
 taken first and the read in a later cycle, so a read of the same register returns the written value. Address bits 1:0 are
 ignored. A write to a read-only register answers ``OKAY`` and changes nothing. ``COUNTER_CLEAR`` acts only

@@ -366,6 +366,46 @@ BIST runs March C- (10 operations per row) over each slice's ten macros in paral
 cycles. The TAP's request is a level: a rise starts a run and a fall during a run aborts it, so a TAP reset
 cannot start BIST, and a core reset takes the request as already seen, so it cannot either.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds ``NTF_STALL_COUNT`` at 0x03C and raises ``ID`` to 0x434E_0101, at the top only, as an ECO
+on the final top of release 1.0. Release 1.0's RTL, scripts and constraints stay as they are, and ``make``
+rebuilds its top byte for byte. The RTL change and the bench change are patches in ``eco/``, applied to
+copies under ``build/eco/src/``.
+
+The stall is formed in ``cna_counters`` from a registered copy of ``ntf_valid`` and the counters' registered
+``taken`` event, so ``ntf_ready`` gains no load and the count keeps the read timing of ``NTF_COUNT``. The
+counter is a seventh copy of the existing ones, a 16-bit low half with its carry held in a register. The
+read mux gains the register, the write side's decode of the map's end (``LAST_WORD``) moves to 0x03C, and
+bit 0 of ``ID`` is set.
+
+The netlist delta comes from a synthesis of the patched RTL, compared register by register with release
+1.0's by simulating both over the same random patterns. The 34 new registers (the count, its carry and the
+registered valid) bring 145 cells copied from the new synthesis. The 34 registers whose logic changed (the
+read value, the read error and the write error) keep their released logic, and 84 new cells extend it: the
+decodes of word 0x00F and word 0, and a term for each bit of the read value. Equivalence with the new
+synthesis proves the result. The new cells stand beside the logic they serve, the counter beside the
+notification counter in the north-west of the north band, in sites freed from fill, with every start cell
+locked. The new registers take a leaf buffer of their own from the branch that clocks the notification
+counter, and open the top's eight chains right after each chain's input gate, four or five a chain, so the
+chains run 515 to 516 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r08)
+     - Value
+   * - cells added
+     - 337: 34 registers, 145 copied cells, 84 rectifying cells, 4 tap buffers, a clock leaf, 61 buffers from
+       repair and 8 hold buffers; and 141 fill cells in the gaps left
+   * - start cells moved, resized or removed
+     - none, but 1,470 fill cells under new cells
+   * - nets rerouted
+     - 510: 337 new nets and 173 start nets whose pins changed or whose wires the router moved
+   * - frozen
+     - ports, pins, pin order, outline and placement kept
+
 Risks
 -----
 
