@@ -300,7 +300,8 @@ chain_description  = python3 scripts/chain_description.py $(1) $(call chain_trac
   --table $(CHAIN_DOCS)/$(ITEM_$(2)).rst
 
 # a trace that fails leaves no description, which the next step reports
-.PHONY: chain-description chain-description-check chain-description-cases $(foreach l,$(LEVELS),$(l)-chain-trace)
+.PHONY: chain-description chain-description-check chain-description-cases top-chain-description \
+        top-chain-description-check $(foreach l,$(LEVELS),$(l)-chain-trace)
 $(foreach l,$(LEVELS),$(l)-chain-trace): %-chain-trace:
 	@rm -f $(call chain_trace,$*).json
 	@python3 scripts/scan_chains.py $(BUILD_DIR)/$(DESIGN_$*)/final.v --top $(DESIGN_$*) $(CHAIN_VIEWS) \
@@ -312,6 +313,15 @@ chain-description: top-chain-trace
 	@mkdir -p $(CHAIN_DOCS)
 	$(call chain_description,write,slice)
 	$(call chain_description,write,top)
+
+# the top's alone, for a top built by an ECO on the same slice
+top-chain-description: top-chain-trace
+	@mkdir -p $(CHAIN_DOCS)
+	$(call chain_description,write,top)
+top-chain-description-check: top-chain-trace
+	@mkdir -p $(ITEMS_DIR) && rm -f $(ITEMS_DIR)/chain_description.$(ITEM_top).items
+	$(call chain_description,compare,top) --key chain_description/$(ITEM_top) \
+	  --items $(ITEMS_DIR)/chain_description.$(ITEM_top).items
 
 chain-description-check: top-chain-trace
 	@mkdir -p $(ITEMS_DIR); status=0; \

@@ -94,29 +94,32 @@ eco-start-cases:
 .PHONY: eco
 eco: $(ECO_TOP)/final.gds
 
-# The project's checks on the ECO's top are the top's own rules, run on the ECO's build folder, which holds
-# the release's slice by a link, under the name cna_top_eco. Their layouts and netlists are taken as built.
+# The project's checks on the ECO's top are the top's own rules, run on the ECO's build folder under the name
+# cna_top_eco. That folder links the release's slice files, so that the slice's traces and items of these
+# runs, named cna_slice_eco, stand apart from the release's. Layouts and netlists are taken as built.
 ECO_LINK := $(ECO_BUILD)/cna_slice
+ECO_SLICE_FILES := synth.v final.odb final.def final.v final.gds abstract
 $(ECO_LINK):
-	@mkdir -p $(@D)
-	ln -sfn ../cna_slice $@
+	@rm -f $@ && mkdir -p $@
+	for file in $(ECO_SLICE_FILES); do ln -sfn ../../cna_slice/$$file $@/$$file; done
 ECO_PLACED := $(ECO_TOP)/place.odb $(ECO_TOP)/place.def
 $(ECO_PLACED): $(ECO_TOP)/final.odb ;
 ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) ITEMS_DIR=$(ITEMS_DIR) ITEM_top=cna_top_eco \
+  ITEM_slice=cna_slice_eco \
   RTL_FILES_top="$(ECO_RTL)" SIGNOFF_OUT_slice=$(BUILD_DIR)/signoff/cna_slice \
   SIGNOFF_OUT_top=$(BUILD_DIR)/signoff/cna_top_eco FLAT_DIR=$(ECO_BUILD)/flat \
   $(foreach file,synth.v final.odb final.def final.v final.gds place.odb place.def,-o $(ECO_TOP)/$(file)) \
   $(foreach file,synth.v final.odb final.def final.v final.gds,-o $(ECO_LINK)/$(file)) \
   $(foreach corner,$(CORNERS),-o $(ECO_LINK)/abstract/cna_slice_$(corner).lib) -o $(ECO_LINK)/abstract/cna_slice.lef
 ECO_CHECKS := top-check top-scan-wiring top-slvt-share top-aspect-ratio top-slice-channels top-chains top-shift \
-  top-xcheck top-xdata top-equiv chain-description-check
+  top-xcheck top-xdata top-equiv top-chain-description-check
 .PHONY: eco-checks eco-flat-timing eco-chain-description
 eco-checks: $(ECO_TOP)/final.gds $(ECO_LINK) $(ECO_PLACED) $(ECO_DESIGN)
 	-$(ECO_MAKE) -k -j 1 $(ECO_CHECKS)
 eco-flat-timing: $(ECO_LINK)
 	$(ECO_MAKE) flat-timing
 eco-chain-description: $(ECO_TOP)/final.gds $(ECO_LINK)
-	$(ECO_MAKE) chain-description
+	$(ECO_MAKE) top-chain-description
 
 # The proof behind the ECO's exception on the chains' first flops in func and bist: with SE low, two scan
 # flops of the kit's Liberty function that start alike stay alike whatever their scan inputs. The bad case

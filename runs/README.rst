@@ -158,3 +158,13 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      - 0
      - 77.9 % with slices
      - `r07 <r07_release.rst>`_
+   * - r08
+     - top of release 1.1 (ECO)
+     - ECO on r07's top through GDS; sign-off of its layout, logic and timing passed; scan wiring listed
+     - +18.0
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 337 cells added to 26,827, 78.0 % with slices
+     - `r08 <r08_eco.rst>`_
