@@ -129,7 +129,8 @@ SIGNOFF_OUT_slice := $(BUILD_DIR)/signoff/cna_slice
 SIGNOFF_OUT_top := $(BUILD_DIR)/signoff/cna_top
 LIBS_SS := $(LIBS_ss) $(REGFILE_LIB)
 LIBS_FF := $(LIBS_ff) $(REGFILE_LIB)
-FLAT_INPUTS := scripts/flat_timing.tcl $(wildcard $(CONSTRAINTS_DIR)/cna_top/*.sdc) \
+FLAT_CONSTRAINTS := $(CONSTRAINTS_DIR)/cna_top
+FLAT_INPUTS = scripts/flat_timing.tcl $(wildcard $(FLAT_CONSTRAINTS)/*.sdc) \
   $(foreach level,top slice,$(SIGNOFF_OUT_$(level))/layout/final.v \
     $(foreach corner,$(FLAT_CORNERS),$(SIGNOFF_OUT_$(level))/parasitics/$(corner).spef))
 flat_mode = $(word 1,$(subst _, ,$(1)))
@@ -162,6 +163,7 @@ flat-timing:
 $(FLAT_DIR)/%.met: $(FLAT_INPUTS)
 	@echo "flat timing $*"
 	@MODE=$(call flat_mode,$*) CORNER=$(call flat_corner,$*) LIBS="$(LIBS_$(call flat_corner,$*))" \
+	  CONSTRAINTS=$(FLAT_CONSTRAINTS) \
 	  TOP_NETLIST=$(SIGNOFF_OUT_top)/layout/final.v SLICE_NETLIST=$(SIGNOFF_OUT_slice)/layout/final.v \
 	  TOP_SPEF=$(SIGNOFF_OUT_top)/parasitics/$(call flat_corner,$*).spef \
 	  SLICE_SPEF=$(SIGNOFF_OUT_slice)/parasitics/$(call flat_corner,$*).spef \

@@ -108,6 +108,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) ITEMS_DIR=$(ITEMS
   ITEM_slice=cna_slice_eco \
   RTL_FILES_top="$(ECO_RTL)" SIGNOFF_OUT_slice=$(BUILD_DIR)/signoff/cna_slice \
   SIGNOFF_OUT_top=$(BUILD_DIR)/signoff/cna_top_eco FLAT_DIR=$(ECO_BUILD)/flat \
+  FLAT_CONSTRAINTS=$(CONSTRAINTS_DIR)/cna_top_eco \
   $(foreach file,synth.v final.odb final.def final.v final.gds place.odb place.def,-o $(ECO_TOP)/$(file)) \
   $(foreach file,synth.v final.odb final.def final.v final.gds,-o $(ECO_LINK)/$(file)) \
   $(foreach corner,$(CORNERS),-o $(ECO_LINK)/abstract/cna_slice_$(corner).lib) -o $(ECO_LINK)/abstract/cna_slice.lef

@@ -32,3 +32,20 @@ cna_top,setup_slack_ns,0.022557
 cna_top,synth_cells,13919
 cna_top,timed_endpoints,41124
 cna_top,wire_length_um,322361
+cna_top_eco,bench_cycles,4811
+cna_top_eco,bench_echo_latency_cycles,11
+cna_top_eco,bench_headers_per_kcycle,1000
+cna_top_eco,cell_area_um2,3616.1
+cna_top_eco,core_area_um2,74383.9
+cna_top_eco,die_area_um2,74383.9
+cna_top_eco,excepted_endpoints,1040
+cna_top_eco,exceptions,21
+cna_top_eco,hold_slack_ns,0.011698
+cna_top_eco,max_delays_ns,0.8
+cna_top_eco,multicycles,3
+cna_top_eco,period_ns,0.8
+cna_top_eco,power_mw,237.838
+cna_top_eco,setup_slack_ns,0.018019
+cna_top_eco,synth_cells,14231
+cna_top_eco,timed_endpoints,41414
+cna_top_eco,wire_length_um,327459

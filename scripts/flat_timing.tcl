@@ -89,7 +89,11 @@ set unannotated [llength [concat {*}[dict values $lacking]]]
 # the top's constraints for the mode
 # The port budgets count from the registers' mean clock arrival once the tree is marked as built.
 set ::clock_tree_built 1
-read_sdc [file join $root constraints cna_top $mode.sdc]
+set constraints_dir [file join $root constraints cna_top]
+if {[info exists ::env(CONSTRAINTS)]} {
+  set constraints_dir $::env(CONSTRAINTS)
+}
+read_sdc [file join $constraints_dir $mode.sdc]
 set_propagated_clock [all_clocks]
 
 # The register file's Liberty is a typical view, which the slice's constraints derate by 10 %. The
