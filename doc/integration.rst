@@ -5,12 +5,14 @@ Choiseul-CNA is delivered as one hard block, ``cna_top``, in ASAP7, to be placed
 the NIC. Parsed headers enter on its west edge, echoes for the ACK generator and notifications for the
 transmit scheduler leave on its east edge, and register access, test and the TAP are on its north edge. The
 block contains eight hardened ``cna_slice`` blocks and 80 ``fakeregfile_128x64`` macros. Its ports,
-formats, registers and resets are specified in the Choiseul-CNA interface. Both levels passed the sign-off
-command whole in run r07 with the release bars applied, and the items still open are listed at the end. The
-verdicts of that run::
+formats, registers and resets are specified in the Choiseul-CNA interface. Release 1.0's levels passed the
+sign-off command whole with the release bars in run r07, and release 1.1's top passed it whole in run r08;
+the release runs are recorded with the runs. The items still open are listed at the end. The verdicts of
+run r08 and of release 1.0's run::
 
     SIGNOFF PASS cna_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS cna_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS cna_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Outline and pins
 ----------------
@@ -334,10 +336,11 @@ first flop of each of the top's chains. The scan chains of the top are four or f
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level into ``build/handoff/cna_top/`` and
-``build/handoff/cna_slice/``, and a manifest of them into ``build/handoff/``. In run r07 the manifest lists
-28 files, 14 for each level. The chip uses the views of ``cna_top``, and the slice's serve checks inside the
-block.
+``make handoff`` writes the views of release 1.1, its top and release 1.0's slice, into
+``build/eco/handoff/cna_top/`` and ``build/eco/handoff/cna_slice/``, and a manifest of them, which names the
+release, into ``build/eco/handoff/``. ``make handoff-1.0`` writes release 1.0's into ``build/handoff/``. The
+manifest lists 28 files, 14 for each level. The chip uses the views of ``cna_top``, and the slice's serve
+checks inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +394,7 @@ Every check of the sign-off command passes at both levels, and flat timing acros
 hold in every mode. The project's own checks on the routed levels (floorplan, chains, shift, equivalence,
 reset, scan wiring, SLVT share, aspect ratio, channels, chain descriptions, the scan select proof, the
 gate-level BIST and flat timing) each print a keyed item, and ``signoff/pending``, which is the reference,
-lists the items that stay open. At run r07 it holds the scan wiring of the top alone:
+lists the items that stay open. It holds the scan wiring of both tops alone:
 
 .. list-table::
    :header-rows: 1
@@ -407,6 +410,10 @@ lists the items that stay open. At run r07 it holds the scan wiring of the top a
        controller's fail registers, which the placer puts mid-die, and the 12.5 mm from there to the ports
        stays scan wiring. Because the input feeds alone exceed 4 %, no arrangement that keeps 72 independent
        chains at the boundary meets the target.
+   * - ``scan_wiring/cna_top_eco``
+     - top of release 1.1
+     - 13.26 % of the routed wire (43.4 of 327.5 mm). The ECO's 34 registers open the eight chains beside
+       the counters in the north-west corner, which adds 1.7 mm of scan wire from the north ports.
 
 The flat timing items of run r06, hold misses of up to 3.7 ps at FF on the header inputs into the steering
 register, are gone in run r07. The top's flow now keeps 20 ps of hold margin, which adds 32 um\ :sup:`2` of
