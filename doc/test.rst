@@ -792,3 +792,16 @@ the ECO's registers now drive where the chain's gated input port drove it before
 proves with Yosys, from the kit's Liberty function of ``SDFHx1_ASAP7_75t_R``, that two scan flops that start
 alike and see the same D stay alike whatever their scan inputs while SE is low, as it is in those modes. Its
 bad case (``make scan-input-cases``) leaves SE free and must fail.
+
+Surviving mutants of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Six mutants survived release 1.0's sign-off runs, and release 1.1's run leaves the same ones: slice 15
+(``u_bist.row[3]`` inverted on the drain hold arm) and 102 (``u_input.in_valid`` reset to 1), and top 90
+(``pick_valid`` stuck at 1 in a slice's notification push), 97 (``bist_read`` stuck at 1 in a regfile's read
+enable), 102 (``read_bank0`` stuck at 1) and 103 (the BIST engine's drain count compare inverted). Run r05
+read them as having no effect at the ports, which is no proof. Each was set up as a sequential equivalence
+of the slice against its mutated copy from reset, with shared inputs and the regfiles modeled, for abc pdr
+with z3 replay. The miter of the unmutated slice against itself is the method's own check, and it stayed
+undecided after 24 minutes of abc pdr, so no result of the mutated miters is taken as a proof and none is
+recorded here. The six stay open as survivors, and no test that kills them was added.
