@@ -612,5 +612,5 @@ reads and writes one row. With ``bist_run`` first sampled high at edge 0, ``bist
 high at edge 785 and holds while ``bist_run`` stays high; ``bist_fail`` is cleared when a run starts and
 by reset. A header presented while
 the engine holds the macros is ignored without an echo, so the top sends none. When ``bist_run`` falls the
-slice clears every valid flag at that edge, stops its engine, clears ``bist_done`` and resumes; a flush may
-enter at that same edge.
+slice clears every valid flag at that edge, stops its engine and clears ``bist_done``. A flush may enter at
+that same edge, and headers are taken again from the next one.
