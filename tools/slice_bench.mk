@@ -47,7 +47,7 @@ slice-bench-check:
 	  mutant=0; $(SUBMAKE) slice-bench-mutant > $(SLICE_BENCH_DIR)/mutant.log 2>&1 || mutant=$$?; \
 	  if [ $$mutant -eq 0 ]; then result=PASS; text="killed by the slice bench: bist_done 780 edges after bist_run"; \
 	  else result=FAIL; text="not killed, see $(SLICE_BENCH_DIR)/mutant.log"; fi; \
-	  printf '%s\tmutant/cna_top/103\t%s\n' $$result "$$text" | tee $(ITEMS_DIR)/mutant_bench.cna_top.items; \
+	  printf '%s\tmutant_bench/cna_top/103\t%s\n' $$result "$$text" | tee $(ITEMS_DIR)/mutant_bench.cna_top.items; \
 	  test $$status -eq 0 && test $$mutant -eq 0
 
 # bad inputs: a mutant that the bench can't see, and a failing macro that the slice doesn't have
