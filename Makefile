@@ -386,7 +386,9 @@ $(foreach l,$(LEVELS),$(eval $(call drop_rules,$(l))))
 
 clean: $(foreach l,$(LEVELS),$(l)-clean)
 include eco.mk
+include mutants.mk
 include ci.mk
 include $(TOOLS_DIR)/checks.mk
 include handoff.mk
 include $(TOOLS_DIR)/gatesim.mk
+include $(TOOLS_DIR)/slice_bench.mk

@@ -2,13 +2,14 @@
 CI_OUT := $(BUILD_DIR)/ci
 SIGNOFF_JOBS := 6
 
-# CI runs in four lanes of one make: the flow, then the top's layout run; the slice's function run, early
-# run, checks and layout run; the top's function run, early run and checks; and release 1.1's ECO, its
-# function run, early run, checks and layout run. Each lane holds one job, so the flow is never kept
+# CI runs in five lanes of one make: the flow, then the top's layout run; the slice's function run, early
+# run, checks and layout run; the top's function run, early run and checks; release 1.1's ECO, its
+# function run, early run, checks and layout run; and the proofs and the slice bench behind the mutants
+# that sign-off's mutant check leaves alive. Each lane holds one job, so the flow is never kept
 # waiting, and each step waits for its level's files besides the step before it. The two top layout runs
 # come last and end CI, so they have six and four cores, the other sign-off runs three or four, and the
 # flow and the project's checks four.
-CI_JOBS := 4
+CI_JOBS := 5
 CI_FUNCTION_JOBS := 4
 CI_SIGNOFF_JOBS := 3
 CI_TOP_LAYOUT_JOBS := 6
@@ -19,9 +20,9 @@ CI_STATUS := $(CI_OUT)/status
 # on any failing item, listed or not, so its status is left out and its items are judged against
 # signoff/pending instead; a check that leaves no items fails there.
 CI_RECORDED := ci-slice-function ci-top-function ci-eco-function ci-slice-early ci-top-early ci-eco-early \
-  ci-slice-layout ci-top-layout ci-eco-layout ci-cases
+  ci-slice-layout ci-top-layout ci-eco-layout ci-cases ci-mutant-cases
 ci_status = echo $$? > $(CI_STATUS)/$@
-.PHONY: ci ci-run ci-flow ci-slice-checks ci-top-checks ci-eco-checks $(CI_RECORDED)
+.PHONY: ci ci-run ci-flow ci-slice-checks ci-top-checks ci-eco-checks ci-mutants $(CI_RECORDED)
 ci: tools-check
 	signoff lock
 	@rm -rf $(CI_STATUS) && mkdir -p $(CI_STATUS)
@@ -33,7 +34,7 @@ ci: tools-check
 	  python3 scripts/pending_items.py $(PROJECT_ITEMS) $(ECO_ITEMS) --complete \
 	    --not-run flat_timing/cna_top --not-run flat_timing/cna_top_eco || status=1; \
 	  exit $$status
-ci-run: ci-flow ci-top-layout ci-cases ci-top-checks ci-eco-layout
+ci-run: ci-flow ci-top-layout ci-cases ci-top-checks ci-eco-layout ci-mutant-cases
 
 # bench, coverage and mutants on the RTL; the slice is tested where it stands, in the top's bench
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -88,6 +89,12 @@ ECO_OWN_CHECKS := eco-start-check scan-input-proof eco-stall-proof
 ci-eco-checks: $(ECO_TOP)/final.gds ci-eco-early
 	-$(MAKE) -k -j 1 eco-checks $(ECO_OWN_CHECKS)
 
+# the mutants' proofs and the slice bench on the RTL alone, then their bad inputs
+ci-mutants:
+	-$(MAKE) -k -j 1 mutant-proofs slice-bench-check
+ci-mutant-cases: ci-mutants
+	$(MAKE) mutant-proofs-cases slice-bench-cases; $(ci_status)
+
 # each project check seen to fail on its bad inputs, at the end of the slice's lane
 ci-cases: ci-slice-layout
 	$(MAKE) scan-wiring-cases layout-target-cases pending-items-cases chain-description-cases scan-select-cases handoff-cases \
@@ -113,10 +120,11 @@ PROJECT_ITEMS = $(foreach l,$(LEVELS),$(foreach check,$(call PROJECT_ITEM_CHECKS
   $(ITEMS_DIR)/$(check).$(ITEM_$(l)).items))
 # the ECO's top under its own name, and its own checks
 ECO_ITEM_CHECKS = check_floorplan scan_wiring $(LAYOUT_TARGETS_top) scan_chains scan_shift xcheck_control xcheck_data \
-  equivalence chain_description eco_start scan_input_proof stall_counter_proof
+  equivalence chain_description eco_start scan_input_proof stall_counter_proof mutant_proofs
 ECO_ITEMS = $(foreach check,$(ECO_ITEM_CHECKS),$(ITEMS_DIR)/$(check).cna_top_eco.items)
 .PHONY: project-checks
-PROOFS_top := scan_select_proof bist_gatesim
+PROOFS_slice := mutant_proofs slice_bench
+PROOFS_top := scan_select_proof bist_gatesim mutant_proofs mutant_bench
 project-checks: $(foreach l,$(LEVELS),$(call LEVEL_CHECKS,$(l))) chain-description-check scan-select-proof \
   bist-gatesim-check
 
@@ -173,7 +181,8 @@ $(FLAT_DIR)/%.met: $(FLAT_INPUTS)
 
 # The whole sign-off: both levels of release 1.0 rebuilt and the ECO made on its top, the command on the
 # slice first, whose whole run the tops' level check asks for, then on both tops side by side, each with
-# its log; then the project's own checks and flat timing of both tops, judged against signoff/pending.
+# its log; then the project's own checks and flat timing of both tops, judged against signoff/pending. The
+# mutants' proofs need only the RTL, so they run beside the sign-off runs.
 # Each failure is the next work. SIGNOFF_FLAGS=--release applies the release bars to every run.
 SIGNOFF_TOP_JOBS := 5
 .PHONY: signoff
@@ -181,11 +190,13 @@ signoff:
 	$(MAKE) all eco
 	@mkdir -p $(BUILD_DIR)/logs
 	status=0; \
+	  $(MAKE) -k mutant-proofs slice-bench-check > $(BUILD_DIR)/logs/mutants.log 2>&1 & mutants=$$!; \
 	  signoff run signoff/cna_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	  signoff run signoff/cna_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/logs/signoff_cna_top.log 2>&1 & top=$$!; \
 	  signoff run signoff/cna_top_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/logs/signoff_cna_top_eco.log 2>&1 & eco=$$!; \
-	  wait $$top || status=1; wait $$eco || status=1; \
+	  wait $$top || status=1; wait $$eco || status=1; wait $$mutants; \
 	  for run in cna_top cna_top_eco; do grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)" $(BUILD_DIR)/logs/signoff_$$run.log; done; \
+	  grep -E "^(PASS|FAIL)" $(BUILD_DIR)/logs/mutants.log; \
 	  $(MAKE) -k project-checks flat-timing eco-checks eco-flat-timing $(ECO_OWN_CHECKS); \
 	  python3 scripts/pending_items.py $(PROJECT_ITEMS) $(ITEMS_DIR)/flat_timing.cna_top.items \
 	    $(ECO_ITEMS) $(ITEMS_DIR)/flat_timing.cna_top_eco.items --complete || status=1; \
