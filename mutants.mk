@@ -8,7 +8,7 @@
 MUTANT_DIR := tests/formal/mutants
 MUTANT_OUT  = $(BUILD_DIR)/formal/mutants
 MUTANT_PROOFS_cna_slice := identity:identity:--timeout=1800 invariants:invariants: 15:slice_15.patch: \
-  102:slice_102.patch:
+  102:slice_102.patch:--reset-flush,--timeout=3000
 MUTANT_PROOFS_cna_top := 90:top_90.patch:--reset-held,--ntf-data-with-valid,--timeout=1800 97:top_97.patch: \
   102:top_102.patch: 90-merge:merge: 90-reset:reset: 90-paths:paths:
 MUTANT_PROOFS_cna_top_eco := 90-reset:reset:--both=eco/rtl.patch 90-paths:paths:--both=eco/rtl.patch
@@ -51,9 +51,10 @@ mutant-proofs:
 
 # Each of the method's checks on an input that must break it: two mutants that the bench catches, a slice
 # whose scan_out shows a word the regfile model may leave unknown (identity proof), an engine that compares
-# in an element without reads (invariant proof), top 90 with ntf_data compared in every cycle and with
-# one-cycle resets, a merge that takes data that is not valid, a synchronizer that releases after one edge,
-# and three changes that each break one of the path checks.
+# in an element without reads (invariant proof), slice 102 with its reset flush marked as a header (reset
+# flush proof), top 90 with ntf_data compared in every cycle and with one-cycle resets, a merge that takes
+# data that is not valid, a synchronizer that releases after one edge, and three changes that each break one
+# of the path checks.
 MUTANT_PATH_CASES := ntf_data_to_scan_out merge_reset_from_taken ntf_valid_from_ready
 prove_fails = TMPDIR=/tmp python3 $(MUTANT_DIR)/prove.py $(1) --out $(MUTANT_OUT)/cases$(2); test $$? -eq 1
 mutant-proofs-cases:
@@ -62,6 +63,7 @@ mutant-proofs-cases:
 	@$(call prove_fails,$(MUTANT_DIR)/caught_slice_10.patch)
 	@$(call prove_fails,identity --both $(MUTANT_DIR)/unknown_on_scan_out.patch --depth 3)
 	@$(call prove_fails,invariants --both $(MUTANT_DIR)/compare_without_read.patch)
+	@$(call prove_fails,$(MUTANT_DIR)/flush_as_header.patch --reset-flush)
 	@$(call prove_fails,$(MUTANT_DIR)/top_90.patch --reset-held)
 	@$(call prove_fails,$(MUTANT_DIR)/top_90.patch --ntf-data-with-valid,/short_reset)
 	@$(call prove_fails,merge --both $(MUTANT_DIR)/merge_takes_invalid.patch)

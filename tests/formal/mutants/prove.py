@@ -341,6 +341,156 @@ def add_checks(kind, source, target, pairs):
     write_module(target, head, wires + items + added, tail)
 
 
+# With --reset-flush the mutant sends one flush down the pipeline after every reset edge. since_reset counts
+# the cycles after the last reset edge, so it gives the flush's stage in every cycle.
+FLUSH_STAGE = {"in": 0, "address": 1, "rd": 2, "prep": 3, "upd": 4, "h1": 5, "pick": 5, "h2": 6}
+VALID_OF = {"in": "u_input.in_valid", "address": "u_control.address_valid", "rd": "u_control.rd_valid",
+            "prep": "u_control.prep_valid", "upd": "u_control.upd_valid", "h1": "u_control.h1_valid",
+            "pick": "u_output.pick_valid"}
+
+# An operation that forwards from the flush selects it in the mutant where the unchanged copy selects nothing,
+# and both get the zero word of a clear entry. Its select registers may then differ in these cycles after the
+# reset edge, and only while the unchanged copy holds what an empty select gives. Each clause lists registers
+# of the unchanged copy, one of which must be nonzero, or zero with "!".
+FORWARD_FROM_FLUSH = [
+    (r"(u_control)\.rd_(select_loop|forwarded|forward_shift)$", (3, 4, 5, 6), [r"!\1.rd_forwarded"]),
+    (r"(u_control)\.rd_select_(upd|h1|h2)$", (4, 5, 6),
+     [r"!\1.rd_select_upd", r"!\1.rd_select_h1", r"!\1.rd_select_h2",
+      r"!\1.rd_select_loop | !u_coalescer.prep_flag", r"!\1.rd_select_loop | !u_coalescer.prep_select_loop"]),
+    (r"u_lane\.select_loop$|u_coalescer\.prep_select_loop$", (4,), []),
+    (r"(u_column)\.(g_lane\[\d\]\.g_used\.u_lane)\.shift$", (4, 5, 6, 7),
+     [r"!\1.prep_word", r"!\1.\2.shift", r"!\1.\2.select_loop"]),
+    (r"(u_coalescer)\.prep_(notify|elapsed_forward)$", (5, 6, 7),
+     [r"!\1.prep_flag", r"!\1.prep_select_loop | \1.upd_elapsed | \1.upd_raised"]),
+]
+
+# A reset edge that catches such an operation leaves the difference in a bubble, so these are compared only
+# while their stage holds a valid operation.
+FLUSH_STAGE_OF = [
+    (r"u_control\.rd_(select_\w+|forwarded|forward_shift)$", "rd"),
+    (r"u_lane\.select_loop$|u_coalescer\.prep_select_loop$", "prep"),
+]
+
+# Registers of the unchanged copy that are zero in these cycles after the reset edge. The flush carries a
+# zero header and selects nothing, the flags stay clear until an operation that entered after the reset edge
+# reaches upd, and a select stays clear until such an operation reaches the stage that it names.
+FLUSH_ZERO = [
+    ((0,), r"u_input\.in_header$"),
+    ((1,), r"u_control\.address_header$"),
+    ((2,), r"u_control\.rd_header$"),
+    ((3,), r"u_control\.prep_header$|u_column\.prep_hit_(mark|trim)$|u_coalescer\.prep_event(_hit)?$"),
+    ((4,), r"u_control\.upd_header$|u_lane\.(mark|trim)_upd$|u_coalescer\.upd_(flag|raised|pending|bitmap|count)$"),
+    ((5,), r"u_forward\.h1_word$|u_output\.pick_(header|raised)$"),
+    ((6,), r"u_forward\.h2_word$"),
+    ((0, 1, 2, 3, 4, 5), r"u_flags\.flags$"),
+    ((1, 2, 3), r"u_control\.rd_(select_loop|forwarded)$"),
+    ((1, 2, 3, 4), r"u_control\.rd_select_upd$"),
+    ((1, 2, 3, 4, 5), r"u_control\.rd_select_h1$"),
+    ((1, 2, 3, 4, 5, 6), r"u_control\.rd_select_(h2|bank0|bank1)$"),
+    ((2, 3, 4), r"u_lane\.(select_loop|shift)$|u_coalescer\.prep_select_loop$"),
+    ((2, 3, 4, 5), r"u_column\.prep_word$|u_coalescer\.prep_(flag|bitmap|count|pending|notify|elapsed_forward)$"),
+]
+
+
+def since_counter(wires, added):
+    since = "\\check.since_reset"
+    wires.append(["  attribute \\init 4'1111", f"  wire width 4 {since}"])
+    for name in ("since_count", "since_held", "since_next"):
+        wires.append([f"  wire width 4 \\check.{name}"])
+    added.append(simple_cell("$add", "\\check.since_count_cell", {
+        "\\A_SIGNED": "0", "\\A_WIDTH": "4", "\\B_SIGNED": "0", "\\B_WIDTH": "4", "\\Y_WIDTH": "4"},
+        {"\\A": since, "\\B": "4'0001", "\\Y": "\\check.since_count"}))
+    full = equal("since_full", since, "4'1111", 4, wires, added)
+    added.append(simple_cell("$mux", "\\check.since_held_cell", {"\\WIDTH": "4"}, {
+        "\\A": "\\check.since_count", "\\B": since, "\\S": full, "\\Y": "\\check.since_held"}))
+    added.append(simple_cell("$mux", "\\check.since_next_cell", {"\\WIDTH": "4"}, {
+        "\\A": "\\check.since_held", "\\B": "4'0000", "\\S": "\\slice_reset", "\\Y": "\\check.since_next"}))
+    added.append(simple_cell("$dff", "\\check.since_reset_cell", {"\\CLK_POLARITY": "1", "\\WIDTH": "4"},
+                             {"\\CLK": "\\clk", "\\D": "\\check.since_next", "\\Q": since}))
+
+    # one wire for each set of cycles
+    known = {}
+
+    def since_in(cycles):
+        name = "since_" + "_".join(str(cycle) for cycle in cycles)
+        if name not in known:
+            known[name] = equal(f"{name}_is_{cycles[0]}", since, f"4'{cycles[0]:04b}", 4, wires, added)
+            for cycle in cycles[1:]:
+                hit = equal(f"{name}_is_{cycle}", since, f"4'{cycle:04b}", 4, wires, added)
+                known[name] = logic("$or", f"{name}_to_{cycle}", [known[name], hit], wires, added)
+        return known[name]
+
+    return since_in
+
+
+def clause_wire(name, clause, pattern, gold, pairs, wires, added):
+    # one of the registers nonzero, or zero where marked "!", each named relative to the register it excuses
+    result = None
+    for number, literal in enumerate(clause.split("|")):
+        literal = literal.strip()
+        register = re.sub(pattern, literal.lstrip("!"), gold)
+        width = next(size for other, _, size in pairs if other == register)
+        test = equal(f"{name}_{number}", register, f"{width}'{'0' * int(width)}", width, wires, added)
+        if not literal.startswith("!"):
+            test = logic("$not", f"{name}_{number}_set", [test], wires, added)
+        result = test if result is None else logic("$or", f"{name}_to_{number}", [result, test], wires, added)
+    return result
+
+
+def flush_checks(source, target, pairs):
+    head, items, tail, cells = read_items(source)
+    wires, added = [], []
+    after_reset = logic("$not", "after_reset", [cycle_is(0, wires, added)], wires, added)
+    facts, _ = control_facts(wires, added)
+    for index, fact in enumerate(facts):
+        added.append(simple_cell("$assume", f"\\check.fact_{index}_assume", {}, {"\\A": fact, "\\EN": after_reset}))
+    since_in = since_counter(wires, added)
+    checks = []
+
+    # valid flags: the flush is the only operation that the unchanged copy lacks
+    valid = {stage: f"\\gate.{name}" for stage, name in VALID_OF.items()}
+    valid["h2"] = register("gate_h2_valid", valid["h1"], wires, added)
+    for stage, name in VALID_OF.items():
+        position = FLUSH_STAGE[stage]
+        gold, gate = f"\\gold.{name}", f"\\gate.{name}"
+        expected = logic("$or", f"{stage}_expected", [gold, since_in((position,))], wires, added)
+        checks.append((f"valid.{name}", equal(f"{stage}_valid_same", gate, expected, 1, wires, added)))
+        idle = logic("$not", f"{stage}_idle", [gold], wires, added)
+        checks.append((f"empty.{name}", implies(f"{stage}_empty", since_in(tuple(range(position + 1))), idle,
+                                                  wires, added)))
+
+    # every other register, equal while its stage holds a valid operation in the mutant; the copies share reads,
+    # so the read stage needs no condition
+    for index, (gold, gate, width) in enumerate(pairs):
+        name = re.sub(r"[\s$\\]", "", gold.split("gold.", 1)[-1])
+        if name in VALID_OF.values():
+            continue
+        same = equal(f"same_{index}", gold, gate, width, wires, added)
+        stage = next((stage for pattern, stage in FLUSH_STAGE_OF + STAGE_OF if re.search(pattern, gold)), None)
+        if stage in valid:
+            same = implies(f"held_{index}", valid[stage], same, wires, added)
+        for pattern, cycles, clauses in FORWARD_FROM_FLUSH:
+            if re.search(pattern, gold):
+                forward = since_in(cycles)
+                for number, clause in enumerate(clauses):
+                    forward = logic("$and", f"forward_{index}_{number}",
+                                    [forward, clause_wire(f"clause_{index}_{number}", clause, pattern, gold, pairs,
+                                                          wires, added)], wires, added)
+                quiet = logic("$not", f"quiet_{index}", [forward], wires, added)
+                same = implies(f"quiet_{index}_same", quiet, same, wires, added)
+        checks.append((f"same.{name}", same))
+        for entry, (cycles, pattern) in enumerate(FLUSH_ZERO):
+            if re.search(pattern, gold):
+                zero = equal(f"zero_{index}_{entry}", gold, f"{width}'{'0' * int(width)}", width, wires, added)
+                label = "zero_after_" + "_".join(str(cycle) for cycle in cycles)
+                checks.append((f"{label}.{name}", implies(f"flush_zero_{index}_{entry}", since_in(cycles), zero,
+                                                          wires, added)))
+
+    for label, check in checks:
+        added.append(simple_cell("$assert", f"\\check.{label}", {}, {"\\A": check, "\\EN": "1'1"}))
+    write_module(target, head, wires + items + added, tail)
+
+
 def flatten(out, shared):
     script = out / "flat.ys"
     script.write_text("\n".join([
@@ -459,8 +609,8 @@ def prove(out, kind, timeout, depth, bounded):
                   "chparam -set SHARED 1 regfile_pair", "hierarchy -top slice_miter", "proc", "flatten"]
         files = [out / "paired.il", HERE / "regfile_pair.sv"]
     else:
-        mode = ["mode prove"] + ([f"depth {depth}"] if kind == "identity" else [])
-        engine = "smtbmc z3" if kind == "identity" else "abc pdr"
+        mode = ["mode prove"] + ([f"depth {depth}"] if kind in ("identity", "flush") else [])
+        engine = "abc pdr" if kind == "invariants" else "smtbmc z3"
         script = ["read_rtlil checked.il", "hierarchy -top slice_miter"]
         files = [out / "checked.il"]
     sby = out / "proof.sby"
@@ -473,6 +623,7 @@ def prove(out, kind, timeout, depth, bounded):
 
 CLAIMS = {
     "mutant": "equal at the slice's ports",
+    "flush": "equal at the slice's ports",
     "identity": "no output depends on a value that the regfile model leaves unknown",
     "invariants": "the control facts that the identity proof assumes hold after reset",
     "merge": "no output of the notification merge depends on a slice's ntf_data while its ntf_valid is low",
@@ -493,15 +644,18 @@ def main():
                         help="no reset pulse shorter than two cycles, as the top gives")
     parser.add_argument("--ntf-data-with-valid", action="store_true",
                         help="compare ntf_data only while ntf_valid is high")
-    parser.add_argument("--depth", type=int, default=2, help="induction length of the identity proof")
+    parser.add_argument("--reset-flush", action="store_true",
+                        help="for a mutant whose reset sends a flush down the pipeline, prove by induction")
+    parser.add_argument("--depth", type=int, default=2, help="induction length of the identity and flush proofs")
     parser.add_argument("--bounded", type=int, default=0,
                         help="for a mutant, only search this many cycles for a difference")
     parser.add_argument("--both", help="for any case but a mutant, a patch applied to the RTL that it reads")
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
 
-    kind = args.case if args.case in ("identity", "invariants") + TOP_KINDS else "mutant"
-    name = Path(args.case).stem if kind == "mutant" else kind + (f"_{Path(args.both).stem}" if args.both else "")
+    own = ("identity", "invariants") + TOP_KINDS
+    kind = args.case if args.case in own else "flush" if args.reset_flush else "mutant"
+    name = kind + (f"_{Path(args.both).stem}" if args.both else "") if kind in own else Path(args.case).stem
     if args.ntf_data_with_valid:
         name += "_ntf_with_valid"
     out = args.out.resolve() / name
@@ -510,7 +664,7 @@ def main():
     started = time.monotonic()
 
     shutil.copytree(ROOT / "rtl", out / "gate" / "rtl")
-    patch_file = args.case if kind == "mutant" else args.both
+    patch_file = args.both if kind in own else args.case
     if patch_file:
         with open(patch_file) as patch:
             if subprocess.run(["patch", "-s", "-p1", "-d", str(out / "gate")], stdin=patch).returncode:
@@ -530,7 +684,7 @@ def main():
             print(f"ERROR {name}: reading the top failed, see {out}/reset.log")
             return 2
     elif kind != "paths":
-        gold_rtl = ROOT / "rtl" if kind == "mutant" else rtl
+        gold_rtl = ROOT / "rtl" if kind in ("mutant", "flush") else rtl
         for copy, source in (("gold", gold_rtl), ("gate", rtl)):
             if build_copy(copy, source, out):
                 print(f"ERROR {name}: reading the {copy} copy failed, see {out / copy}.log")
@@ -541,10 +695,13 @@ def main():
         report, pairs, unpaired = edit(out / "miter.il", out / "paired.il")
         (out / "unpaired.txt").write_text("".join(f"{q}\n" for q in unpaired))
         if kind != "mutant":
-            if flatten(out, shared=False):
+            if flatten(out, shared=kind == "flush"):
                 print(f"ERROR {name}: flattening the miter failed, see {out}/flat.log")
                 return 2
-            add_checks(kind, out / "flat.il", out / "checked.il", pairs)
+            if kind == "flush":
+                flush_checks(out / "flat.il", out / "checked.il", pairs)
+            else:
+                add_checks(kind, out / "flat.il", out / "checked.il", pairs)
 
     status = check_paths(out, rtl) if kind == "paths" else prove(out, kind, args.timeout, args.depth, args.bounded)
     seconds = time.monotonic() - started
