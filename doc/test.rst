@@ -793,15 +793,269 @@ proves with Yosys, from the kit's Liberty function of ``SDFHx1_ASAP7_75t_R``, th
 alike and see the same D stay alike whatever their scan inputs while SE is low, as it is in those modes. Its
 bad case (``make scan-input-cases``) leaves SE free and must fail.
 
-Surviving mutants of release 1.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Surviving mutants
+-----------------
 
-Six mutants survived release 1.0's sign-off runs, and release 1.1's run leaves the same ones: slice 15
-(``u_bist.row[3]`` inverted on the drain hold arm) and 102 (``u_input.in_valid`` reset to 1), and top 90
-(``pick_valid`` stuck at 1 in a slice's notification push), 97 (``bist_read`` stuck at 1 in a regfile's read
-enable), 102 (``read_bank0`` stuck at 1) and 103 (the BIST engine's drain count compare inverted). Run r05
-read them as having no effect at the ports, which is no proof. Each was set up as a sequential equivalence
-of the slice against its mutated copy from reset, with shared inputs and the regfiles modeled, for abc pdr
-with z3 replay. The miter of the unmutated slice against itself is the method's own check, and it stayed
-undecided after 24 minutes of abc pdr, so no result of the mutated miters is taken as a proof and none is
-recorded here. The six stay open as survivors, and no test that kills them was added.
+Sign-off's mutant check left six mutants alive in the release runs: slice 15 and 102, drawn in ``cna_slice``,
+and top 90, 97, 102 and 103, drawn in slices of ``cna_top``. Release 1.1's run of ``cna_top_eco`` draws the
+same four top mutants. Each is settled here by a sequential equivalence proof at the ports of the slice that
+holds it, or by a test that kills it. A top mutant lies inside one slice, which the top sees only at its
+ports, so a proof at those ports covers the top. Top 90 differs at the slice's ports only in a value that the
+slice's contract leaves open, and three facts of the top carry its proof to the top's ports. Top 103 breaks
+the slice's contract and is killed by the slice bench. The RTL is unchanged: each mutant is a patch in
+``tests/formal/mutants`` that the proof script or the bench target applies to a copy of ``rtl/``.
+
+Sign-off's own count is unchanged, because its bench is the top's, which can't see inside a slice. The
+project's items stand beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Settled by
+     - Item
+   * - slice 15
+     - ``u_bist.row[3]`` inverted on the drain arm (``cna_bist_engine.sv:73``)
+     - proof, equal at the slice's ports
+     - ``mutant/cna_slice/15``
+   * - slice 102
+     - ``u_input.in_valid`` set instead of cleared by reset (``cna_slice_input.sv:40``)
+     - proof by induction, equal at the slice's ports
+     - ``mutant/cna_slice/102``
+   * - top 90
+     - ``pick_valid`` stuck at 1 in ``push`` of ``u_slice_1`` (``cna_slice_output.sv:128``)
+     - proof at the slice's ports with ``ntf_data`` compared while ``ntf_valid`` is high, and three facts
+       of the top
+     - ``mutant/cna_top/90``, ``90-merge``, ``90-reset``, ``90-paths``; ``mutant/cna_top_eco/90-reset``,
+       ``90-paths``
+   * - top 97
+     - ``bist_read`` stuck at 1 in the read enable of ``u_slice_0.u_word_c1_b1`` (``cna_ram_128x64.sv:32``)
+     - proof, equal at the slice's ports
+     - ``mutant/cna_top/97``
+   * - top 102
+     - ``read_bank0`` of ``u_slice_6`` stuck at 1 (``cna_slice.sv:279``)
+     - proof, equal at the slice's ports
+     - ``mutant/cna_top/102``
+   * - top 103
+     - drain compare of ``u_slice_7``'s BIST engine inverted (``cna_bist_engine.sv:73``)
+     - the slice bench, which sees ``bist_done`` five edges early
+     - ``mutant/cna_top/103``
+
+``make mutant-proofs`` runs every proof, four side by side, and writes each item. It takes about 25 minutes,
+most of them in the identity proof and the reset flush proof of slice 102. ``make slice-bench-check`` runs the slice bench and its mutant
+run in seconds. CI runs both in a lane of its own, and the whole sign-off runs them beside the sign-off runs.
+``make mutant-proofs-cases`` and ``make slice-bench-cases`` show each check failing on a bad input. An
+undecided proof fails its item.
+
+Slice miter
+~~~~~~~~~~~
+
+The unchanged slice and the mutant are flattened side by side with shared inputs, and every output of the
+two is compared in every cycle, ``ntf_data`` and ``echo_data`` included while their valid is low. Both copies
+start from one free power-up state, which the script builds into the netlist so that equal registers stay
+provably equal. Reset is asserted in the first cycle and is free afterwards. With ``--reset-held`` every reset
+pulse lasts at least two cycles, as the top gives it. The clock gate of the BIST engine is replaced by an
+enable on the core clock, which its latch makes exact at every rising edge.
+
+Each macro position holds one ``regfile_pair`` for both copies. It keeps no contents: a read returns a free
+value, shared by the copies when both read one row at one edge, which is sound while they write alike, so
+equal writes are asserted. Where the regfile model gives X (no read, or a read of the row written at the
+same edge) the value is free as well. In a mutant proof the mutant reads exactly what the unchanged copy
+reads, which must then read its row at every edge where the unchanged copy reads one (asserted). Where the
+unchanged copy gets X the mutant takes that value whatever it reads itself. This is sound because no output
+of the unchanged slice depends on a value the model leaves unknown, which two proofs of the unchanged slice
+show:
+
+* The invariant proof shows, from reset, that an operation forwards only from a stage that holds a valid
+  operation, that a macro word is used by a valid operation or a BIST compare only after a read two edges
+  earlier, and that a lane or coalescer loop meets a valid operation in the upd stage.
+* The identity proof compares the unchanged slice with itself, with every X of the model free and
+  independent in the two copies. It assumes the facts above and proves by 2-induction that each register is
+  equal in the two copies, either always or while its stage holds a valid operation (``STAGE_OF`` in
+  ``prove.py``), and that every output is equal.
+
+Mutant proofs run ABC's signal correspondence and then ``pdr`` under SymbiYosys, the invariant proof runs
+``abc pdr``, and the identity proof and the reset flush proof ``smtbmc z3``. Traces are written with z3. No
+proof here covers a sum wider than 16 bits.
+
+Reset flush proof
+~~~~~~~~~~~~~~~~~
+
+Slice 102 leaves ``in_valid`` high after every reset edge, which sends a flush of the entry in the in stage
+down the pipeline. Every valid flag is clear at that point, so the flush writes, raises and echoes nothing,
+and an operation that forwards from it gets the zero word of a clear entry, which is what an empty select
+gives in the unchanged slice. The two copies still differ in valid flags and select registers for up to
+eight cycles after the reset edge. Signal correspondence can't merge them, and ``pdr`` did not finish in
+15 minutes.
+
+With ``--reset-flush`` the mutant is proved by 2-induction with ``smtbmc z3`` instead. A counter of the
+cycles since the last reset edge is added to the miter and gives the flush's stage. The outputs and the
+equal writes are asserted together with these invariants:
+
+* Each valid flag of the mutant equals that of the unchanged slice, except in the flush's stage, where it
+  is set. The unchanged slice holds no valid operation in a stage that no operation can have reached since
+  the reset edge.
+* Every other register is equal in the two copies, either always or while its stage holds a valid
+  operation in the mutant (``STAGE_OF`` and ``FLUSH_STAGE_OF`` in ``prove.py``).
+* A select register of an operation that forwards from the flush may differ only in the cycles listed in
+  ``FORWARD_FROM_FLUSH``, and only while the unchanged slice holds what an empty select gives.
+* The flush's registers, the flags and the selects of the unchanged slice are zero in the cycles listed in
+  ``FLUSH_ZERO``.
+
+The proof assumes only the control facts of the invariant proof, as the identity proof does, and the copies
+share macro reads as in the other mutant proofs. Its bad input, ``flush_as_header.patch``, also marks the
+flush as a header, so that it sets its entry's flag and writes the macros; the proof fails on it in 10 s,
+and a bounded search finds the macro write at cycle 5.
+
+Results
+~~~~~~~
+
+Commands are given from the repository's root, with ``P`` for ``python3 tests/formal/mutants/prove.py`` and
+its ``--out`` folder left out. Times are on one core of the build machine, with up to three proofs side by
+side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Command
+     - Result
+   * - invariants
+     - ``P invariants``
+     - proved, 10 s
+   * - identity
+     - ``P identity --timeout 1800``
+     - proved, 19 to 20 min
+   * - slice 15
+     - ``P tests/formal/mutants/slice_15.patch``
+     - equal, 36 s
+   * - slice 102
+     - ``P tests/formal/mutants/slice_102.patch --reset-flush --timeout 3000``
+     - equal, 18 to 24 min
+   * - top 90
+     - ``P tests/formal/mutants/top_90.patch --reset-held --ntf-data-with-valid --timeout 1800``
+     - equal but for ``ntf_data`` while ``ntf_valid`` is low, 9 to 12 min
+   * - top 90, merge
+     - ``P merge``
+     - proved, 11 s
+   * - top 90, reset
+     - ``P reset``; on release 1.1's RTL ``P reset --both eco/rtl.patch``
+     - proved, 3 s; 4 s
+   * - top 90, paths
+     - ``P paths``; on release 1.1's RTL ``P paths --both eco/rtl.patch``
+     - passed, 2 s; 2 s
+   * - top 97
+     - ``P tests/formal/mutants/top_97.patch``
+     - equal, 34 s
+   * - top 102
+     - ``P tests/formal/mutants/top_102.patch``
+     - equal, 36 s
+   * - top 103
+     - ``make slice-bench-mutant``
+     - the bench fails: "bist_done sampled high 780 edges after bist_run, expected 785"
+
+Top 90 at the top's ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top 90 pushes a notification that is in the pick stage at a reset edge, because ``pick_raised`` is not reset.
+The queue's pointers are reset but its slots are not, so the note lands in slot 0 and shows on the slice's
+``ntf_data`` while ``ntf_valid`` is low. The slice's contract makes ``ntf_data`` meaningful only with
+``ntf_valid`` (Choiseul-CNA interface, section Slice ports), so the slice proof compares it only then
+(``--ntf-data-with-valid``). Three checks of the top carry that proof to the top's ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Shows
+   * - merge
+     - Two copies of ``cna_ntf_merge`` from one power-up state share every input, except that a slice's data
+       is shared only in cycles where its valid is high. Every output is equal in every cycle.
+   * - reset
+     - With ``rst_n`` low at power-up and every other input free, each slice's reset pin is high after the
+       third and fourth edges of ``clk`` and is never high for one cycle alone after that. These are the
+       resets that ``--reset-held`` covers, from the cycle after the third edge.
+   * - paths
+     - A slice's ``ntf_data`` drives nothing but the merge, no output of the merge returns to its inputs
+       within a cycle, and no path in the slice runs from an input to an output without a register.
+
+The checks combine by induction over cycles. If the slices' inputs are equal in both tops up to a cycle, the
+slice proof gives equal slice outputs in the next cycle, except ``ntf_data`` of ``u_slice_1`` while its
+``ntf_valid`` is low. Only the merge reads that value and its other inputs come from registers, so the merge
+proof keeps its outputs equal, and the rest of the top gives equal ports and equal slice inputs in that
+cycle. Release 1.1 changes neither the merge nor the slices, so reset and paths are run again on its RTL.
+
+The merge proof runs signal correspondence and ``pdr``, the reset proof ``abc pdr`` with ``multiclock on`` so
+that ``rst_n`` may change between edges, and the path check is a set of ``select`` assertions in Yosys. The
+path check takes the macros' read data as registered at ``rclk``, as the regfile model gives it.
+
+Both tops start from one state at the cycle after the third edge, as every proof here starts both copies from
+one power-up state. The three cycles before it, while the reset has not yet reached the slices, are not
+covered: there the mutant can push a note that a power-up value left in the pick stage. The reset proof
+needs ``rst_n`` low at power-up.
+
+Top 103 and the slice bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top 103 takes the macros after one edge without a header instead of six, so ``bist_done`` of ``u_slice_7``
+is first sampled high 780 edges after ``bist_run`` instead of 785. No port of the top shows it. The top uses
+only the AND of the eight slices' done flags and latches their fail flags when that AND rises, so the seven
+unchanged slices still set the edge, and slice 7's fail flags match because its macros are idle in the five
+extra edges. The slice's contract fixes the edge, so the slice bench (``tb/cna_slice_tb.sv``) kills it at the
+slice's pins.
+
+The slice bench drives one ``cna_slice`` with the regfile model as the top drives it and checks the BIST
+hand-over against the Choiseul-CNA interface, sections Slice ports and BIST. Reset is held for 16 edges, a
+tick comes every 125 edges and the configuration stays at its reset values. The last header and the fall of
+``cfg_flush_enable`` come 16 edges before ``bist_run`` is first sampled high, and ``bist_run`` falls 4 edges
+after ``bist_done``. Every header has ``ce`` and ``trim`` clear and an entry not used before, so its echo is
+known exactly whatever the macros hold. After 50 edges of traffic the bench makes three runs: one handed over
+as the top does, one aborted 300 edges after its start, and one with headers 3, 8 and 400 edges after its
+start that holds ``bist_run`` 30 edges past done. A reset ends the test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - echo
+     - a header sampled at edge *n* gives ``echo_valid`` at edge *n* + 7 with its tag, its entry and zero
+       estimates, and ``echo_valid`` and ``echo_data`` are zero at every other edge
+   * - notification
+     - ``ntf_valid`` stays low, unless a coalescer macro is made to fail
+   * - done
+     - with ``bist_run`` first sampled high at edge 0, ``bist_done`` is first sampled high at edge 785, holds
+       while ``bist_run`` stays high, is low from the edge after ``bist_run`` is first sampled low and never
+       rises in an aborted run
+   * - wait
+     - the headers 3 and 8 edges after the start are echoed and move done to edge 793, and the header 400
+       edges after the start has no echo
+   * - fail map
+     - zero at edge 7 of a run, then from done on exactly the bit of the macro that ``+ram_fail`` names, and
+       zero after reset
+
+The contract does not fix the edge at which a start clears the fail map, so the bench accepts the old map
+until edge 6. It does not drive notifications, credits, configuration changes or a reset during a run. A
+watchdog ends a run after 8,000 edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Run
+     - Result
+   * - ``make slice-bench``
+     - release RTL
+     - passes, done at edges 785 and 793, ``bist_fail`` zero
+   * -
+     - ``+ram_fail=u_word_c2_b1``
+     - passes, ``bist_fail`` is bit 6 at both dones
+   * - ``make slice-bench-mutant``
+     - top 103 in a copy of the RTL
+     - fails: "bist_done sampled high 780 edges after bist_run, expected 785"; the headers sent in the wait
+       also get no echo
+   * - ``make slice-bench-cases``
+     - top 97, which is equal, and a failing macro that the slice lacks
+     - both fail
+
