@@ -912,7 +912,7 @@ Results
 ~~~~~~~
 
 Commands are given from the repository's root, with ``P`` for ``python3 tests/formal/mutants/prove.py`` and
-its ``--out`` folder left out. Times are on one core of the build machine, with up to three proofs side by
+its ``--out`` folder left out. Times are on one core of the build machine, with up to four proofs side by
 side.
 
 .. list-table::
@@ -926,16 +926,16 @@ side.
      - proved, 10 s
    * - identity
      - ``P identity --timeout 1800``
-     - proved, 19 to 20 min
+     - proved, 15 to 20 min
    * - slice 15
      - ``P tests/formal/mutants/slice_15.patch``
      - equal, 36 s
    * - slice 102
      - ``P tests/formal/mutants/slice_102.patch --reset-flush --timeout 3000``
-     - equal, 18 to 24 min
+     - equal, 17 to 24 min
    * - top 90
      - ``P tests/formal/mutants/top_90.patch --reset-held --ntf-data-with-valid --timeout 1800``
-     - equal but for ``ntf_data`` while ``ntf_valid`` is low, 9 to 12 min
+     - equal but for ``ntf_data`` while ``ntf_valid`` is low, 7 to 12 min
    * - top 90, merge
      - ``P merge``
      - proved, 11 s
