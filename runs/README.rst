@@ -198,3 +198,33 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      - 0
      - 78.0 % with slices
      - `r09 <r09_release.rst>`_
+   * - r10
+     - slice
+     - release 1.1 run again from a clean checkout with the surviving mutants settled, passed
+     - +37.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 61.4 % placed, 78.8 % with macros
+     - `r10 <r10_release.rst>`_
+   * - r10
+     - top of release 1.0
+     - release 1.1 run again from a clean checkout with the surviving mutants settled, passed; scan wiring listed
+     - +18.0
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 77.9 % with slices
+     - `r10 <r10_release.rst>`_
+   * - r10
+     - top of release 1.1 (ECO)
+     - release 1.1 run again from a clean checkout with the surviving mutants settled, passed; scan wiring listed
+     - +18.0
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 78.0 % with slices
+     - `r10 <r10_release.rst>`_
