@@ -35,22 +35,23 @@ CHECKS_BAD := $(foreach l,$(LEVELS),$(l)-shift-cut $(l)-xcheck-bad $(l)-equiv-ba
 checks: $(CHECKS_ALL)
 checks-bad: $(CHECKS_BAD)
 
-# scan chains
+# scan chains; a level with spare cells names them, so that its spare flops count apart from the chains
 CHAIN_VIEWS := $(foreach lef,$(CELL_LEFS) $(REGFILE_LEF),--lef $(lef))
+CHAIN_SPARES ?=
 # cell functions, so that the wiring between the ports and the chains may pass any logic open in shift
 CHAIN_FUNCTIONS := $(foreach lib,$(LIBS_ss),$(if $(findstring _RVT_,$(lib)),--liberty $(lib)))
 
 slice-chains:
 	@mkdir -p $(CHECKS_slice)/chains && rm -f $(call item_file,scan_chains,slice)
 	python3 scripts/scan_chains.py $(NETLIST_slice) --top cna_slice $(CHAIN_VIEWS) $(CHAIN_FUNCTIONS) --end-lockup \
-	  --json $(CHAINS_slice).json --text $(CHAINS_slice).txt | tee $(CHECKS_slice)/chains/chains.log; \
+	  $(CHAIN_SPARES) --json $(CHAINS_slice).json --text $(CHAINS_slice).txt | tee $(CHECKS_slice)/chains/chains.log; \
 	  $(call log_item,scan_chains,slice,$${PIPESTATUS[0]},$(CHECKS_slice)/chains/chains.log,\
 	    ^SCAN CHAINS PASS,^SCAN CHAINS FAIL)
 
 top-chains: slice-chains
 	@mkdir -p $(CHECKS_top)/chains && rm -f $(call item_file,scan_chains,top)
 	python3 scripts/scan_chains.py $(NETLIST_top) --top cna_top $(CHAIN_VIEWS) $(CHAIN_FUNCTIONS) --hold test_mode=1 \
-	  --block $(NETLIST_slice) --block-chains $(CHAINS_slice).json \
+	  $(CHAIN_SPARES) --block $(NETLIST_slice) --block-chains $(CHAINS_slice).json \
 	  --json $(CHAINS_top).json --text $(CHAINS_top).txt | tee $(CHECKS_top)/chains/chains.log; \
 	  $(call log_item,scan_chains,top,$${PIPESTATUS[0]},$(CHECKS_top)/chains/chains.log,\
 	    ^SCAN CHAINS PASS,^SCAN CHAINS FAIL)
@@ -147,7 +148,9 @@ $(foreach l,$(LEVELS),$(l)-xcheck-bad): %-xcheck-bad:
 	! $(SUBMAKE) $*-xcheck CHECKS_$*=$(CHECKS_$*)/bad XCHECK_ARGS=$(XCHECK_OMIT_$*) \
 	  ITEMS_DIR=$(CHECKS_$*)/bad/items
 
-# equivalence of the netlist with the RTL; the top's slices are black boxes, compared at their pins
+# equivalence of the netlist with the RTL; the top's slices are black boxes, compared at their pins, and spare
+# cells, which the RTL does not have, leave the netlist's copy
+EQUIV_SPARES ?=
 EQUIV_LIBS := $(LIBS_ss) $(REGFILE_LIB)
 empty :=
 space := $(empty) $(empty)
@@ -183,7 +186,7 @@ $(foreach l,$(LEVELS),$(l)-equiv): %-equiv:
 	  > $(CHECKS_$*)/equiv/ref.log 2>&1 || { tail -5 $(CHECKS_$*)/equiv/ref.log; exit 1; }
 	@test $(NETLIST_$*) -nt $(BUILD_DIR)/$(DESIGN_$*)/synth.v || \
 	  echo "note: $(NETLIST_$*) is older than $(BUILD_DIR)/$(DESIGN_$*)/synth.v" | tee -a $(CHECKS_$*)/equiv/stages_note.txt
-	python3 scripts/drop_ports.py $(NETLIST_$*) --top $(DESIGN_$*) --port scan_out -o $(CHECKS_$*)/equiv/in/net.v
+	python3 scripts/drop_ports.py $(NETLIST_$*) --top $(DESIGN_$*) --port scan_out $(EQUIV_SPARES) -o $(CHECKS_$*)/equiv/in/net.v
 	@printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \

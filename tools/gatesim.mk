@@ -9,11 +9,12 @@ BIST_OBSERVER       := tb/bist_tap_observer.sv
 BIST_EXTRA_PLUSARGS ?=
 
 # the bench's files and each run's plusargs, as the design file lists them
-BIST_BENCH_FILES = $(shell python3 -c 'import json; \
-  print(*json.load(open("design.json"))["bench"]["files"])')
+BIST_DESIGN     ?= design.json
+BIST_BENCH_FILES = $(shell python3 -c 'import json, sys; \
+  print(*json.load(open(sys.argv[1]))["bench"]["files"])' $(BIST_DESIGN))
 bist_plusargs    = $(shell python3 -c 'import json, sys; \
-  runs = json.load(open("design.json"))["bench"]["plusargs"]; \
-  print(*[run for run in runs if run.split()[0] == "+test=" + sys.argv[1]])' $(1))
+  runs = json.load(open(sys.argv[2]))["bench"]["plusargs"]; \
+  print(*[run for run in runs if run.split()[0] == "+test=" + sys.argv[1]])' $(1) $(BIST_DESIGN))
 
 .PHONY: bist-gatesim bist-gatesim-cells bist-gatesim-bad $(BIST_TESTS:%=bist-gatesim-%)
 bist-gatesim: $(BIST_TESTS:%=bist-gatesim-%)
@@ -35,7 +36,7 @@ bist-gatesim-cells:
 
 $(BIST_TESTS:%=bist-gatesim-%): bist-gatesim-%: bist-gatesim-cells $(BIST_OBSERVER)
 	@for netlist in $(BIST_NETLISTS); do test -f $$netlist || { echo "no $$netlist"; exit 1; }; done
-	@test -n "$(call bist_plusargs,$*)" || { echo "design.json lists no bench run +test=$*"; exit 1; }
+	@test -n "$(call bist_plusargs,$*)" || { echo "$(BIST_DESIGN) lists no bench run +test=$*"; exit 1; }
 	@rm -rf $(BIST_GATESIM_DIR)/$* && mkdir -p $(BIST_GATESIM_DIR)/$*
 	@for file in $(BIST_GATESIM_DIR)/cells/*.v $(BIST_NETLISTS) $(BIST_PACKAGES) $(BIST_BENCH_FILES) \
 	    $(BIST_OBSERVER); do echo $$file; done > $(BIST_GATESIM_DIR)/$*/files.f
@@ -57,10 +58,10 @@ bist-gatesim-bad:
 
 # both runs and the bad input, as one keyed item of the top
 bist-gatesim-check:
-	@mkdir -p $(ITEMS_DIR) $(BIST_GATESIM_DIR) && rm -f $(ITEMS_DIR)/bist_gatesim.cna_top.items
+	@mkdir -p $(ITEMS_DIR) $(BIST_GATESIM_DIR) && rm -f $(ITEMS_DIR)/bist_gatesim.$(ITEM_top).items
 	@status=0; $(SUBMAKE) bist-gatesim bist-gatesim-bad > $(BIST_GATESIM_DIR)/check.log 2>&1 || status=$$?; \
 	  if [ $$status -eq 0 ]; then result=PASS; text="bist and bist_fail pass on both routed netlists, one more failing macro fails"; \
 	  else result=FAIL; text="exit $$status, see $(BIST_GATESIM_DIR)/check.log"; fi; \
-	  printf '%s\tbist_gatesim/cna_top\t%s\n' $$result "$$text" | tee $(ITEMS_DIR)/bist_gatesim.cna_top.items; \
+	  printf '%s\tbist_gatesim/$(ITEM_top)\t%s\n' $$result "$$text" | tee $(ITEMS_DIR)/bist_gatesim.$(ITEM_top).items; \
 	  exit $$status
 .PHONY: bist-gatesim-check

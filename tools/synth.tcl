@@ -23,7 +23,9 @@ foreach box $::env(BLACKBOXES) {
   lappend rtl_options -blackbox $box
 }
 read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
-read_sdc -read_dir $::env(SDC_HELPERS) $::env(SDC)
+# a level's constraints may source those of another level's folder, such as a speed grade's the release's
+set constraints_dir [file dirname [file dirname [file normalize $::env(SDC)]]]
+read_sdc -read_dir $::env(SDC_HELPERS) -read_dir $constraints_dir $::env(SDC)
 
 synthesize
 report_results
