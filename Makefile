@@ -19,16 +19,27 @@ BLACKBOXES_top   := cna_slice
 # the name in each check's key; a top built by an ECO is checked under a name of its own
 ITEM_slice       := cna_slice
 ITEM_top         := cna_top
+# where each level's whole sign-off run writes
+SIGNOFF_OUT_slice ?= build/signoff/$(ITEM_slice)
+SIGNOFF_OUT_top   ?= build/signoff/$(ITEM_top)
 
 # sources as listed in each level's design file, unless given on the command line
 design_files     = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 RTL_FILES_slice ?= $(call design_files,designs/cna_slice.json)
 RTL_FILES_top   ?= $(call design_files,design.json)
+# each level's constraint folder, whose modes are flow, func, bist, shift and capture; a speed grade's folder
+# may source the release's files, so both count
 CONSTRAINTS_DIR ?= constraints
-SDC_slice       ?= $(CONSTRAINTS_DIR)/cna_slice/flow.sdc
-SDC_top         ?= $(CONSTRAINTS_DIR)/cna_top/flow.sdc
-SDC_DEPS_slice  := $(wildcard $(dir $(SDC_slice))*.sdc)
-SDC_DEPS_top    := $(wildcard $(dir $(SDC_top))*.sdc)
+CONSTRAINTS_slice ?= $(CONSTRAINTS_DIR)/cna_slice
+CONSTRAINTS_top   ?= $(CONSTRAINTS_DIR)/cna_top
+SDC_slice       ?= $(CONSTRAINTS_slice)/flow.sdc
+SDC_top         ?= $(CONSTRAINTS_top)/flow.sdc
+SDC_DEPS_slice  := $(sort $(wildcard $(dir $(SDC_slice))*.sdc $(CONSTRAINTS_DIR)/cna_slice/*.sdc))
+SDC_DEPS_top    := $(sort $(wildcard $(dir $(SDC_top))*.sdc $(CONSTRAINTS_DIR)/cna_top/*.sdc))
+
+# a speed grade's layout settings, read after the level's own (flow/DESIGN.tcl)
+FLOW_SETTINGS_slice ?=
+FLOW_SETTINGS_top   ?=
 
 # standard cells at each corner, three thresholds; layout and synthesis work at the slow one
 LIB_DIR    := $(PLATFORM_DIR)/lib/NLDM
@@ -116,8 +127,9 @@ $(BUILD_DIR)/$(DESIGN_$(1))/floorplan.odb: $(BUILD_DIR)/$(DESIGN_$(1))/synth.v
 $(foreach s,$(filter-out floorplan,$(STAGES)),$(BUILD_DIR)/$(DESIGN_$(1))/$(s).odb: $(BUILD_DIR)/$(DESIGN_$(1))/$(PREVIOUS_$(s)).odb
 )
 $(BUILD_DIR)/$(DESIGN_$(1))/cts.odb: $(FLOW_DIR)/clock_trunk.tcl
-$(BUILD_DIR)/$(DESIGN_$(1))/%.odb: $(FLOW_DIR)/%.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/$(DESIGN_$(1)).tcl $(SDC_DEPS_$(1))
-	DESIGN=$(DESIGN_$(1)) OUT_DIR=$$(@D) STAGE=$$* SDC=$(SDC_$(1)) \
+$(BUILD_DIR)/$(DESIGN_$(1))/%.odb: $(FLOW_DIR)/%.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/$(DESIGN_$(1)).tcl $(SDC_DEPS_$(1)) \
+                                   $(FLOW_SETTINGS_$(1))
+	DESIGN=$(DESIGN_$(1)) OUT_DIR=$$(@D) STAGE=$$* SDC=$(SDC_$(1)) FLOW_SETTINGS="$(FLOW_SETTINGS_$(1))" \
 	  IN_DB=$$(if $$(PREVIOUS_$$*),$$(@D)/$$(PREVIOUS_$$*).odb) \
 	  MACRO_LIBS="$(MACRO_LIBS_$(1))" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	  $$(if $$(filter $$*,$(TWO_CORNER_STAGES)),FAST_LIBS="$(LIBS_ff)" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST_$(1))") \
@@ -131,7 +143,8 @@ MODES := func bist shift capture
 define timing_rules
 $(1)-timing: $(foreach m,$(MODES),$(BUILD_DIR)/$(DESIGN_$(1))/timing_$(m).log)
 $(BUILD_DIR)/$(DESIGN_$(1))/timing_%.log: $(BUILD_DIR)/$(DESIGN_$(1))/place.odb $(FLOW_DIR)/timing.tcl
-	DESIGN=$(DESIGN_$(1)) OUT_DIR=$$(@D) STAGE=timing MODE=$$* SDC=$(CONSTRAINTS_DIR)/$(DESIGN_$(1))/$$*.sdc IN_DB=$$< \
+	DESIGN=$(DESIGN_$(1)) OUT_DIR=$$(@D) STAGE=timing MODE=$$* SDC=$(CONSTRAINTS_$(1))/$$*.sdc IN_DB=$$< \
+	  FLOW_SETTINGS="$(FLOW_SETTINGS_$(1))" \
 	  MACRO_LIBS="$(MACRO_LIBS_$(1))" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	  $$(call layout,$(FLOW_DIR)/timing.tcl,$$@) || { tail -30 $$@; exit 1; }
 	@grep -E "^(mode|worst|tns)" $$@
@@ -145,6 +158,7 @@ $(SLICE_VIEWS)/cna_slice_%.lib: $(BUILD_DIR)/cna_slice/final.odb $(BUILD_DIR)/cn
                                 $(FLOW_DIR)/abstract.tcl $(SDC_DEPS_slice)
 	@mkdir -p $(@D)
 	DESIGN=cna_slice OUT_DIR=$(BUILD_DIR)/cna_slice STAGE=abstract SDC=$(SDC_slice) CORNER=$* CELL_LIBS="$(LIBS_$*)" \
+	  FLOW_SETTINGS="$(FLOW_SETTINGS_slice)" \
 	  CLOCK_TREE_BUILT=1 \
 	  IN_DB=$< MACRO_LIBS="$(MACRO_LIBS_slice)" MACRO_LEFS="$(MACRO_LEFS_slice)" \
 	  $(call layout,$(FLOW_DIR)/abstract.tcl,$(BUILD_DIR)/cna_slice/abstract_$*.log) || { tail -30 $(BUILD_DIR)/cna_slice/abstract_$*.log; exit 1; }
@@ -228,7 +242,7 @@ layout-target-cases:
 # early drop analysis of the top's grid
 top-drop: $(BUILD_DIR)/cna_top/power_drop.log
 $(BUILD_DIR)/cna_top/power_drop.log: $(BUILD_DIR)/cna_top/place.odb $(FLOW_DIR)/power_drop.tcl
-	DESIGN=cna_top OUT_DIR=$(@D) STAGE=power_drop SDC=$(SDC_top) IN_DB=$< \
+	DESIGN=cna_top OUT_DIR=$(@D) STAGE=power_drop SDC=$(SDC_top) IN_DB=$< FLOW_SETTINGS="$(FLOW_SETTINGS_top)" \
 	  MACRO_LIBS="$(MACRO_LIBS_top)" MACRO_LEFS="$(MACRO_LEFS_top)" \
 	  $(call layout,$(FLOW_DIR)/power_drop.tcl,$@) || { tail -30 $@; exit 1; }
 	@grep -E "bumps|Worst|Average|drop" $@
@@ -264,21 +278,21 @@ slice-route: $(BUILD_DIR)/cna_slice/final.gds
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -threads $(THREADS) -exit
 UTILIZATION_MAX := 0.63
 
-images: $(foreach l,$(LEVELS),doc/img/$(DESIGN_$(l))_placed.png doc/img/$(DESIGN_$(l))_routed.png)
+images: $(foreach l,$(LEVELS),doc/img/$(ITEM_$(l))_placed.png doc/img/$(ITEM_$(l))_routed.png)
 check: $(foreach l,$(LEVELS),$(l)-check)
 
 define view_rules
-doc/img/$(DESIGN_$(1))_placed.png: $(BUILD_DIR)/$(DESIGN_$(1))/place.odb $(FLOW_DIR)/picture.tcl
+doc/img/$(ITEM_$(1))_placed.png: $(BUILD_DIR)/$(DESIGN_$(1))/place.odb $(FLOW_DIR)/picture.tcl
 	DEF=$(BUILD_DIR)/$(DESIGN_$(1))/place.def PNG=$$@ WIDTH=$(PICTURE_WIDTH_$(1)) MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	  $(OPENROAD) $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/$(DESIGN_$(1))/picture.log 2>&1
 
-doc/img/$(DESIGN_$(1))_routed.png: $(BUILD_DIR)/$(DESIGN_$(1))/final.odb $(FLOW_DIR)/picture.tcl
+doc/img/$(ITEM_$(1))_routed.png: $(BUILD_DIR)/$(DESIGN_$(1))/final.odb $(FLOW_DIR)/picture.tcl
 	DEF=$(BUILD_DIR)/$(DESIGN_$(1))/final.def PNG=$$@ WIDTH=$(PICTURE_WIDTH_$(1)) MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	  $(OPENROAD) $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/$(DESIGN_$(1))/picture_routed.log 2>&1
 
 $(1)-check: $(BUILD_DIR)/$(DESIGN_$(1))/place.odb
 	@mkdir -p $(ITEMS_DIR) && rm -f $(ITEMS_DIR)/check_floorplan.$(ITEM_$(1)).items
-	DEF=$(BUILD_DIR)/$(DESIGN_$(1))/place.def SETTINGS=$(FLOW_DIR)/$(DESIGN_$(1)).tcl \
+	DEF=$(BUILD_DIR)/$(DESIGN_$(1))/place.def SETTINGS="$(FLOW_DIR)/$(DESIGN_$(1)).tcl $(FLOW_SETTINGS_$(1))" \
 	  MACRO_LEFS="$(MACRO_LEFS_$(1))" UTILIZATION_MAX=$(UTILIZATION_MAX) \
 	  ITEMS=$(ITEMS_DIR)/check_floorplan.$(ITEM_$(1)).items ITEM_NAME=$(ITEM_$(1)) \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/$(DESIGN_$(1))/check.log | grep -v "^\[INFO"; \
@@ -305,7 +319,7 @@ chain_description  = python3 scripts/chain_description.py $(1) $(call chain_trac
 $(foreach l,$(LEVELS),$(l)-chain-trace): %-chain-trace:
 	@rm -f $(call chain_trace,$*).json
 	@python3 scripts/scan_chains.py $(BUILD_DIR)/$(DESIGN_$*)/final.v --top $(DESIGN_$*) $(CHAIN_VIEWS) \
-	  $(CHAIN_FUNCTIONS) $(CHAIN_TRACE_$*) --json $(call chain_trace,$*).json --text $(call chain_trace,$*).txt \
+	  $(CHAIN_FUNCTIONS) $(CHAIN_TRACE_$*) $(CHAIN_SPARES) --json $(call chain_trace,$*).json --text $(call chain_trace,$*).txt \
 	  > $(call chain_trace,$*).log 2>&1; tail -1 $(call chain_trace,$*).log
 top-chain-trace: slice-chain-trace
 
@@ -374,10 +388,10 @@ DROP_LIMIT_slice := 0.4
 DROP_LIMIT_top   := 2.0
 DROP_BIN_slice   := 1
 DROP_BIN_top     := 2
-drop-maps: $(foreach l,$(LEVELS),doc/img/$(DESIGN_$(l))_drop.png)
+drop-maps: $(foreach l,$(LEVELS),doc/img/$(ITEM_$(l))_drop.png)
 define drop_rules
-doc/img/$(DESIGN_$(1))_drop.png: $(BUILD_DIR)/signoff/$(DESIGN_$(1))/ir/VDD.voltage.csv \
-                                $(BUILD_DIR)/signoff/$(DESIGN_$(1))/ir/VSS.voltage.csv scripts/drop_map.py
+doc/img/$(ITEM_$(1))_drop.png: $(SIGNOFF_OUT_$(1))/ir/VDD.voltage.csv $(SIGNOFF_OUT_$(1))/ir/VSS.voltage.csv \
+                             scripts/drop_map.py
 	python3 scripts/drop_map.py --power $$(word 1,$$^) --ground $$(word 2,$$^) --volts 0.7 \
 	  --def $(BUILD_DIR)/$(DESIGN_$(1))/final.def --limit $(DROP_LIMIT_$(1)) --bin $(DROP_BIN_$(1)) --out $$@
 endef
@@ -386,6 +400,7 @@ $(foreach l,$(LEVELS),$(eval $(call drop_rules,$(l))))
 
 clean: $(foreach l,$(LEVELS),$(l)-clean)
 include eco.mk
+include grade.mk
 include mutants.mk
 include ci.mk
 include $(TOOLS_DIR)/checks.mk

@@ -2,14 +2,15 @@
 CI_OUT := $(BUILD_DIR)/ci
 SIGNOFF_JOBS := 6
 
-# CI runs in five lanes of one make: the flow, then the top's layout run; the slice's function run, early
+# CI runs in six lanes of one make: the flow, then the top's layout run; the slice's function run, early
 # run, checks and layout run; the top's function run, early run and checks; release 1.1's ECO, its
-# function run, early run, checks and layout run; and the proofs and the slice bench behind the mutants
-# that sign-off's mutant check leaves alive. Each lane holds one job, so the flow is never kept
-# waiting, and each step waits for its level's files besides the step before it. The two top layout runs
+# function run, early run, checks and layout run; the proofs and the slice bench behind the mutants
+# that sign-off's mutant check leaves alive; and the 1.333 GHz grade's flow at both levels, their early
+# runs, checks and layout runs. Each lane holds one job, so the flow is never kept waiting, and each step
+# waits for its level's files besides the step before it. The two top layout runs of release 1.0 and 1.1
 # come last and end CI, so they have six and four cores, the other sign-off runs three or four, and the
 # flow and the project's checks four.
-CI_JOBS := 5
+CI_JOBS := 6
 CI_FUNCTION_JOBS := 4
 CI_SIGNOFF_JOBS := 3
 CI_TOP_LAYOUT_JOBS := 6
@@ -20,7 +21,8 @@ CI_STATUS := $(CI_OUT)/status
 # on any failing item, listed or not, so its status is left out and its items are judged against
 # signoff/pending instead; a check that leaves no items fails there.
 CI_RECORDED := ci-slice-function ci-top-function ci-eco-function ci-slice-early ci-top-early ci-eco-early \
-  ci-slice-layout ci-top-layout ci-eco-layout ci-cases ci-mutant-cases
+  ci-slice-layout ci-top-layout ci-eco-layout ci-cases ci-mutant-cases \
+  ci-grade-slice-early ci-grade-top-early ci-grade-slice-layout ci-grade-top-layout
 ci_status = echo $$? > $(CI_STATUS)/$@
 .PHONY: ci ci-run ci-flow ci-slice-checks ci-top-checks ci-eco-checks ci-mutants $(CI_RECORDED)
 ci: tools-check
@@ -31,10 +33,11 @@ ci: tools-check
 	    result=$$(cat $(CI_STATUS)/$$step 2>/dev/null || echo "none, it did not run"); \
 	    echo "$$step: exit $$result"; test "$$result" = 0 || status=1; \
 	  done; \
-	  python3 scripts/pending_items.py $(PROJECT_ITEMS) $(ECO_ITEMS) --complete \
-	    --not-run flat_timing/cna_top --not-run flat_timing/cna_top_eco || status=1; \
+	  python3 scripts/pending_items.py $(PROJECT_ITEMS) $(ECO_ITEMS) $(GRADE_ITEMS) --complete \
+	    --not-run flat_timing/cna_top --not-run flat_timing/cna_top_eco --not-run flat_timing/$(GRADE_TOP) \
+	    || status=1; \
 	  exit $$status
-ci-run: ci-flow ci-top-layout ci-cases ci-top-checks ci-eco-layout ci-mutant-cases
+ci-run: ci-flow ci-top-layout ci-cases ci-top-checks ci-eco-layout ci-mutant-cases ci-grade-top-layout
 
 # bench, coverage and mutants on the RTL; the slice is tested where it stands, in the top's bench
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -98,7 +101,7 @@ ci-mutant-cases: ci-mutants
 # each project check seen to fail on its bad inputs, at the end of the slice's lane
 ci-cases: ci-slice-layout
 	$(MAKE) scan-wiring-cases layout-target-cases pending-items-cases chain-description-cases scan-select-cases handoff-cases \
-	  eco-start-cases scan-input-cases eco-stall-proof-cases; $(ci_status)
+	  eco-start-cases scan-input-cases eco-stall-proof-cases grade-spare-cells-cases; $(ci_status)
 
 # The comparison on small cases: a listed failure passes; an unlisted one fails, and so do a row for an
 # item that passes or is never printed, a row for a check that cannot run, and a check that left its
@@ -133,11 +136,9 @@ FLAT_MODES := func bist shift capture
 FLAT_CORNERS := SS FF
 FLAT_DIR := $(BUILD_DIR)/flat
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
-SIGNOFF_OUT_slice := $(BUILD_DIR)/signoff/cna_slice
-SIGNOFF_OUT_top := $(BUILD_DIR)/signoff/cna_top
 LIBS_SS := $(LIBS_ss) $(REGFILE_LIB)
 LIBS_FF := $(LIBS_ff) $(REGFILE_LIB)
-FLAT_CONSTRAINTS := $(CONSTRAINTS_DIR)/cna_top
+FLAT_CONSTRAINTS := $(CONSTRAINTS_top)
 FLAT_INPUTS = scripts/flat_timing.tcl $(wildcard $(FLAT_CONSTRAINTS)/*.sdc) \
   $(foreach level,top slice,$(SIGNOFF_OUT_$(level))/layout/final.v \
     $(foreach corner,$(FLAT_CORNERS),$(SIGNOFF_OUT_$(level))/parasitics/$(corner).spef))
@@ -179,25 +180,60 @@ $(FLAT_DIR)/%.met: $(FLAT_INPUTS)
 	  sta -threads 4 -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 || { tail -3 $(FLAT_DIR)/$*.log; exit 1; }
 	@touch $@
 
-# The whole sign-off: both levels of release 1.0 rebuilt and the ECO made on its top, the command on the
-# slice first, whose whole run the tops' level check asks for, then on both tops side by side, each with
-# its log; then the project's own checks and flat timing of both tops, judged against signoff/pending. The
-# mutants' proofs need only the RTL, so they run beside the sign-off runs.
-# Each failure is the next work. SIGNOFF_FLAGS=--release applies the release bars to every run.
+# The whole sign-off: both levels of release 1.0 rebuilt and the ECO made on its top, beside both levels of
+# the 1.333 GHz grade; the command on the two slices first, whose whole runs the tops' level checks ask for,
+# then on the three tops side by side, each with its log; then the project's own checks and flat timing of
+# the three tops, judged against signoff/pending. The mutants' proofs need only the RTL, so they run beside
+# the sign-off runs. Each failure is the next work. SIGNOFF_FLAGS=--release applies the release bars to every
+# run.
+SIGNOFF_SLICE_JOBS := 6
 SIGNOFF_TOP_JOBS := 5
 .PHONY: signoff
-signoff:
-	$(MAKE) all eco
+signoff: $(GRADE_DESIGNS)
 	@mkdir -p $(BUILD_DIR)/logs
 	status=0; \
+	  $(MAKE) grade > $(BUILD_DIR)/logs/build_grade.log 2>&1 & grade=$$!; \
+	  $(MAKE) all eco || status=1; \
+	  wait $$grade || { status=1; tail -30 $(BUILD_DIR)/logs/build_grade.log; }; \
+	  test $$status -eq 0 || exit 1
+	status=0; \
 	  $(MAKE) -k mutant-proofs slice-bench-check > $(BUILD_DIR)/logs/mutants.log 2>&1 & mutants=$$!; \
-	  signoff run signoff/cna_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	  signoff run signoff/cna_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/logs/signoff_cna_top.log 2>&1 & top=$$!; \
-	  signoff run signoff/cna_top_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/logs/signoff_cna_top_eco.log 2>&1 & eco=$$!; \
-	  wait $$top || status=1; wait $$eco || status=1; wait $$mutants; \
-	  for run in cna_top cna_top_eco; do grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)" $(BUILD_DIR)/logs/signoff_$$run.log; done; \
+	  signoff run signoff/$(GRADE_SLICE).toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_FLAGS) \
+	    > $(BUILD_DIR)/logs/signoff_$(GRADE_SLICE).log 2>&1 & grade_slice=$$!; \
+	  signoff run signoff/cna_slice.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	  wait $$grade_slice || status=1; \
+	  tops=""; \
+	  for run in cna_top cna_top_eco $(GRADE_TOP); do \
+	    signoff run signoff/$$run.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/logs/signoff_$$run.log 2>&1 & \
+	    tops="$$tops $$!"; \
+	  done; \
+	  for top in $$tops; do wait $$top || status=1; done; wait $$mutants; \
+	  for run in $(GRADE_SLICE) cna_top cna_top_eco $(GRADE_TOP); do \
+	    grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)" $(BUILD_DIR)/logs/signoff_$$run.log; \
+	  done; \
 	  grep -E "^(PASS|FAIL)" $(BUILD_DIR)/logs/mutants.log; \
-	  $(MAKE) -k project-checks flat-timing eco-checks eco-flat-timing $(ECO_OWN_CHECKS); \
+	  $(MAKE) -k project-checks flat-timing eco-checks eco-flat-timing $(ECO_OWN_CHECKS) grade-checks grade-flat-timing; \
 	  python3 scripts/pending_items.py $(PROJECT_ITEMS) $(ITEMS_DIR)/flat_timing.cna_top.items \
-	    $(ECO_ITEMS) $(ITEMS_DIR)/flat_timing.cna_top_eco.items --complete || status=1; \
+	    $(ECO_ITEMS) $(ITEMS_DIR)/flat_timing.cna_top_eco.items \
+	    $(GRADE_ITEMS) $(ITEMS_DIR)/flat_timing.$(GRADE_TOP).items --complete || status=1; \
 	  exit $$status
+
+# the 1.333 GHz grade: its flow through GDS at both levels, early runs on the placed levels, the project's
+# checks, then constraints, routing and slack on the routed levels
+.PHONY: ci-grade-flow ci-grade-checks
+ci-grade-flow: $(GRADE_DESIGNS)
+	$(MAKE) grade
+ci-grade-slice-early: ci-grade-flow
+	signoff run signoff/$(GRADE_SLICE).toml -j $(CI_SIGNOFF_JOBS) --early $(GRADE_BUILD)/cna_slice/place.def \
+	  --out $(CI_OUT)/$(GRADE_SLICE).early; $(ci_status)
+ci-grade-top-early: ci-grade-slice-early
+	signoff run signoff/$(GRADE_TOP).toml -j $(CI_SIGNOFF_JOBS) --early $(GRADE_BUILD)/cna_top/place.def \
+	  --out $(CI_OUT)/$(GRADE_TOP).early; $(ci_status)
+ci-grade-checks: ci-grade-top-early
+	-$(MAKE) grade-checks
+ci-grade-slice-layout: ci-grade-checks
+	signoff run signoff/$(GRADE_SLICE).toml -j $(CI_SIGNOFF_JOBS) --only $(LAYOUT_CHECKS) \
+	  --out $(CI_OUT)/$(GRADE_SLICE).layout; $(ci_status)
+ci-grade-top-layout: ci-grade-slice-layout
+	signoff run signoff/$(GRADE_TOP).toml -j $(CI_SIGNOFF_JOBS) --only $(LAYOUT_CHECKS) \
+	  --out $(CI_OUT)/$(GRADE_TOP).layout; $(ci_status)

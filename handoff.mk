@@ -2,8 +2,8 @@
 # latest release, and the release that they make up is named in the manifest
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 RELEASE ?= 1.0
-MODE_SDC_DIR_slice := $(CONSTRAINTS_DIR)/cna_slice
-MODE_SDC_DIR_top   := $(CONSTRAINTS_DIR)/cna_top
+MODE_SDC_DIR_slice := $(CONSTRAINTS_slice)
+MODE_SDC_DIR_top   := $(CONSTRAINTS_top)
 
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).lef $(1).v $(1)_physical.v \
                   $(foreach c,$(CORNERS),$(1)_$(c).lib $(1)_$(c).spef) $(foreach m,$(MODES),$(1)_$(m).sdc))
@@ -18,11 +18,11 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
 # $(call handoff_session,LEVEL,VIEW,LOG,SETTINGS)
 handoff_session = DESIGN=$(DESIGN_$(1)) OUT_DIR=$(BUILD_DIR)/$(DESIGN_$(1)) STAGE=handoff VIEW=$(2) \
   HANDOFF_DIR=$(HANDOFF_DIR)/$(DESIGN_$(1)) IN_DB=$(BUILD_DIR)/$(DESIGN_$(1))/final.odb CLOCK_TREE_BUILT=1 \
-  MACRO_LEFS="$(MACRO_LEFS_$(1))" $(4) \
+  MACRO_LEFS="$(MACRO_LEFS_$(1))" FLOW_SETTINGS="$(FLOW_SETTINGS_$(1))" $(4) \
   $(call layout,$(FLOW_DIR)/handoff.tcl,$(3)) || { tail -30 $(3); exit 1; }
 
 handoff_deps = $(BUILD_DIR)/$(DESIGN_$(1))/final.odb $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/setup.tcl \
-               $(FLOW_DIR)/$(DESIGN_$(1)).tcl $(SDC_DEPS_$(1))
+               $(FLOW_DIR)/$(DESIGN_$(1)).tcl $(SDC_DEPS_$(1)) $(FLOW_SETTINGS_$(1))
 
 # the top reads the slice's timing view of the session's corner
 corner_macro_libs = $(patsubst %_ss.lib,%_$(2).lib,$(MACRO_LIBS_$(1)))

@@ -145,6 +145,33 @@ if {[info exists trunk_buffer]} {
   }
 }
 
+# Registers that a level names take their clock later, by a chain of delay buffers ahead of their clock pins
+# on each leaf net that clocks them
+if {[info exists clock_delays]} {
+  foreach {pattern count} $clock_delays {
+    set leaves [dict create]
+    foreach inst [get_cells $pattern] {
+      set iterm [[$block findInst [get_full_name $inst]] findITerm CLK]
+      dict lappend leaves [[$iterm getNet] getName] [get_full_name $inst]/CLK
+    }
+    set added 0
+    dict for {net pins} $leaves {
+      for {set level 0} {$level < $count} {incr level} {
+        insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $pins] -buffer_name clk_skew_buf \
+          -net_name clk_skew
+        incr added
+      }
+    }
+    puts "clock delayed at [llength [get_cells $pattern]] registers on [dict size $leaves] leaves by $added buffers"
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clk_skew_buf* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  estimate_parasitics -placement
+}
+
 # timing repair at both corners
 repair_design
 repair_timing -setup

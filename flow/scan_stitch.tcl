@@ -59,12 +59,27 @@ proc net_of {block iterm name} {
   return $net
 }
 
-# scan flops by clock domain
+# scan flops by clock domain; a level's spare flops join no chain
+set spare_patterns [expr {[info exists scan_spare_cells] ? $scan_spare_cells : {}}]
+set spare_flops 0
 set domains [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set spare 0
+    foreach pattern $spare_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set spare 1
+      }
+    }
+    if {$spare} {
+      incr spare_flops
+      continue
+    }
     dict lappend domains [clock_root [[$inst findITerm CLK] getNet]] $inst
   }
+}
+if {[llength $spare_patterns]} {
+  puts "spare flops left out of the chains: $spare_flops"
 }
 dict for {root flops} $domains {
   puts "clock domain $root: [llength $flops] scan flops"

@@ -5,6 +5,12 @@ set stage        $::env(STAGE)
 
 set_thread_count $::env(THREADS)
 source [file join [file dirname [info script]] $design.tcl]
+# a speed grade's own settings, each over the level's
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  foreach settings $::env(FLOW_SETTINGS) {
+    source $settings
+  }
+}
 
 # libraries at the slow corner, and from the tree on at the fast one too, for hold
 if {[info exists ::env(FAST_LIBS)] && $::env(FAST_LIBS) ne ""} {

@@ -3,7 +3,9 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 read_def $::env(DEF)
-source $::env(SETTINGS)
+foreach settings $::env(SETTINGS) {
+  source $settings
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,16 +1,27 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 
+# an instance statement: cell, name (plain or escaped) and connections, through its closing ");"
+INSTANCE = re.compile(r"^[ \t]*([A-Za-z_][\w$]*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)[ \t]*\(.*?\);[ \t]*\n",
+                      re.MULTILINE | re.DOTALL)
+KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule"}
+
 
 def main():
-    parser = argparse.ArgumentParser(description="copy a netlist with some of its top's ports turned into internal nets")
+    parser = argparse.ArgumentParser(description="copy a netlist with some of its top's ports turned into internal nets"
+                                                 " and some of its instances left out")
     parser.add_argument("netlist")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--port", action="append", required=True)
+    parser.add_argument("--port", action="append", default=[])
+    parser.add_argument("--instance", action="append", default=[],
+                        help="name pattern of the top's instances to leave out, such as spare cells")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
+    if not args.port and not args.instance:
+        parser.error("give --port or --instance")
 
     text = open(args.netlist).read()
     start = re.search(r"\bmodule\s+" + re.escape(args.top) + r"\s*\(", text)
@@ -29,6 +40,26 @@ def main():
                               r"\1wire\2" + port + ";", body)
         if count != 1:
             sys.exit(f"{args.top}: {count} declarations of output {port}")
+
+    # instances, whole statements; their nets stay declared
+    if args.instance:
+        matched = {pattern: 0 for pattern in args.instance}
+
+        def drop(statement):
+            if statement.group(1) in KEYWORDS:
+                return statement.group(0)
+            name = statement.group(2).lstrip("\\")
+            hits = [pattern for pattern in args.instance if fnmatch.fnmatchcase(name, pattern)]
+            for pattern in hits:
+                matched[pattern] += 1
+            return "" if hits else statement.group(0)
+
+        first_line = body.index("\n") + 1
+        body = body[:first_line] + INSTANCE.sub(drop, body[first_line:])
+        for pattern, count in matched.items():
+            if count == 0:
+                sys.exit(f"{args.top}: no instance matches {pattern}")
+            print(f"{args.top}: {count} instances matching {pattern} left out")
     with open(args.output, "w") as handle:
         handle.write(text[:start.end()] + header + body + text[body_end:])
     return 0

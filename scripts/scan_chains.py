@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -433,6 +434,8 @@ def main():
     parser.add_argument("--liberty", action="append", default=[],
                         help="cell functions, so that the ports' wiring may pass any logic open in shift")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in shift besides scan_en")
+    parser.add_argument("--spare", action="append", default=[],
+                        help="instance name pattern of spare scan flops, which must be in no chain")
     parser.add_argument("--json", required=True)
     parser.add_argument("--text", required=True)
     args = parser.parse_args()
@@ -496,10 +499,15 @@ def main():
     if lengths and min(lengths) > 0 and (max(lengths) - min(lengths)) / min(lengths) > args.balance:
         errors.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than {args.balance:.0%}")
 
-    # every scan flop in exactly one chain
+    # every scan flop in exactly one chain, but for the spare ones, which are in none
     chained = {e["name"] for chain in chains for e in chain["elements"]}
+    spares = sorted(name for name, (master, _) in netlist.instances.items()
+                    if SCAN_FLOP.match(base(master)) and any(fnmatch.fnmatchcase(name, p) for p in args.spare))
+    for name in spares:
+        if name in chained:
+            errors.append(f"spare scan flop {name} is in a chain")
     loose = sorted(name for name, (master, _) in netlist.instances.items()
-                   if SCAN_FLOP.match(base(master)) and name not in chained)
+                   if SCAN_FLOP.match(base(master)) and name not in chained and name not in spares)
     if loose:
         errors.append(f"{len(loose)} scan flops in no chain, first {loose[0]}")
 
@@ -567,6 +575,8 @@ def main():
     description = {"design": args.top, "netlist": args.netlist, "chains": chains, "feeds": feeds,
                    "scan_in_width": len(scan_inputs), "scan_out_width": len(scan_outputs),
                    "functions": bool(tracer.functions), "holds": holds, "errors": errors}
+    if args.spare:
+        description["spare_flops"] = spares
     with open(args.json, "w") as handle:
         json.dump(description, handle, indent=1)
 
@@ -593,6 +603,8 @@ def main():
             clock = element["clock"] + (f" via {element['gate']}" if element["gate"] else "")
             lines.append(f"  {position if not label else label:>4} {element['name']:48} {element['cell']:22} "
                          f"{'inv' if element['si_inverted'] else 'true':4} {clock}")
+    if args.spare:
+        lines += ["", f"spare scan flops, in no chain: {len(spares)}"] + [f"  {name}" for name in spares]
     lines += ["", f"errors: {len(errors)}"] + [f"  {e}" for e in errors]
     with open(args.text, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -602,6 +614,8 @@ def main():
               f"{len(chain['lockups'])} lockups, {'inverting' if chain['inverted'] else 'true'}")
     if feeds:
         print(f"feeds through blocks: {len([f for f in feeds if not f['errors']])} of {len(feeds)} straight")
+    if args.spare:
+        print(f"spare scan flops: {len(spares)}, in no chain: {len([n for n in spares if n not in chained])}")
     for error in errors:
         print(f"error: {error}")
     print(f"SCAN CHAINS {'FAIL' if errors else 'PASS'}: {args.top}, {len(chains)} chains, "

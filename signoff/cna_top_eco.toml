@@ -9,6 +9,13 @@ synth = "build/eco/cna_top/synth.v"
 def = "build/eco/cna_top/final.def"
 gds = "build/eco/cna_top/final.gds"
 
+# the slice of release 1.0, as built for this top
+[[macro]]
+name = "cna_slice"
+lef = "build/cna_slice/abstract/cna_slice.lef"
+gds = "build/cna_slice/final.gds"
+lib = { slow = "build/cna_slice/abstract/cna_slice_ss.lib", typical = "build/cna_slice/abstract/cna_slice_tt.lib", fast = "build/cna_slice/abstract/cna_slice_ff.lib" }
+
 # Sign-off counts no fill cell as a start cell of the placement, and an except entry that matches no change
 # fails, so the fill under new cells is not listed here: make eco-start-check holds the start to the ECO's
 # own list of it.

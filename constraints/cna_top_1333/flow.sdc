@@ -1,0 +1,23 @@
+# The 1.333 GHz grade of the top: the release's clocks and port budgets (constraints/cna_top) at a 750 ps
+# core clock. The clocks take their period from clk_period, axi_clk divides it by two, and the port
+# budgets stay in ps, because the neighbours do not move closer when the clock is faster.
+set clk_period 750
+set at_speed 1
+set release_constraints [file join [file dirname [info script]] .. cna_top]
+source [file join $release_constraints clocks.sdc]
+source [file join $release_constraints ports.sdc]
+source [file join [file dirname [info script]] crossings.sdc]
+
+# Shift through the scan ports runs at the tester's clock, and scan_en gates every chain's ends, so
+# their paths take no setup check at the core clock. Hold stays, so that repair still pads shift.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
+set_false_path -setup -from [get_ports scan_en]
+
+# A slice chain's output reaches the BIST controller's fail register through the fail-wire select only
+# while scan_en is high, at the tester's clock. Hold stays here too.
+set_false_path -setup -through [get_pins {u_slice_*/scan_out[*]}]
+
+# placement and repair time functional clocking, with the AXI registers on the divided clock alone;
+# the test-mode clock mux is timed by the shift and capture modes at sign-off
+set_case_analysis 0 [get_ports test_mode]
