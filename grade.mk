@@ -48,7 +48,7 @@ grade-top: $(GRADE_DESIGNS)
 
 # any target of the flow or of a check on the grade, as make grade-TARGET
 grade-%: $(GRADE_DESIGNS)
-	$(GRADE_MAKE) $*
+	$(GRADE_CHECK_MAKE) $*
 
 # the project's checks on both levels of the grade, under its names; the spare cells' own check follows
 GRADE_SPARE_PATTERN := spare_*
@@ -105,7 +105,7 @@ grade-spare-cells-cases:
 # the grade's views for integration, with their manifest, under build/g1333/handoff
 .PHONY: handoff-$(GRADE)
 handoff-$(GRADE): $(GRADE_DESIGNS)
-	$(GRADE_MAKE) release-handoff RELEASE="1.2, the 1.333 GHz grade of release 1.1"
+	$(GRADE_MAKE) release-handoff RELEASE=1.2
 
 # every item of the grade's checks
 GRADE_ITEM_CHECKS = check_floorplan scan_wiring $(LAYOUT_TARGETS_$(1)) scan_chains scan_shift xcheck_control \

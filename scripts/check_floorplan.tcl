@@ -53,12 +53,25 @@ item outline [expr {[um [$die dx]] == [format %.3f $die_width] && [um [$die dy]]
 set site [[lindex [$block getRows] 0] getSite]
 set macros {}
 set cell_area 0
+set spare_area 0
+set spare_patterns [expr {[info exists scan_spare_cells] ? $scan_spare_cells : {}}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
   } elseif {[$master isCore] && ![string match TAPCELL* [$master getName]]} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set spare 0
+    foreach pattern $spare_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set spare 1
+      }
+    }
+    if {$spare} {
+      set spare_area [expr {$spare_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
   }
 }
 set macro_area 0
@@ -95,11 +108,15 @@ tally macro_grid [llength $macros] "macros off the placement or track grid"
 tally macro_fixed [llength $macros] "macros not fixed"
 tally macro_keepout [llength $macros] "macros with a cell inside the keep-out"
 
-# utilization of the standard-cell area
+# utilization of the standard-cell area by the function's cells; spare cells count apart
 set free_area [expr {double([$die dx]) * [$die dy] - $macro_area}]
 set utilization [expr {$cell_area / $free_area}]
-item utilization [expr {$utilization <= $::env(UTILIZATION_MAX)}] \
-  [format "%.1f %% of the core less macros, at most %.1f %%" [expr {100 * $utilization}] [expr {100 * $::env(UTILIZATION_MAX)}]]
+set text [format "%.1f %% of the core less macros, at most %.1f %%" [expr {100 * $utilization}] \
+  [expr {100 * $::env(UTILIZATION_MAX)}]]
+if {[llength $spare_patterns]} {
+  append text [format "; spare cells %.2f %% besides" [expr {100 * $spare_area / $free_area}]]
+}
+item utilization [expr {$utilization <= $::env(UTILIZATION_MAX)}] $text
 
 # taps: every row piece has one
 set taps [dict create]

@@ -146,9 +146,11 @@ def slvt_share(design, macros, args):
         raise InputError(f"{design['name']} places no logic cell")
     slvt = sum(1 for master in counted if SLVT.search(master))
     share = 100 * slvt / len(counted)
-    return share <= args.max, (f"{share:.1f} % of {len(counted):,} logic cells ({slvt:,} SLVT), at most "
-                               f"{args.max:g} %; tie cells counted, {left_out:,} fill, decap and tap cells "
-                               f"and macros not")
+    rvt = 100 * sum(1 for master in counted if master.endswith("_ASAP7_75t_R")) / len(counted)
+    lvt = 100 * sum(1 for master in counted if master.endswith("_ASAP7_75t_L")) / len(counted)
+    return share <= args.max, (f"{share:.1f} % of {len(counted):,} logic cells ({slvt:,} SLVT; RVT {rvt:.1f} %, "
+                               f"LVT {lvt:.1f} %), at most {args.max:g} %; tie cells counted, {left_out:,} fill, "
+                               f"decap and tap cells and macros not")
 
 
 def aspect_ratio(design, macros, args):
