@@ -2,15 +2,15 @@
 CI_OUT := $(BUILD_DIR)/ci
 SIGNOFF_JOBS := 6
 
-# CI runs in six lanes of one make: the flow, then the top's layout run; the slice's function run, early
+# CI runs in eight lanes of one make: the flow, then the top's layout run; the slice's function run, early
 # run, checks and layout run; the top's function run, early run and checks; release 1.1's ECO, its
 # function run, early run, checks and layout run; the proofs and the slice bench behind the mutants
-# that sign-off's mutant check leaves alive; and the 1.333 GHz grade's flow at both levels, their early
-# runs, checks and layout runs. Each lane holds one job, so the flow is never kept waiting, and each step
+# that sign-off's mutant check leaves alive; and the 1.333 GHz grade's flow at both levels, then its top's
+# layout run, its early runs and slice layout run, and its checks. Each lane holds one job, so the flow is never kept waiting, and each step
 # waits for its level's files besides the step before it. The two top layout runs of release 1.0 and 1.1
 # come last and end CI, so they have six and four cores, the other sign-off runs three or four, and the
 # flow and the project's checks four.
-CI_JOBS := 6
+CI_JOBS := 8
 CI_FUNCTION_JOBS := 4
 CI_SIGNOFF_JOBS := 3
 CI_TOP_LAYOUT_JOBS := 6
@@ -37,7 +37,8 @@ ci: tools-check
 	    --not-run flat_timing/cna_top --not-run flat_timing/cna_top_eco --not-run flat_timing/$(GRADE_TOP) \
 	    || status=1; \
 	  exit $$status
-ci-run: ci-flow ci-top-layout ci-cases ci-top-checks ci-eco-layout ci-mutant-cases ci-grade-top-layout
+ci-run: ci-flow ci-top-layout ci-cases ci-top-checks ci-eco-layout ci-mutant-cases ci-grade-top-layout \
+  ci-grade-slice-layout ci-grade-checks
 
 # bench, coverage and mutants on the RTL; the slice is tested where it stands, in the top's bench
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -218,22 +219,22 @@ signoff: $(GRADE_DESIGNS)
 	    $(GRADE_ITEMS) $(ITEMS_DIR)/flat_timing.$(GRADE_TOP).items --complete || status=1; \
 	  exit $$status
 
-# the 1.333 GHz grade: its flow through GDS at both levels, early runs on the placed levels, the project's
-# checks, then constraints, routing and slack on the routed levels
+# the 1.333 GHz grade in three lanes once its flow has built both levels through GDS: the top's layout run;
+# the early runs on the placed levels, then the slice's layout run; and the project's checks
 .PHONY: ci-grade-flow ci-grade-checks
 ci-grade-flow: $(GRADE_DESIGNS)
 	$(MAKE) grade
+ci-grade-top-layout: ci-grade-flow
+	signoff run signoff/$(GRADE_TOP).toml -j $(CI_ECO_LAYOUT_JOBS) --only $(LAYOUT_CHECKS) \
+	  --out $(CI_OUT)/$(GRADE_TOP).layout; $(ci_status)
 ci-grade-slice-early: ci-grade-flow
 	signoff run signoff/$(GRADE_SLICE).toml -j $(CI_SIGNOFF_JOBS) --early $(GRADE_BUILD)/cna_slice/place.def \
 	  --out $(CI_OUT)/$(GRADE_SLICE).early; $(ci_status)
 ci-grade-top-early: ci-grade-slice-early
 	signoff run signoff/$(GRADE_TOP).toml -j $(CI_SIGNOFF_JOBS) --early $(GRADE_BUILD)/cna_top/place.def \
 	  --out $(CI_OUT)/$(GRADE_TOP).early; $(ci_status)
-ci-grade-checks: ci-grade-top-early
-	-$(MAKE) grade-checks
-ci-grade-slice-layout: ci-grade-checks
+ci-grade-slice-layout: ci-grade-top-early
 	signoff run signoff/$(GRADE_SLICE).toml -j $(CI_SIGNOFF_JOBS) --only $(LAYOUT_CHECKS) \
 	  --out $(CI_OUT)/$(GRADE_SLICE).layout; $(ci_status)
-ci-grade-top-layout: ci-grade-slice-layout
-	signoff run signoff/$(GRADE_TOP).toml -j $(CI_SIGNOFF_JOBS) --only $(LAYOUT_CHECKS) \
-	  --out $(CI_OUT)/$(GRADE_TOP).layout; $(ci_status)
+ci-grade-checks: ci-grade-flow
+	-$(MAKE) grade-checks

@@ -4,6 +4,11 @@
 # their clock two delay buffers later.
 set clock_delays {u_axi_regs.read_value_q* 2}
 
+# repair
+# Sign-off read the far slice's echo into its half's merge register 6 ps worse than the flow's own timing
+# (-0.7 ps against +5.3 ps), so setup repair after the tree keeps a margin.
+set setup_margin 15
+
 # spare cells
 # 33 groups of eight are 264 cells, 1.0 % of the about 26,400 standard cells of the release's routed top
 set spare_groups     33

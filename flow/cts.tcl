@@ -174,7 +174,7 @@ if {[info exists clock_delays]} {
 
 # timing repair at both corners
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -13,7 +13,7 @@ report_worst_slack -min
 # repair on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/grt_congestion.rpt

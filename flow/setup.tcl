@@ -11,6 +11,10 @@ if {[info exists ::env(FLOW_SETTINGS)]} {
     source $settings
   }
 }
+set setup_repair_options {}
+if {[info exists setup_margin]} {
+  set setup_repair_options [list -setup_margin $setup_margin]
+}
 
 # libraries at the slow corner, and from the tree on at the fast one too, for hold
 if {[info exists ::env(FAST_LIBS)] && $::env(FAST_LIBS) ne ""} {
