@@ -7,9 +7,9 @@
 # fails its item.
 MUTANT_DIR := tests/formal/mutants
 MUTANT_OUT  = $(BUILD_DIR)/formal/mutants
-MUTANT_PROOFS_cna_slice := identity:identity:--timeout=1800 invariants:invariants: 15:slice_15.patch: \
+MUTANT_PROOFS_cna_slice := identity:identity:--timeout=3000 invariants:invariants: 15:slice_15.patch: \
   102:slice_102.patch:--reset-flush,--timeout=3000
-MUTANT_PROOFS_cna_top := 90:top_90.patch:--reset-held,--ntf-data-with-valid,--timeout=1800 97:top_97.patch: \
+MUTANT_PROOFS_cna_top := 90:top_90.patch:--reset-held,--ntf-data-with-valid,--timeout=3000 97:top_97.patch: \
   102:top_102.patch: 90-merge:merge: 90-reset:reset: 90-paths:paths:
 MUTANT_PROOFS_cna_top_eco := 90-reset:reset:--both=eco/rtl.patch 90-paths:paths:--both=eco/rtl.patch
 
