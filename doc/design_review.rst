@@ -226,3 +226,42 @@ alone before the work began.
        margin on such an endpoint is repaired by a scripted round on the routed database.
      - the ECO's comparison of every endpoint and clock pin against the start; sign-off's slack in every
        mode at SS and FF; flat timing with the release's slices
+
+Review of release 1.2
+---------------------
+
+Release 1.2 implements release 1.1's RTL again at both levels at a 0.75 ns core clock, the 1.333 GHz speed
+grade. Its plan was reviewed against the requirements, the released design and its records before the
+grade was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1. The echo path from the far slice of each half to its merge register at the die's middle misses
+       at 0.75 ns. The worst top path of release 1.0, from ``u_slice_7/echo_data[21]`` over about 230 um,
+       had +18.0 ps at 0.8 ns, so it would miss by about 32 ps, and the fixed echo latency leaves no stage
+       to add.
+     - serious
+     - Placement regions were to hold each half's echo merge registers and its notification merge stage
+       beside slices 1 and 2 and beside slices 5 and 6, about 100 um from the far slice. Six placements with
+       the regions failed global routing in the east strip (run r11). Placed as in the release, the path met
+       at 0.75 ns, because the repair buffers the wire better there, so the regions are not used.
+     - sign-off's setup at SS in ``func`` and ``bist`` on ``cna_top_1333``; ``make grade-flat-timing``
+   * - G2. An echo output budget of 390 ps at 0.75 ns, the period less the 360 ps outside, leaves out the
+       25 ps setup uncertainty.
+     - minor
+     - The budget is 750 - 360 - 25 = 365 ps, derived like every other budget of the grade.
+     - sign-off's port budget and setup on ``echo_*`` in ``func`` and ``bist`` at SS on ``cna_top_1333``
+   * - G3. The time base counts cycles. At the reset value of ``TICK_DIV`` (124) a tick is 125 cycles,
+       100 ns at 0.8 ns but 93.75 ns at 0.75 ns, so intervals and decay run 6.7 % faster in real time.
+     - minor
+     - The RTL and the reset value stay release 1.1's. The interface and the integration guide give the
+       tick at both clocks and name 132 (133 cycles, 99.75 ns) as the nearest value, because no integer
+       gives exactly 100 ns.
+     - every bench run of the grade at ``+period_ns=0.75``, whose model counts ticks in cycles; ``config``
+       (the reset value read back)

@@ -333,14 +333,67 @@ netlists and GDS change, and so do the ``func`` and ``bist`` constraints, which 
 first flop of each of the top's chains. The scan chains of the top are four or five flops longer, as
 ``doc/chains`` gives them.
 
+Release 1.2
+-----------
+
+Release 1.2 is the 1.333 GHz speed grade of release 1.1. Its RTL, ports, registers, formats, modes and echo
+latency are release 1.1's, and ``ID`` reads 0x434E_0101 as there. Both levels were implemented again at a
+0.75 ns core clock, with spare cells, so the chip takes every view of the grade from the grade's own hand-off
+(``make handoff-1333``), the LEF included. The verdicts of run r12::
+
+    SIGNOFF OPEN cna_slice_1333 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF OPEN cna_top_1333 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels
+
+The open items rest on one run of the locked bench that fails at 0.75 ns, as the Choiseul-CNA test gives in
+section The 1.333 GHz grade, and on the top's scan wiring, listed as in release 1.1.
+
+``clk`` runs at 0.75 ns at speed, and ``axi_aclk`` at 1.5 ns. The budgets outside the block are release
+1.1's in ps, so the block's part is 50 ps shorter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside the block
+     - Left inside
+   * - header in
+     - 320 ps
+     - 405 ps
+   * - echo out
+     - 360 ps
+     - 365 ps
+   * - notification out, notification ready in
+     - 440 ps
+     - 285 ps
+   * - AXI4-Lite
+     - 800 ps of 1.5 ns, against ``axi_aclk`` at its pin
+     - 675 ps
+   * - TAP, scan and test
+     - 40 % of the period, as in release 1.1
+     - 60 % less 25 ps
+
+Budgets on ``clk`` count from the mean clock arrival of the block's registers on port paths, as in release
+1.1. The grade's constraints in its hand-off name the register whose clock pin stands for that arrival, and
+sign-off gives the top's registers a mean clock latency of 531 ps at SS (run r12). Flat timing, with every
+slice's own netlist in place, meets setup by +17.2 ps at SS and hold by +14.2 ps at FF in every mode.
+
+The time base counts cycles, so at the reset value of ``TICK_DIV`` a tick is 93.75 ns instead of 100 ns, and
+notification intervals and decay run 6.7 % faster in real time than in release 1.1. No value gives 100 ns
+exactly, and 132 gives 99.75 ns.
+
+The block draws 241.9 mW at the grade's workload, each slice 28.9 mW and the top's own cells 10.9 mW, with
+each regfile at the estimated 2.0 mW. The drop is 1.54 % at the top and 0.21 % in a slice at the workload's
+power, which leaves the chip 0.81 % of the 3 % at 1.25 times that power, counted as under Drop budget.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of release 1.1, its top and release 1.0's slice, into
 ``build/eco/handoff/cna_top/`` and ``build/eco/handoff/cna_slice/``, and a manifest of them, which names the
-release, into ``build/eco/handoff/``. ``make handoff-1.0`` writes release 1.0's into ``build/handoff/``. The
-manifest lists 28 files, 14 for each level. The chip uses the views of ``cna_top``, and the slice's serve
-checks inside the block.
+release, into ``build/eco/handoff/``. ``make handoff-1.0`` writes release 1.0's into ``build/handoff/``, and
+``make handoff-1333`` writes release 1.2's into ``build/g1333/handoff/``, with the same files and a manifest
+that names the grade. The manifest lists 28 files, 14 for each level. The chip uses the views of ``cna_top``,
+and the slice's serve checks inside the block.
 
 .. list-table::
    :header-rows: 1

@@ -24,7 +24,7 @@ Top-level ports
      - 1
      -
      - west
-     - core clock, 1.25 GHz
+     - core clock, 1.25 GHz (1.333 GHz in the speed grade of release 1.2)
    * - ``rst_n``
      - in
      - 1
@@ -253,6 +253,10 @@ after the core leaves reset (k = 0 for that edge) is floor(k / (``TICK_DIV`` + 1
 ``TICK_DIV`` stays unchanged. The time of a flush operation is taken the same way, at the edge where it would
 have been sampled had it been a header.
 
+At the reset value of ``TICK_DIV`` (124) a tick is 125 cycles, 100 ns at 1.25 GHz. The 1.333 GHz grade counts
+the same cycles, so its tick at the reset value is 93.75 ns, and intervals and decay run 6.7 % faster in real
+time. No value gives exactly 100 ns at 1.333 GHz, and 132 (133 cycles) gives 99.75 ns.
+
 Operation
 ~~~~~~~~~
 
@@ -284,7 +288,7 @@ visited, as long as each gap is below 2\ :sup:`16` ticks. A gap of 2\ :sup:`16` 
 2\ :sup:`16`, for decay and for the interval test alike. The flush visits every entry of an idle slice in
 256 cycles and refreshes both times, so only an entry that is neither hit nor flushed for 2\ :sup:`16`
 ticks can be misjudged (a slice whose every cycle carries a header, for 6.5 ms at the reset value of
-``TICK_DIV``).
+``TICK_DIV`` and 1.25 GHz, 6.1 ms at 1.333 GHz).
 
 Credits
 ~~~~~~~
@@ -333,7 +337,7 @@ access answers ``OKAY``. Bits not listed read zero and ignore writes.
      - ``TICK_DIV``
      - RW
      - 0x0000_007C
-     - [15:0] cycles per tick minus one (124: one tick per 100 ns)
+     - [15:0] cycles per tick minus one (124: one tick per 100 ns at 1.25 GHz)
    * - 0x00C
      - ``DECAY_SHIFT``
      - RW

@@ -406,6 +406,201 @@ chains run 515 to 516 flops.
    * - frozen
      - ports, pins, pin order, outline and placement kept
 
+Speed grade 1333 (release 1.2)
+------------------------------
+
+Release 1.2 is a second speed grade of release 1.1, at a 0.75 ns core clock (1.333 GHz) at SS (0.63 V,
+100 C). Its RTL is release 1.1's, ``rtl/`` with ``eco/rtl.patch`` applied to a copy, so the ports, the
+registers and the echo latency of 11 cycles are unchanged. Both levels are implemented again, with spare
+cells, and are signed off as ``cna_slice_1333`` and ``cna_top_1333`` (``signoff/cna_slice_1333.toml`` and
+``signoff/cna_top_1333.toml``, each including its locked limits in ``signoff/cna_slice_1333.limits.toml`` or
+``signoff/cna_top_1333.limits.toml``). Releases 1.0 and 1.1 are built and signed off as before.
+
+``clk`` runs at 0.75 ns in ``func`` and ``bist`` and at 10 ns in ``shift`` and ``capture``, ``axi_clk`` and
+``axi_aclk`` at 1.5 ns (``clk`` divided by two), and ``tck`` at 20 ns. Uncertainty and derates are the
+release's: 25 ps for setup, 8 ps for hold, 5 % on-chip variation, and 10 % on the regfiles and on the slice's
+timing view. Each level's constraints for the grade (``constraints/cna_slice_1333/``,
+``constraints/cna_top_1333/``) set ``clk_period`` to 750 and source the release's ``clocks.sdc`` and
+``ports.sdc``. The top's crossings are bounded to 750 ps in every mode, and shift and capture otherwise keep
+the release's 10 ns constraints.
+
+``make grade`` builds both levels of the grade through GDS under ``build/g1333``, ``make grade-checks`` and
+``make grade-flat-timing`` run the project's checks and flat timing on them, and ``make handoff-1333`` writes
+their views. ``make signoff`` builds release 1.0, the ECO of release 1.1 and the grade, and runs the sign-off
+command on all five configurations.
+
+Budgets at 0.75 ns
+~~~~~~~~~~~~~~~~~~
+
+The budgets outside the block stay in ps, because the parser, the ACK generator and the scheduler do not move
+closer when the clock is faster. The block's part therefore loses the whole 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside the block
+     - Left inside at 0.75 ns
+   * - header in
+     - 320 ps
+     - 750 - 320 - 25 = 405 ps to the port register
+   * - echo out
+     - 360 ps
+     - 750 - 360 - 25 = 365 ps from the output register
+   * - notification out, ``ntf_ready`` in
+     - 440 ps
+     - 750 - 440 - 25 = 285 ps each, ``ntf_ready`` to the output register's load enable
+   * - AXI4-Lite
+     - 800 ps of 1.5 ns, against ``axi_aclk`` at its pin
+     - 1500 - 800 - 25 = 675 ps
+   * - TAP, scan
+     - 40 % of the period
+     - 60 % less uncertainty
+
+The slice's own budgets (``constraints/cna_slice/ports.sdc``) also stay in ps, so the slice keeps 50 ps
+less of each cycle inside. The flows keep the release's hold margins, 16 ps in the slice and 20 ps at the
+top, so that flat timing meets hold across the slice boundary.
+
+Synthesis and repair use RVT, LVT and SLVT cells, and SLVT stays at most 35 % of each level's cells. The drop
+is shared as in the release, 2.0 % for the top and 0.4 % inside a slice of the 3 % target at 1.25 times the
+workload's power (2.4 % at the workload's power). It is judged at the grade's own workload power at
+1.333 GHz, with each regfile at 2.0 mW.
+
+Echo spine and AXI read
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.25 GHz the worst path of the top ran from ``u_slice_7/echo_data[21]`` to its half's merge register
+near the middle of the die, about 230 um, at +18.0 ps. At 0.75 ns it would miss by about 32 ps if it stood
+as it was, and the fixed echo latency leaves no stage to add. The plan was to hold each half's echo merge
+registers (``u_echo_merge.half_*_q``, edge n + 9) and its stage of the notification merge beside the middle
+two slices of that half by placement regions, so that the far slice is about 100 um from them and the echo
+output register at the middle of the east edge (edge n + 10) about 115 um further. Vertical runs over the
+slices can use M7 only, because M6 is horizontal and is the slice's own top layer.
+
+Each spine stage is estimated like the slice's budgets, from the slow corner's clock to output of 65 ps, a
+BUFx4 pin driver of 52 ps, about 55 ps per 100 um of repeated M7 and a setup of 25 ps, all derated by 5 %,
+with the slice's 40 ps for the OR of four slices' echoes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Length
+     - Wire
+     - Estimate
+     - Cycle less uncertainty
+   * - slice's ``out`` register to half register
+     - about 100 um
+     - 55 ps
+     - (65 + 52 + 55 + 40 + 25) x 1.05 = 249 ps
+     - 725 ps
+   * - half register to echo output register
+     - about 115 um
+     - 63 ps
+     - (65 + 52 + 63 + 25) x 1.05 = 215 ps
+     - 725 ps
+
+For the release's 230 um path the same estimate is (65 + 52 + 127 + 40 + 25) x 1.05 = 324 ps, yet that path
+measured only 18.0 ps of slack at 0.8 ns, because 343 ps of it lie in the slice's timing view between its
+clock pin and ``echo_data``. Every placement with the regions failed global routing: the registers pulled
+their logic and the repair's buffer chains into the 12.3 um east strip beside the slices' pins, which
+carries the echo and notification buses, so that each bus crossed the same rows of the strip two or three
+times (run r11). Placed as in the release, the grade's top routes, and the far slice's echo meets with the
+margin given under Figures, since at 0.75 ns the repair buffers the wire better and the placer puts the
+north half's registers 15 um nearer. The regions are therefore not used.
+
+The worst path of the top at 0.75 ns is the AXI read instead. ``read_word_q`` is on the divided clock, whose
+branch reaches its registers about 300 ps after the core registers' clock, and ``read_value_q`` takes the
+read value at the next clk edge (``clk_phase``). The 32 ``read_value_q`` registers take their clock two
+delay buffers later (``clock_delays``), which the read value's own paths to ``rdata_q`` on the divided clock
+can spare.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels of the grade carry spare cells in groups of eight, all RVT:
+
+- two ``INVx1``
+- ``NAND2x1``, ``NOR2x1`` and ``AOI22x1``
+- ``AO22x1``, which serves as the multiplexer with the group's second inverter on its select, because the kit
+  has no MUX2
+- ``BUFx2``
+- an ``SDFHx1`` scan flip-flop
+
+Each group has its own ``TIELOx1`` and ``TIEHIx1``. The NAND2's inputs are tied high and every other input
+low, every output is left open and no spare flip-flop is in a chain. Cell
+names start with ``spare_``. A group fills two adjacent rows, 2.0 um wide, and the groups are spread by area
+over the slice's pin channels and the rows north and south of the regfiles, and over the top's west and east
+strips, the channels between the slices and the north band, with at least one group every 90 um along the
+top's narrow strips. They are placed FIXED after the power grid, before the scan swap and global placement,
+and marked DoNotTouch, so placement and repair neither move nor remove them. The slice takes 20 groups and
+the top 33, about 1 % of each level's standard cells. ``make grade-spare-cells`` checks the count (0.75 to
+1.5 % of the other standard cells), the mix, the spread (a group within 25 um of every function cell in the
+slice and within 60 um at the top), the tie-offs and the chains on each routed level.
+
+Layout settings
+~~~~~~~~~~~~~~~
+
+The grade's layout settings are read after the level's own (``flow/cna_slice_1333.tcl``,
+``flow/cna_top_1333.tcl``). They differ from release 1.1's as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Level
+     - Reason
+   * - ``clock_delays``
+     - top
+     - The AXI read from the divided clock's ``read_word_q`` to ``read_value_q`` on clk, as above
+   * - ``setup_margin``
+     - top
+     - Sign-off read the far slice's echo into its half's merge register 6 ps worse than the flow's own
+       timing (-0.7 ps), so setup repair after the tree keeps 15 ps
+   * - ``spare_*``, ``scan_spare_cells``
+     - slice, top
+     - Spare cells, so that a late logic fix of the grade can be made in the metal layers alone, and their
+       flops kept out of the chains
+
+The slice's latency that the top's tree waits for (``block_clock_latency``) stays the release's 152 ps at SS
+and 88 ps at FF. Scaled by the grade slice's clock latency, 18 ps below the release slice's, it made the
+top's registers 18 ps earlier and the AXI read miss by 79 ps after the tree. Flat timing of the grade's top
+with its slices judges the result.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r12)
+     - Slice
+     - Top
+   * - worst setup slack
+     - +24.4 ps (``func`` at SS)
+     - +8.7 ps (``func`` at SS); flat +17.2 ps
+   * - worst hold slack
+     - +12.0 ps (``shift`` at FF)
+     - +15.3 ps (FF); flat +14.2 ps
+   * - power at the workload
+     - 28.9 mW
+     - 241.9 mW with the slices
+   * - static drop
+     - 0.21 %
+     - 1.54 %
+   * - RVT, LVT, SLVT share of cells
+     - 75.2 %, 18.6 %, 6.2 %
+     - 84.7 %, 7.7 %, 7.5 %
+   * - spare cells
+     - 160 in 20 groups, with 40 tie cells, 1.01 % of the other standard cells
+     - 264 in 33 groups, with 66 tie cells, 1.03 % of the other standard cells
+   * - cells
+     - 13,742 synthesized, 16,119 placed
+     - 14,088 synthesized, 26,070 placed
+   * - area
+     - 6,769 um\ :sup:`2`, 62.8 % utilization at placement and 0.54 % of spare cells besides
+     - 74,384 um\ :sup:`2`, 15.7 % utilization at placement and 0.17 % of spare cells besides
+
 Risks
 -----
 

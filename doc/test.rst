@@ -925,7 +925,7 @@ side.
      - ``P invariants``
      - proved, 10 s
    * - identity
-     - ``P identity --timeout 1800``
+     - ``P identity --timeout 3000``
      - proved, 15 to 20 min
    * - slice 15
      - ``P tests/formal/mutants/slice_15.patch``
@@ -934,7 +934,7 @@ side.
      - ``P tests/formal/mutants/slice_102.patch --reset-flush --timeout 3000``
      - equal, 17 to 24 min
    * - top 90
-     - ``P tests/formal/mutants/top_90.patch --reset-held --ntf-data-with-valid --timeout 1800``
+     - ``P tests/formal/mutants/top_90.patch --reset-held --ntf-data-with-valid --timeout 3000``
      - equal but for ``ntf_data`` while ``ntf_valid`` is low, 7 to 12 min
    * - top 90, merge
      - ``P merge``
@@ -954,6 +954,10 @@ side.
    * - top 103
      - ``make slice-bench-mutant``
      - the bench fails: "bist_done sampled high 780 edges after bist_run, expected 785"
+
+The times are those of runs beside other work. In a CI run beside the 1.333 GHz grade's lanes and two
+sign-off runs, top 90's proof ran past its first limit of 1,800 s and failed its item, so the identity proof
+and top 90 now have 3,000 s, as slice 102 has.
 
 Top 90 at the top's ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1059,3 +1063,43 @@ watchdog ends a run after 8,000 edges.
      - top 97, which is equal, and a failing macro that the slice lacks
      - both fail
 
+
+The 1.333 GHz grade
+-------------------
+
+The grade's bench is release 1.1's, locked with the grade, and every run takes ``+period_ns=0.75`` from the
+grade's design files, which ``scripts/grade_design.py`` writes under ``build/g1333`` from the release's. Its
+tick checks count cycles, so they run unchanged at the grade's clock.
+
+At 0.75 ns the ``config`` run fails, as a listed miss: ``NTF_COUNT reads 70, expected 72``. The run's
+traffic differs from that at 0.8 ns, because ``power_on`` ends with a TAP reset that waits for ``tck`` (20 ns)
+and so hands over at another clk edge, after which the bench's random draws fall on other cycles. Traced
+cycle by cycle, the counter clear takes effect at edge 1816, after the write is taken at edge 1814, and
+every notification taken after the clear raises ``NTF_COUNT`` by exactly one. The failing read's address is
+taken at edge 2346, so by the register map (section AXI4-Lite behaviour of the Choiseul-CNA interface) it
+returns the notifications taken up to edge 2343, which are 70. Two flush notifications are taken at edges
+2346 and 2348, after ``settle`` has seen 64 quiet edges but before the read, and ``check_counters`` compares
+with its live count of 72. The next read returns 72. Seed 4 fails the same way at 0.75 ns, seeds 2 and 3
+pass, and seeds 1 to 4 pass at 0.8 ns. The fault is the bench's, which compares the live count where the
+counter's own read timing applies, and the bench is locked for the grade, so the run stays listed in
+``signoff/pending`` under both grade levels, with the same run on the netlists.
+
+Coverage and the mutant check need every run to pass, so both stop with an error on the grade's levels and
+are listed too. The grade's RTL is release 1.1's, whose coverage and mutants the whole sign-off run of
+``cna_top_eco`` judges at 0.8 ns.
+
+The project's checks run on both grade levels by the same rules, under the names ``cna_slice_1333`` and
+``cna_top_1333`` (``make grade-checks``, ``make grade-flat-timing``): the floorplan check, scan wiring, SLVT
+share, aspect ratio and channels, chain tracing and the shift simulation of all 72 chains, the four-state
+reset check, equivalence of each routed netlist with the patched RTL, the chain description, the gate-level
+BIST through the TAP, and flat timing of the grade's top with its slices in every mode at SS and FF. Spare
+flip-flops stand in no chain, so the chain trace takes ``--spare 'spare_*'``, which counts them apart and
+fails if one is in a chain, and equivalence takes the spare cells out of its copy of the netlist.
+
+``make grade-spare-cells`` checks each routed level's spare cells: their share of the other standard cells
+(0.75 to 1.5 %), the mix of every group, the spread (a group within 25 um of every function cell in the slice
+and within 60 um at the top), the tie-offs (every input on a spare tie, every output open) and the chains (no
+spare in the chain description, each spare flop's inputs tied). Its cases (``make grade-spare-cells-cases``)
+pass a good layout and fail too few spares, a wrong mix, clustered groups, a connected output, an input on
+logic, a spare flop in a chain and a truncated DEF, and the chain trace passes a spare flop left out of the
+chains with ``--spare`` and fails it without, and fails one in a chain.

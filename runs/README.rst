@@ -228,3 +228,53 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      - 0
      - 78.0 % with slices
      - `r10 <r10_release.rst>`_
+   * - r11
+     - grade slice
+     - detailed route at 0.75 ns, first attempt
+     - +23.4
+     - 0
+     - +15.9
+     - 0
+     - 0
+     - placed at +23.1 ps, 13,742 cells at synthesis
+     - `r11 <r11_grade_placement.rst>`_
+   * - r11
+     - grade top
+     - six placements with the echo merge registers in regions, each failing global routing
+     - -56 to -104 at global route
+     -
+     -
+     - up to 1,374 % at a gcell
+     -
+     - 15.9 % utilization
+     - `r11 <r11_grade_placement.rst>`_
+   * - r11
+     - grade top
+     - the release's placement and the AXI read's clock delays, detailed route
+     - +5.3
+     - 0
+     - +17.0
+     - 0
+     - 0
+     - 1.2 ps short at global route
+     - `r11 <r11_grade_placement.rst>`_
+   * - r12
+     - grade slice
+     - whole sign-off at 0.75 ns, open on the locked bench's config run only
+     - +24.4
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 62.8 % placed and 0.54 % spares, 79.9 % with macros
+     - `r12 <r12_grade_signoff.rst>`_
+   * - r12
+     - grade top
+     - whole sign-off at 0.75 ns after a 15 ps setup margin (-0.7 ps without), open on the locked bench's config run; scan wiring listed
+     - +8.7
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 77.8 % with slices
+     - `r12 <r12_grade_signoff.rst>`_

@@ -15,6 +15,22 @@ cna_slice,setup_slack_ns,0.037471
 cna_slice,synth_cells,13398
 cna_slice,timed_endpoints,37179
 cna_slice,wire_length_um,100960
+cna_slice_1333,bench_cycles,4835
+cna_slice_1333,bench_echo_latency_cycles,11
+cna_slice_1333,bench_headers_per_kcycle,1000
+cna_slice_1333,cell_area_um2,2549.44
+cna_slice_1333,core_area_um2,6768.85
+cna_slice_1333,die_area_um2,6768.85
+cna_slice_1333,excepted_endpoints,16
+cna_slice_1333,exceptions,6
+cna_slice_1333,hold_slack_ns,0.012022
+cna_slice_1333,multicycles,3
+cna_slice_1333,period_ns,0.75
+cna_slice_1333,power_mw,28.877
+cna_slice_1333,setup_slack_ns,0.024357
+cna_slice_1333,synth_cells,13742
+cna_slice_1333,timed_endpoints,37179
+cna_slice_1333,wire_length_um,103345
 cna_top,bench_cycles,4803
 cna_top,bench_echo_latency_cycles,11
 cna_top,bench_headers_per_kcycle,1000
@@ -32,6 +48,23 @@ cna_top,setup_slack_ns,0.022557
 cna_top,synth_cells,13919
 cna_top,timed_endpoints,41124
 cna_top,wire_length_um,322361
+cna_top_1333,bench_cycles,4835
+cna_top_1333,bench_echo_latency_cycles,11
+cna_top_1333,bench_headers_per_kcycle,1000
+cna_top_1333,cell_area_um2,3515.86
+cna_top_1333,core_area_um2,74383.9
+cna_top_1333,die_area_um2,74383.9
+cna_top_1333,excepted_endpoints,1024
+cna_top_1333,exceptions,19
+cna_top_1333,hold_slack_ns,0.015279
+cna_top_1333,max_delays_ns,0.75
+cna_top_1333,multicycles,3
+cna_top_1333,period_ns,0.75
+cna_top_1333,power_mw,241.896
+cna_top_1333,setup_slack_ns,0.00865
+cna_top_1333,synth_cells,14088
+cna_top_1333,timed_endpoints,41430
+cna_top_1333,wire_length_um,322680
 cna_top_eco,bench_cycles,4811
 cna_top_eco,bench_echo_latency_cycles,11
 cna_top_eco,bench_headers_per_kcycle,1000
