@@ -278,3 +278,23 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      - 0
      - 77.8 % with slices
      - `r12 <r12_grade_signoff.rst>`_
+   * - r13
+     - slice, both tops of release 1.0 and 1.1
+     - release 1.2 from a clean checkout, passed; scan wiring listed
+     - +37.5, +18.0, +18.0
+     - 0
+     - +9.5, +11.8, +11.7
+     - 0
+     - 0
+     - as in run r10
+     - `r13 <r13_release.rst>`_
+   * - r13
+     - grade slice and top
+     - release 1.2 from a clean checkout, failing with the release bars only on the locked bench's config run; scan wiring listed
+     - +24.4, +8.7
+     - 0
+     - +12.0, +15.3
+     - 0
+     - 0
+     - as in run r12
+     - `r13 <r13_release.rst>`_
