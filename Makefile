@@ -407,3 +407,4 @@ include $(TOOLS_DIR)/checks.mk
 include handoff.mk
 include $(TOOLS_DIR)/gatesim.mk
 include $(TOOLS_DIR)/slice_bench.mk
+include $(TOOLS_DIR)/bench_cases.mk
