@@ -3,7 +3,7 @@
 ECO_DIR      := eco
 ECO_BUILD    := $(BUILD_DIR)/eco
 ECO_SOURCES  := $(ECO_BUILD)/src
-ECO_PATCHES  := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_PATCHES  := $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch
 ECO_DESIGN   := $(ECO_BUILD)/design.json
 
 .PHONY: eco-sources
