@@ -102,7 +102,7 @@ ci-mutant-cases: ci-mutants
 # each project check seen to fail on its bad inputs, at the end of the slice's lane
 ci-cases: ci-slice-layout
 	$(MAKE) scan-wiring-cases layout-target-cases pending-items-cases chain-description-cases scan-select-cases handoff-cases \
-	  eco-start-cases scan-input-cases eco-stall-proof-cases grade-spare-cells-cases; $(ci_status)
+	  eco-start-cases scan-input-cases eco-stall-proof-cases grade-spare-cells-cases bench-cases; $(ci_status)
 
 # The comparison on small cases: a listed failure passes; an unlisted one fails, and so do a row for an
 # item that passes or is never printed, a row for a check that cannot run, and a check that left its

@@ -661,10 +661,10 @@ Checks
      - ``config``
      - A read and a write at 0x040, 0x100, 0x7FC and 0xFFC answer ``SLVERR`` and the read data is zero.
 
-The interface does not fix the edge at which a clear acts. After the clear during the stall, the first read
-must show a count that restarted at an edge between two edges before the write was taken and twelve after
-``axi_bvalid`` rose, and every later read must be exact from that edge on. The other counters restart
-exactly there, because no header or notification moves during the stall.
+The interface does not fix the edge at which a clear acts. From release 1.2.1 on, every counter read after a
+clear, the stall count's included, must fit one and the same edge of the clear's window, from two edges
+before the write is taken to 13 after ``axi_bvalid`` rises, with each counter exact from that edge on (see
+`Counter reads of the bench`_).
 
 Results
 ~~~~~~~
@@ -719,7 +719,9 @@ The patched bench was also run on copies of the patched RTL with one fault each,
      - ``NTF_STALL_COUNT read 28 with the address taken at core cycle 79487, expected 65564``
    * - stall count not cleared by ``COUNTER_CLEAR``
      - ``backpressure``
-     - ``NTF_STALL_COUNT reads 11287 after a clear in a stall, outside 10..25``
+     - ``NTF_STALL_COUNT reads 11287 after a clear in a stall, outside 10..25`` (with the bench of release
+       1.2.1: ``NTF_STALL_COUNT read 11287 with the address taken at core cycle 13945, expected 10 to 25 by the
+       edge of the clear``)
    * - stall count not cleared by the core reset
      - ``core_reset``
      - ``NTF_STALL_COUNT read 309 with the address taken at core cycle 434, expected 0``
@@ -1067,26 +1069,193 @@ watchdog ends a run after 8,000 edges.
 The 1.333 GHz grade
 -------------------
 
-The grade's bench is release 1.1's, locked with the grade, and every run takes ``+period_ns=0.75`` from the
-grade's design files, which ``scripts/grade_design.py`` writes under ``build/g1333`` from the release's. Its
-tick checks count cycles, so they run unchanged at the grade's clock.
+The grade's bench is release 1.1's patched bench, and every run takes ``+period_ns=0.75`` from the grade's
+design files, which ``scripts/grade_design.py`` writes under ``build/g1333`` from the release's. Its tick
+checks count cycles, so they run unchanged at the grade's clock.
 
-At 0.75 ns the ``config`` run fails, as a listed miss: ``NTF_COUNT reads 70, expected 72``. The run's
-traffic differs from that at 0.8 ns, because ``power_on`` ends with a TAP reset that waits for ``tck`` (20 ns)
-and so hands over at another clk edge, after which the bench's random draws fall on other cycles. Traced
-cycle by cycle, the counter clear takes effect at edge 1816, after the write is taken at edge 1814, and
-every notification taken after the clear raises ``NTF_COUNT`` by exactly one. The failing read's address is
-taken at edge 2346, so by the register map (section AXI4-Lite behaviour of the Choiseul-CNA interface) it
-returns the notifications taken up to edge 2343, which are 70. Two flush notifications are taken at edges
-2346 and 2348, after ``settle`` has seen 64 quiet edges but before the read, and ``check_counters`` compares
-with its live count of 72. The next read returns 72. Seed 4 fails the same way at 0.75 ns, seeds 2 and 3
-pass, and seeds 1 to 4 pass at 0.8 ns. The fault is the bench's, which compares the live count where the
-counter's own read timing applies, and the bench is locked for the grade, so the run stays listed in
-``signoff/pending`` under both grade levels, with the same run on the netlists.
+In release 1.2 the ``config`` run failed at 0.75 ns with ``NTF_COUNT reads 70, expected 72``, and the
+grade's bench, gate-level simulation, coverage and mutant checks stayed open on it. The run's traffic
+differs from that at 0.8 ns, because ``power_on`` ends with a TAP reset that waits for ``tck`` (20 ns) and
+so hands over at another ``clk`` edge, after which the bench's random draws fall on other cycles. The fault
+was the bench's, and release 1.2.1 fixed it in the bench alone, as the next section describes. The RTL,
+the reference model, the limits and the layouts did not change.
 
-Coverage and the mutant check need every run to pass, so both stop with an error on the grade's levels and
-are listed too. The grade's RTL is release 1.1's, whose coverage and mutants the whole sign-off run of
-``cna_top_eco`` judges at 0.8 ns.
+Counter reads of the bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench keeps the count of every counter's events by core cycle since the core left reset, and compares
+each counter read exactly with that history at the edge that the register map gives for it (Choiseul-CNA
+interface, section AXI4-Lite behaviour). A read whose address is taken at ``clk`` edge *n* must return the
+headers sampled up to edge *n* - 4 in ``HDR_COUNT``, ``DROP_COUNT``, ``MARK_COUNT`` and ``TRIM_COUNT``, and
+the echoes, notifications taken and, from release 1.1, stalled edges up to edge *n* - 3 in ``ECHO_COUNT``,
+``NTF_COUNT`` and ``NTF_STALL_COUNT``. A header counts at the edge that sampled it. Whether it was dropped is
+known only when its echo is due 11 edges later, and a dropped header is then moved from the header counts
+to the drops from its own edge on. A read is judged once every header sampled up to its edge has had its
+echo due. The judgement is deferred rather than waited for, so every run keeps the length it had, and all
+twelve runs of release 1.0 at 0.8 ns end at the same cycle as before.
+
+The interface does not fix the edge at which ``COUNTER_CLEAR`` acts. The bench takes every edge from two
+before the write is taken to 13 after ``axi_bvalid`` rises as a candidate, keeps each counter's count at each
+of them, and requires every read after the clear to fit one and the same candidate for all counters. In the
+RTL the clear acts at the second ``clk`` edge after the ``axi_aclk`` edge that takes the write, and in the
+``config`` run the reads after the clear during traffic leave only that edge.
+
+The ``config`` run with seed 1 at 0.75 ns failed on release 1.1's patched sources, and on release 1.0 alike,
+with ``NTF_COUNT reads 70, expected 72``. ``check_counters`` compared each counter with the bench's live count
+once ``settle`` had seen 64 quiet edges, but two flush notifications were taken at edges 2346 and 2348, and
+the read whose address was taken at edge 2346 returns the 70 notifications taken up to edge 2343. The
+register was right and the bench's compare was wrong. With the compare at the read's edge the run passes at
+both clocks. The bench was read through for every other place that compares a live count, queue or
+shadow with a value that the design sampled earlier, and each was fixed at its cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Compared
+     - Fix
+   * - ``check_counters``, every run
+     - each counter with the bench's live count after ``settle``
+     - the history at the read's edge
+   * - ``config``, clear during traffic
+     - live totals after ``settle`` less bases at the window's ends, the header counts' lower base taken
+       from the echo history, 11 edges later than the header's own
+     - the common clear window and the history at each read's edge
+   * - ``config``, clear once traffic is idle
+     - counts zeroed by the bench when the write returned, some edges after the clear acts, so an event
+       taken in between counted on one side only
+     - the common clear window
+   * - ``config``, reads during traffic
+     - beside the exact compare, a range from the history when the read was issued to the live count plus two
+     - the range is dropped and the exact compare kept
+   * - ``bist``, ``DROP_COUNT`` read during a hold
+     - a count predicted from the first drop's edge, as if every later header were dropped
+     - the drop history
+   * - release 1.1, ``check_counters``
+     - ``NTF_STALL_COUNT`` with the live stall count less a base
+     - a stall history, with the read timing of ``NTF_COUNT``
+   * - release 1.1, ``backpressure``, clear in a stall
+     - a base taken from the first read after the clear, and the other counters zeroed by the bench 20
+       cycles after the write
+     - the common clear window
+   * - ``axi_reset``, first access after the AXI reset
+     - the ``NTF_INTERVAL`` change window ending 8 cycles after the task returned, and the interval
+       assertion's floor left above the new value
+     - the window ends 8 cycles after ``axi_bvalid`` rose, as for every other write, and the floor follows
+       the write
+
+No expectation of the bench was found to hold for one alignment of ``tck`` or of a reset against ``clk``
+only. ``+tck_phase=``\ *f* starts ``tck`` at *f* of its 20 ns period, with its first rising edge at
+*f* × 20 ns. Without it ``tck`` starts as the TAP driver starts it, so the runs of the design file are
+unchanged. The probe's phases 0.13, 0.37, 0.63 and 0.87 put no ``tck`` edge on a ``clk`` edge at either
+clock. Phases 0 and 0.5, which do at 0.8 ns, also passed those five runs on release 1.1's sources at both
+clocks.
+
+The workload's ``FIGURE echo_latency_cycles`` is measured. The *k*-th echo of the run is paired with the
+*k*-th header, each latency is taken from the header's sampling edge to its echo's edge, every latency seen
+is printed with its count and first header, and a header whose latency differs from the first one's fails
+the run. Seed 1 gives 11 cycles for all 4,096 headers at both clocks.
+
+The reset value of ``TICK_DIV`` stands once in the bench, as ``TICK_DIV_RESET``.
+
+``make bench-cases`` runs the bench on four cases, each with the outcome that it must have, and prints a
+line for each. It fails if a case does not behave as listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Sources
+     - Run
+     - Outcome
+   * - ``eco-config``
+     - release 1.1's patched sources
+     - ``config``, seed 1, 0.75 ns
+     - passes
+   * - ``ntf-count-missed``
+     - release 1.0's RTL with ``NTF_COUNT`` missing the first flush notification after the core reset
+     - ``config``, seed 1, 0.75 ns
+     - fails: ``NTF_COUNT read 224 with the address taken at core cycle 641, expected 225``
+   * - ``echo-late``
+     - release 1.0's RTL with slice 5's echoes a cycle late
+     - ``workload``, seed 1, 0.8 ns
+     - fails: ``echo latency 12 cycles: 1023 headers``
+   * - ``live-counters``
+     - release 1.1's patched sources with the old live compare put back
+     - ``config``, seed 1, 0.75 ns
+     - fails: ``NTF_COUNT reads 70, expected 72``
+
+``make bench-probe`` runs every run of the design file at 0.8 ns and 0.75 ns with seeds 1 to 8 on release
+1.0's sources with the bench of ``tb/`` and on release 1.1's patched sources, and the ``config``,
+``core_reset``, ``axi_reset``, ``reset_min`` and ``tap_reset`` runs with seed 1 and ``tck`` at each of the
+four phases. It writes one row per run to ``build/bench_cases/probe.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources
+     - Period
+     - Seeds 1 to 8
+     - Four phases of ``tck``
+   * - release 1.0
+     - 0.8 ns
+     - 96 pass
+     - 20 pass
+   * - release 1.0
+     - 0.75 ns
+     - 96 pass
+     - 20 pass
+   * - release 1.1
+     - 0.8 ns
+     - 96 pass
+     - 20 pass
+   * - release 1.1
+     - 0.75 ns
+     - 96 pass
+     - 20 pass
+
+Checks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+With the fixed bench, sign-off's bench, gate-level simulation, coverage and mutant checks pass on both grade
+levels at 0.75 ns (run r14). Coverage and the mutant score stand beside release 1.1's at 0.8 ns, from the
+release run r13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``cna_slice_1333``
+     - 99.54 %
+     - 99.29 %
+     - 96.7 % (29 of 30)
+     - 95 % (19 of 20)
+   * - ``cna_slice`` (release 1.1's slice)
+     - 99.54 %
+     - 99.29 %
+     - 96.7 %
+     - 95 %
+   * - ``cna_top_1333``
+     - 99.17 %
+     - 94.64 %
+     - 100 % (30 of 30)
+     - 80 % (16 of 20)
+   * - ``cna_top_eco`` (release 1.1)
+     - 99.41 %
+     - 94.91 %
+     - 100 %
+     - 80 %
+
+The grade's RTL is release 1.1's, and sign-off draws the same mutants there: slice 15 and 102 in
+``cna_slice_1333``, and top 90, 97, 102 and 103 in ``cna_top_1333``, which survive as they do in release 1.1's
+runs. They are settled as in `Surviving mutants`_. Release 1.1's RTL patch changes only the AXI registers,
+the counters, the top and two constants of the package (``ID_VALUE`` and ``REG_NTF_STALL_COUNT``), which no
+module of the slice uses, so the proofs at the slice's ports on ``rtl/`` hold for the grade's slices, and top
+90's proofs of the top's facts are run on the patched sources (``--both=eco/rtl.patch``).
 
 The project's checks run on both grade levels by the same rules, under the names ``cna_slice_1333`` and
 ``cna_top_1333`` (``make grade-checks``, ``make grade-flat-timing``): the floorplan check, scan wiring, SLVT
