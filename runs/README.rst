@@ -298,3 +298,13 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      - 0
      - as in run r12
      - `r13 <r13_release.rst>`_
+   * - r14
+     - grade slice and top, release 1.1's top
+     - the fixed bench: bench, gate-level, coverage and mutant checks pass at 0.75 ns and 0.8 ns; 464 probe runs pass
+     -
+     -
+     -
+     -
+     -
+     - layouts unchanged
+     - `r14 <r14_counter_reads.rst>`_
