@@ -308,3 +308,13 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      -
      - layouts unchanged
      - `r14 <r14_counter_reads.rst>`_
+   * - r15
+     - all five levels
+     - release 1.2.1 from a clean checkout beside the lock, passed with the release bars; scan wiring listed
+     - +37.5, +18.0, +18.0, +24.4, +8.7
+     - 0
+     - +9.5, +11.8, +11.7, +12.0, +15.3
+     - 0
+     - 0
+     - as in run r13
+     - `r15 <r15_release.rst>`_
