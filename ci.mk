@@ -4,8 +4,9 @@ SIGNOFF_JOBS := 6
 
 # CI runs in eight lanes of one make: the flow, then the top's layout run; the slice's function run, early
 # run, checks and layout run; the top's function run, early run and checks; release 1.1's ECO, its
-# function run, early run, checks and layout run; the proofs and the slice bench behind the mutants
-# that sign-off's mutant check leaves alive; and the 1.333 GHz grade's flow at both levels, then its top's
+# function run and early run, then its checks and layout run side by side; the proofs and the slice bench
+# behind the mutants that sign-off's mutant check leaves alive, with their bad inputs beside them, since
+# the proof of top mutant 90 is the longest step of CI; and the 1.333 GHz grade's flow at both levels, then its top's
 # layout run, its early runs and slice layout run, and its checks. Each lane holds one job, so the flow is never kept waiting, and each step
 # waits for its level's files besides the step before it. The two top layout runs of release 1.0 and 1.1
 # come last and end CI, so they have six and four cores, the other sign-off runs three or four, and the
@@ -37,8 +38,8 @@ ci: tools-check
 	    --not-run flat_timing/cna_top --not-run flat_timing/cna_top_eco --not-run flat_timing/$(GRADE_TOP) \
 	    || status=1; \
 	  exit $$status
-ci-run: ci-flow ci-top-layout ci-cases ci-top-checks ci-eco-layout ci-mutant-cases ci-grade-top-layout \
-  ci-grade-slice-layout ci-grade-checks
+ci-run: ci-flow ci-top-layout ci-cases ci-top-checks ci-eco-checks ci-eco-layout ci-mutants ci-mutant-cases \
+  ci-grade-top-layout ci-grade-slice-layout ci-grade-checks
 
 # bench, coverage and mutants on the RTL; the slice is tested where it stands, in the top's bench
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -84,7 +85,7 @@ ci-slice-layout: $(BUILD_DIR)/cna_slice/final.gds ci-slice-checks
 ci-top-layout: $(BUILD_DIR)/cna_top/final.gds slice-abstract
 	signoff run signoff/cna_top.toml -j $(CI_TOP_LAYOUT_JOBS) --only $(LAYOUT_CHECKS) \
 	  --out $(CI_OUT)/cna_top.layout; $(ci_status)
-ci-eco-layout: $(ECO_TOP)/final.gds ci-eco-checks
+ci-eco-layout: $(ECO_TOP)/final.gds ci-eco-early
 	signoff run signoff/cna_top_eco.toml -j $(CI_ECO_LAYOUT_JOBS) --only $(LAYOUT_CHECKS) \
 	  --out $(CI_OUT)/cna_top_eco.layout; $(ci_status)
 
@@ -93,10 +94,10 @@ ECO_OWN_CHECKS := eco-start-check scan-input-proof eco-stall-proof
 ci-eco-checks: $(ECO_TOP)/final.gds ci-eco-early
 	-$(MAKE) -k -j 1 eco-checks $(ECO_OWN_CHECKS)
 
-# the mutants' proofs and the slice bench on the RTL alone, then their bad inputs
+# the mutants' proofs and the slice bench on the RTL alone, and their bad inputs beside them
 ci-mutants:
 	-$(MAKE) -k -j 1 mutant-proofs slice-bench-check
-ci-mutant-cases: ci-mutants
+ci-mutant-cases:
 	$(MAKE) mutant-proofs-cases slice-bench-cases; $(ci_status)
 
 # each project check seen to fail on its bad inputs, at the end of the slice's lane
