@@ -18,10 +18,24 @@ def main():
     parser.add_argument("--port", action="append", default=[])
     parser.add_argument("--instance", action="append", default=[],
                         help="name pattern of the top's instances to leave out, such as spare cells")
+    parser.add_argument("--keep", action="append", default=[], metavar="NAME",
+                        help="instance to keep although a pattern of --instance matches it, such as a spare cell "
+                             "that an ECO took")
+    parser.add_argument("--keep-file", action="append", default=[], metavar="FILE",
+                        help="file of such instances, one name a line")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
     if not args.port and not args.instance:
         parser.error("give --port or --instance")
+    keep = set(args.keep)
+    for path in args.keep_file:
+        try:
+            with open(path) as handle:
+                keep.update(line.strip() for line in handle if line.strip() and not line.startswith("#"))
+        except OSError as error:
+            sys.exit(f"{path}: {error.strerror}")
+    if keep and not args.instance:
+        parser.error("--keep and --keep-file need --instance")
 
     text = open(args.netlist).read()
     start = re.search(r"\bmodule\s+" + re.escape(args.top) + r"\s*\(", text)
@@ -44,12 +58,16 @@ def main():
     # instances, whole statements; their nets stay declared
     if args.instance:
         matched = {pattern: 0 for pattern in args.instance}
+        kept = []
 
         def drop(statement):
             if statement.group(1) in KEYWORDS:
                 return statement.group(0)
             name = statement.group(2).lstrip("\\")
             hits = [pattern for pattern in args.instance if fnmatch.fnmatchcase(name, pattern)]
+            if hits and name in keep:
+                kept.append(name)
+                return statement.group(0)
             for pattern in hits:
                 matched[pattern] += 1
             return "" if hits else statement.group(0)
@@ -57,9 +75,16 @@ def main():
         first_line = body.index("\n") + 1
         body = body[:first_line] + INSTANCE.sub(drop, body[first_line:])
         for pattern, count in matched.items():
-            if count == 0:
+            if count == 0 and not any(fnmatch.fnmatchcase(name, pattern) for name in kept):
                 sys.exit(f"{args.top}: no instance matches {pattern}")
             print(f"{args.top}: {count} instances matching {pattern} left out")
+        # every name to keep must be a matched instance, so that a stale or mistyped list fails here
+        missing = sorted(keep - set(kept))
+        if missing:
+            sys.exit(f"{args.top}: {len(missing)} of the instances to keep are not among those matched, "
+                     f"first {missing[0]}")
+        if keep:
+            print(f"{args.top}: {len(kept)} kept: {' '.join(sorted(kept))}")
     with open(args.output, "w") as handle:
         handle.write(text[:start.end()] + header + body + text[body_end:])
     return 0

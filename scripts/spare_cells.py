@@ -260,7 +260,7 @@ def parse_mix(entries):
 
 
 class Level:
-    def __init__(self, design, macros, pattern, group_pattern):
+    def __init__(self, design, macros, pattern, group_pattern, used=()):
         self.design = design
         self.macros = macros
         self.units = design["units"]
@@ -279,6 +279,11 @@ class Level:
                 self.spares.append(name)
         if not self.spares:
             raise InputError(f"{design['name']}: no spare cell matches {pattern}")
+        self.used = set(used)
+        unknown = sorted(self.used - set(self.spares) - set(self.ties))
+        if unknown:
+            raise InputError(f"{len(unknown)} of the used names are no spare cell or tie of {design['name']}, "
+                             f"first {unknown[0]}")
 
         self.groups, self.ungrouped = {}, []
         for name in sorted(self.spares + self.ties):
@@ -383,7 +388,7 @@ def spread_item(level, args):
 
 def tie_offs_item(level):
     faults, inputs, outputs = [], 0, 0
-    for name in sorted(level.spares):
+    for name in sorted(set(level.spares) - level.used):
         for pin in level.pins(name, "INPUT"):
             inputs += 1
             net = level.pin_nets.get((name, pin))
@@ -397,6 +402,8 @@ def tie_offs_item(level):
             if net is not None and len(level.design["nets"][net]) > 1:
                 faults.append(f"{name}/{pin} drives {net}")
     text = f"{inputs} spare inputs on spare ties, {outputs} spare outputs open"
+    if level.used:
+        text += f", used ones aside ({len(level.used)})"
     if faults:
         return False, f"{len(faults)} fault{'s' if len(faults) > 1 else ''}, first {faults[0]}; expected {text}"
     return True, text
@@ -405,7 +412,7 @@ def tie_offs_item(level):
 def no_chain_item(level, args):
     flops = [name for name in level.spares if all(pin in level.master(name)["pins"] for pin in FLOP_PINS)]
     faults = []
-    for name in sorted(flops):
+    for name in sorted(set(flops) - level.used):
         for pin in FLOP_PINS:
             net = level.pin_nets.get((name, pin))
             if net is None or level.tie_driver(net) is None:
@@ -438,6 +445,35 @@ def no_chain_item(level, args):
     return True, text
 
 
+# A used spare must be wired into the function: every input connected and one at least off the spare ties,
+# and an output that reaches a function cell, another used spare or a port. One that still stands as placed
+# is a change that the layout does not hold, or a stale list.
+def used_item(level):
+    faults = []
+    for name in sorted(level.used):
+        inputs = level.pins(name, "INPUT")
+        nets = [level.pin_nets.get((name, pin)) for pin in inputs]
+        for pin, net in zip(inputs, nets):
+            if net is None:
+                faults.append(f"{name}/{pin} is open")
+        if inputs and None not in nets and all(level.tie_driver(net) is not None for net in nets):
+            faults.append(f"{name} has every input on spare ties")
+        loads = []
+        for pin in level.pins(name, "OUTPUT"):
+            net = level.pin_nets.get((name, pin))
+            loads += [instance for instance, _ in level.design["nets"].get(net, [])
+                      if instance != name and (instance is None or instance in level.used
+                                               or instance not in level.spares + level.ties)]
+        if not loads:
+            faults.append(f"{name} drives no function cell, used spare or port")
+    remaining = len(level.spares) - len(level.used & set(level.spares))
+    text = (f"{len(level.used)} used ({' '.join(sorted(level.used))}), {remaining} of {len(level.spares)} "
+            "spare cells left")
+    if faults:
+        return False, f"{len(faults)} fault{'s' if len(faults) > 1 else ''}, first {faults[0]}; {text}"
+    return True, f"{text}, each wired into the function"
+
+
 def write_items(path, items):
     with open(path, "w") as file:
         for status, key, text in items:
@@ -458,6 +494,10 @@ def main():
                                                                        "names a spare's group")
     parser.add_argument("--min-share", type=float, default=0.75, help="in percent of the other standard cells")
     parser.add_argument("--max-share", type=float, default=1.5)
+    parser.add_argument("--used", action="append", default=[], metavar="NAME",
+                        help="spare cell or tie that a change took, held to being wired instead of to the tie-offs")
+    parser.add_argument("--used-file", action="append", default=[], metavar="FILE",
+                        help="file of such names, one a line")
     parser.add_argument("--items", help="file for the keyed items")
     parser.add_argument("--key", help="the items' key, spare_cells/DESIGN unless given")
     args = parser.parse_args()
@@ -466,17 +506,27 @@ def main():
         os.remove(args.items)
     try:
         mix = parse_mix(args.mix)
+        used = set(args.used)
+        for path in args.used_file:
+            try:
+                with open(path) as handle:
+                    used.update(line.strip() for line in handle if line.strip() and not line.startswith("#"))
+            except OSError as error:
+                raise InputError(f"{path}: {error.strerror}")
         macros = {}
         for path in args.lef:
             read_lef(path, macros)
         design = read_def(args.def_file)
-        level = Level(design, macros, args.spare, args.group)
+        level = Level(design, macros, args.spare, args.group, used)
         key = args.key or f"spare_cells/{design['name']}"
         items = []
         for item, (passed, text) in (("count", count_item(level, args)), ("mix", mix_item(level, mix)),
                                      ("spread", spread_item(level, args)), ("tie_offs", tie_offs_item(level)),
                                      ("no_chain", no_chain_item(level, args))):
             items.append(("PASS" if passed else "FAIL", f"{key}/{item}", text))
+        if args.used or args.used_file:
+            passed, text = used_item(level)
+            items.append(("PASS" if passed else "FAIL", f"{key}/used", text))
     except (InputError, UnicodeDecodeError, RecursionError) as error:
         message = f"cannot measure: {error}"
         print(f"FAIL  {args.key or 'spare_cells'}/run  {message}")
@@ -494,6 +544,8 @@ def main():
     print(f"  {'spare cells, ties aside':28} {len(level.spares):5}")
     print(f"  {'other standard cells':28} {len(level.others):5}")
     print(f"  {'share':28} {100 * len(level.spares) / max(len(level.others), 1):7.2f} %")
+    for name in sorted(level.used):
+        print(f"  used {name} ({design['components'][name]['master']})")
     for status, key, text in items:
         print(f"{status}  {key}  {text}")
     if args.items:
