@@ -401,6 +401,7 @@ $(foreach l,$(LEVELS),$(eval $(call drop_rules,$(l))))
 clean: $(foreach l,$(LEVELS),$(l)-clean)
 include eco.mk
 include grade.mk
+include eco13.mk
 include mutants.mk
 include ci.mk
 include $(TOOLS_DIR)/checks.mk

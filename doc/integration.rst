@@ -381,6 +381,40 @@ The time base counts cycles, so at the reset value of ``TICK_DIV`` a tick is 93.
 notification intervals and decay run 6.7 % faster in real time than in release 1.1. No value gives 100 ns
 exactly, and 132 gives 99.75 ns.
 
+Release 1.3 changes the grade's ``ID`` to 0x434E_0103 and the reset value of ``TICK_DIV`` to 132, so that
+software can tell the grade from the 1.25 GHz part and the reset tick is 133 cycles, 99.75 ns, with the 16-bit
+time wrapping in 6.5 ms. The change is made in the metal layers of the grade's top alone, with its spare
+cells, and the ports, pins, cells and slices stay those of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Core clock
+     - ``ID``
+     - ``TICK_DIV`` at reset
+     - Tick at reset
+   * - 1.0
+     - 1.25 GHz
+     - 0x434E_0100
+     - 124
+     - 100 ns
+   * - 1.1
+     - 1.25 GHz
+     - 0x434E_0101
+     - 124
+     - 100 ns
+   * - 1.2, 1.2.1
+     - 1.333 GHz
+     - 0x434E_0101
+     - 124
+     - 93.75 ns
+   * - 1.3
+     - 1.333 GHz
+     - 0x434E_0103
+     - 132
+     - 99.75 ns
+
 The block draws 241.9 mW at the grade's workload, each slice 28.9 mW and the top's own cells 10.9 mW, with
 each regfile at the estimated 2.0 mW. The drop is 1.54 % at the top and 0.21 % in a slice at the workload's
 power, which leaves the chip 0.81 % of the 3 % at 1.25 times that power, counted as under Drop budget.

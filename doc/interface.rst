@@ -255,7 +255,8 @@ have been sampled had it been a header.
 
 At the reset value of ``TICK_DIV`` (124) a tick is 125 cycles, 100 ns at 1.25 GHz. The 1.333 GHz grade counts
 the same cycles, so its tick at the reset value is 93.75 ns, and intervals and decay run 6.7 % faster in real
-time. No value gives exactly 100 ns at 1.333 GHz, and 132 (133 cycles) gives 99.75 ns.
+time. No value gives exactly 100 ns at 1.333 GHz, and 132 (133 cycles) gives 99.75 ns, which is release 1.3's
+reset value. The 16-bit time then wraps in 6.5 ms.
 
 Operation
 ~~~~~~~~~
@@ -327,7 +328,8 @@ access answers ``OKAY``. Bits not listed read zero and ignore writes.
      - ``ID``
      - RO
      - 0x434E_0101
-     - block identifier and version: 0x434E_0101 from release 1.1, 0x434E_0100 in release 1.0
+     - block identifier and version: 0x434E_0100 in release 1.0, 0x434E_0101 in releases 1.1 and 1.2 (the
+       1.333 GHz grade), 0x434E_0103 in release 1.3 (the grade after its metal-only change)
    * - 0x004
      - ``CONFIG``
      - RW
@@ -337,7 +339,8 @@ access answers ``OKAY``. Bits not listed read zero and ignore writes.
      - ``TICK_DIV``
      - RW
      - 0x0000_007C
-     - [15:0] cycles per tick minus one (124: one tick per 100 ns at 1.25 GHz)
+     - [15:0] cycles per tick minus one (124: one tick per 100 ns at 1.25 GHz); the reset value is 124 in
+       releases 1.0 to 1.2 and 132 (0x0084, one tick per 99.75 ns at 1.333 GHz) in release 1.3
    * - 0x00C
      - ``DECAY_SHIFT``
      - RW
