@@ -265,3 +265,59 @@ grade was built.
        gives exactly 100 ns.
      - every bench run of the grade at ``+period_ns=0.75``, whose model counts ticks in cycles; ``config``
        (the reset value read back)
+
+Review of releases 1.2.1 and 1.3
+--------------------------------
+
+Release 1.2.1 fixes the testbench's counter reads, and release 1.3 changes the grade's ``ID`` and the reset
+value of ``TICK_DIV`` by a metal-only ECO on the grade's routed top. Both plans were reviewed against the
+requirements, the released design, its makefiles, bench and records, with one dry run of the patches in a
+scratch copy, before either was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1. Release 1.1's ECO applied every patch in ``eco/``. A patch of release 1.3 there would stop
+       release 1.1's rectification and reach the grade, so the metal-only change would start from a
+       database that already holds it.
+     - serious
+     - Release 1.3's patches stand in ``eco/1.3`` and are applied into a copy of their own. Release 1.1 and
+       the grade take their two patches by name.
+     - ``make release-unchanged-check`` (and its cases) on the patched sources of releases 1.1 and 1.2 and
+       the five routed DEFs; the byte-for-byte DEF comparison of each release run
+   * - M2. The bench wrote the reset value of ``TICK_DIV`` in four places, so a patch of one of them would
+       fail ``reset_min`` and ``axi_reset`` on a correct design.
+     - serious
+     - One bench constant, ``TICK_DIV_RESET``, which release 1.3's bench patch alone changes, with the
+       model's reset value in the model patch. The register map gives the ``ID`` and reset value of each
+       release.
+     - the ``config``, ``axi_reset`` and ``reset_min`` runs on release 1.3's sources, and sign-off's bench on
+       ``cna_top_1333_eco`` (run r16)
+   * - M3. The minimal fix of ``check_counters`` broke release 1.1's bench patch, the check after a clear
+       had the same race, the stall compare was live too, the header counts' edge is less 4, and the bench
+       kept no drop history.
+     - serious
+     - ``eco/tb.patch`` made again in the same change with a stall history, one window for every read
+       after a clear, the header counts at less 4, and a drop history.
+     - ``make bench-probe`` (464 runs over seeds 1 to 8 at 0.75 ns and 0.8 ns on releases 1.0 and 1.1, and
+       four ``tck`` phases); ``make bench-cases``; sign-off's bench on all five levels (run r14)
+   * - M4. The ``ID``'s new bit on ``read_value_q[1]``, the grade top's tightest path, would cost an OR stage
+       that a metal-only change cannot repair.
+     - serious
+     - The bit joins at the AXI read data register, ahead of its first hold buffer, and the RTL patch has
+       the same form.
+     - sign-off's setup at SS in ``func`` and ``bist`` and equivalence on ``cna_top_1333_eco`` (run r16:
+       both pass, ``rdata_q[1]`` at +217 ps)
+   * - M5. The grade's checks deleted every spare cell from the netlist that equivalence compares and failed
+       any spare with a connected output.
+     - minor
+     - Both take the change's used spares: equivalence keeps them and the ties of their groups, and the
+       spare-cell check lists used and remaining spares and holds only the unused ones to the tie and
+       open-output rules.
+     - ``make eco13-checks`` (equivalent; 11 spare cells and one tie used) and the cases ``eco13-spare-cells-cases``,
+       ``eco13-drop-cases`` and ``eco13-equiv-unkept``

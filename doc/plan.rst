@@ -601,6 +601,76 @@ Figures
      - 6,769 um\ :sup:`2`, 62.8 % utilization at placement and 0.54 % of spare cells besides
      - 74,384 um\ :sup:`2`, 15.7 % utilization at placement and 0.17 % of spare cells besides
 
+Metal-only ECO of the grade (release 1.3)
+-----------------------------------------
+
+Release 1.3 gives the 1.333 GHz grade its own ``ID`` (0x434E_0103) and a reset value of 132 for ``TICK_DIV``,
+so that its reset tick is 133 cycles, 99.75 ns. It is made as a revision of a block whose base layers are
+taped out: a metal-only ECO on the grade's routed top, ``cna_top_1333_eco``, with the grade's spare cells and
+its own slice unchanged. Every cell, its place and the fill stay those of release 1.2.
+
+The sources are release 1.1's patched copy with the patches of ``eco/1.3`` applied into a copy of their own
+(``make eco13-sources``, under ``build/eco13/src``). The RTL patch changes ``TICK_DIV_RESET`` in
+``cna_axi_regs``, which resets both the AXI-domain register and its core-domain copy (bits 3 to 7 of each,
+ten flip-flop inputs), and adds the ``ID``'s bit 1 at the AXI read data register, when ``read_word_q``
+addresses ``ID`` and the read is taken. The bit stays out of ``read_value_q``, the grade top's tightest path,
+and the RTL is written in the same form as the gate change so that equivalence pairs register for register.
+The bench patch changes the bench's ``TICK_DIV_RESET`` and expected ``ID``, and the model patch the model's
+reset value. Release 1.1's ECO and the grade take their two patches by name, and ``make
+release-unchanged-check`` compares the patched sources of releases 1.1 and 1.2 and the five routed DEFs of
+releases 1.0 to 1.2 with committed sums.
+
+The change was found by synthesizing the patched RTL as the grade's top (``make eco13-synth``): only the
+eleven target registers differ. The gates are chosen by hand and written as data in ``eco/1.3/gates.tsv``,
+one row an instance with the nets that its pins take and a reason. ``make eco13-gates-check`` applies the
+table to the routed netlist in memory and simulates each target register's cone over every input value
+against the new synthesis. Gates that the reset term shares with other registers are not moved, and every
+net that gains or loses a pin has its start wires on M1 to M4 only (``make eco13-reach``), so that the masks
+from V4 up can be held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Change
+   * - ``tick_div_q[3]``, ``[4]``, ``[6]``
+     - each AO221 takes the write enable without the reset (``spare_12_nand2`` and ``spare_12_inverter``)
+       on its data term, and its reset term is tied low
+   * - ``tick_div_q[5]``
+     - the OAI22 takes the inverted write enable
+   * - ``tick_div_q[7]``
+     - the AO32 takes the value or the reset (``spare_32_mux2`` as an OR2) while no write
+   * - ``core_tick_div[3]``, ``[4]``, ``[5]``, ``[7]``
+     - each NAND2 or AND2 keeps its output net, whose wires reach M5 to M7, and becomes an inverter or a
+       buffer of a new term from a spare (``spare_12_aoi22``, the freed NAND2 of bit 6, ``spare_12_mux2``,
+       ``spare_32_nand2``)
+   * - ``core_tick_div[6]``
+     - ``spare_12_nor2`` drives its input net directly
+   * - ``rdata_q[1]``
+     - ``spare_22_nor2`` and ``spare_22_mux2`` OR the ``ID`` read into the input of the first hold buffer
+       ahead of the register
+
+The flow's stages (``make eco13``) run on the grade's final database. ``flow/eco_metal.tcl`` applies the table,
+frees the used spares' inputs from their ties and removes the start wires of every touched net.
+``flow/eco_metal_route.tcl`` routes those nets alone, on M2 to M4, in a session in which every other net's
+wires are held as special wiring, because the router otherwise moves neighbours to make way.
+``scripts/def_splice.py`` joins the new wires into the edited DEF, and ``flow/eco_metal_final.tcl`` writes the
+final database, netlist and timing. The level's configuration (``signoff/cna_top_1333_eco.toml``) includes the
+locked limits of ``cna_top_1333`` and holds ports, pins, pin order, outline, base layers and the clock tree
+of the grade's final top, and the layers V4 to M9, with goals of no cell added, removed, moved or resized and
+at most 45 nets rerouted.
+
+The route is not closed. Slice 7's abstract blocks M1 to M6 over the north of the die's west side, and
+group 32, the one spare group within reach besides group 12, stands in the 5.2 um strip west of it. The
+strip's entry from the south has room for about two new nets, and the change needs three there, so one
+short on M3 remains at (0.12, 454.1) um between ``_07313_`` and ``eco13_core_tick_div_7`` on every route.
+Letting the new nets use M5, M6 or M7 did not remove it, and taking the gates from group 13, 92 um along the
+channel, routed cleanly but missed setup on ``core_tick_div[3]`` by 151 ps. The sign-off run of the change
+with the short left in it (run r16) met setup and hold in every mode at every corner, kept every frozen item
+and was equivalent to the patched RTL, and failed only on that short and on the slew of ``spare_32_mux2``
+driving its result back through the strip (0.78 ns at SS against 0.32 ns). A table that puts none of the
+bit 7 terms behind the strip is the next step.
+
 Risks
 -----
 

@@ -1272,3 +1272,55 @@ spare in the chain description, each spare flop's inputs tied). Its cases (``mak
 pass a good layout and fail too few spares, a wrong mix, clustered groups, a connected output, an input on
 logic, a spare flop in a chain and a truncated DEF, and the chain trace passes a spare flop left out of the
 chains with ``--spare`` and fails it without, and fails one in a chain.
+
+Release 1.3
+-----------
+
+Release 1.3's bench is the fixed bench with ``eco/1.3/tb.patch``, which sets ``TICK_DIV_RESET`` to 132 and
+the expected ``ID`` to 0x434E_0103. Its twelve runs pass on release 1.3's RTL at 0.75 ns in sign-off's bench
+check of ``cna_top_1333_eco``, and on its routed netlist in the gate-level check (run r16). Run by hand, the
+same bench fails ``config`` and ``axi_reset`` on release 1.1's RTL, which reads ``ID`` 0x434E_0101 and resets
+``TICK_DIV`` to 124, while release 1.1's own bench keeps 124 and passes there. These runs are not yet make
+targets.
+
+The change table is checked before layout. ``make eco13-gates-check`` applies ``eco/1.3/gates.tsv`` to the
+grade's routed netlist in memory and simulates the cone of each of the eleven target registers over every
+value of its leaves, against a synthesis of release 1.3's RTL. Each register must differ from that synthesis
+before the change and equal it after, and no other register may change. Its cases (``make
+eco13-gates-cases``) fail a table whose bit 4 keeps its reset term, one that uses a spare twice and one that
+names an instance the top does not have. ``make eco13-reach`` lists the spares within 60 um and 120 um of the
+targets and fails if a net that the table makes gain or lose a pin has start wires above M4.
+
+The project's checks run on the changed top under the name ``cna_top_1333_eco`` (``make eco13-checks``),
+on a build folder that links the grade's slice. Equivalence keeps the used spares and both ties of each
+group that has one, and leaves the other spare cells out. The spare-cell check takes the used spares from the
+table, lists them and the spares that remain, holds only the unused ones to the tie and open-output rules,
+and fails a used spare that is still on its ties or drives nothing. ``make eco13-chain-description-check``
+requires the chains to be exactly those described for the grade's top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the changed top with its one short (run r16)
+   * - floorplan check, aspect ratio, channels, SLVT share
+     - pass
+   * - scan chains and the shift of all 72 chains
+     - pass, 515 to 516 flops a chain, the grade's chains exactly
+   * - four-state reset check
+     - pass, on release 1.3's RTL
+   * - equivalence with release 1.3's RTL
+     - equivalent
+   * - gate-level BIST through the TAP
+     - pass, and a planted failing macro is named
+   * - spare cells
+     - pass; 11 spare cells and one tie used, 253 of 264 spare cells left
+   * - scan wiring
+     - 13.41 % against 4 %, as the grade's top
+   * - flat timing
+     - not run: it reads a whole sign-off run of the level, which has not been made
+
+Each changed check was seen to fail on a bad input: ``make eco13-spare-cells-cases`` (a used spare not
+declared, a declared spare still on its ties, a used spare with its output open, a declared tie that drives
+only spares, an unknown name), ``make eco13-drop-cases`` (a kept spare, one left out, a stale keep name) and
+``make eco13-equiv-unkept``, in which the used spares are left out of the netlist and equivalence fails.

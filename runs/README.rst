@@ -318,3 +318,13 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      - 0
      - as in run r13
      - `r15 <r15_release.rst>`_
+   * - r16
+     - grade top, release 1.3's metal-only ECO
+     - routes of the change with every other wire held; one M3 short left west of slice 7; sign-off stopped before drc with the short in
+     - +8.8
+     - 0
+     - +15.4
+     - 0
+     - 1
+     - no cell added, moved, resized or removed; 36 nets rerouted
+     - `r16 <r16_metal_eco.rst>`_
