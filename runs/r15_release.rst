@@ -92,3 +92,9 @@ The lanes' ends, from the start at 04:31:34::
 
 The proof of top mutant 90 took 31 minutes among the other lanes (it has a 3,000 s time-out), and its lane
 then ran the proofs' bad inputs; release 1.1's layout run waited for its project checks.
+
+With both side by side (commit 28b56ab), CI alone on a clean clone of main at cae888c, which adds release
+1.3's unfinished work that CI does not build, passed in 1,792 s (29.9 minutes). Its last lanes were release
+1.1's layout run (05:37:53, from the start at 05:08:01), the grade slice's layout run and the slice's; the
+proof of top mutant 90 took 13 minutes in this run against 31 in the first, so part of the gain is that
+proof's own spread under load.
