@@ -37,6 +37,10 @@ SDC_top         ?= $(CONSTRAINTS_top)/flow.sdc
 SDC_DEPS_slice  := $(sort $(wildcard $(dir $(SDC_slice))*.sdc $(CONSTRAINTS_DIR)/cna_slice/*.sdc))
 SDC_DEPS_top    := $(sort $(wildcard $(dir $(SDC_top))*.sdc $(CONSTRAINTS_DIR)/cna_top/*.sdc))
 
+# a level that gates clocks in synthesis names the gate cell, and the fewest and most bits behind one gate
+CLOCK_GATE_CELL ?=
+CLOCK_GATE_BITS ?=
+
 # a speed grade's layout settings, read after the level's own (flow/DESIGN.tcl)
 FLOW_SETTINGS_slice ?=
 FLOW_SETTINGS_top   ?=
@@ -120,6 +124,7 @@ $(BUILD_DIR)/$(DESIGN_$(1))/synth.v: $(RTL_FILES_$(1)) $(SDC_DEPS_$(1)) $(TOOLS_
 	@mkdir -p $$(@D)
 	DESIGN=$(DESIGN_$(1)) OUT_DIR=$$(@D) RTL_FILES="$(RTL_FILES_$(1))" SDC=$(SDC_$(1)) \
 	  BLACKBOXES="$(BLACKBOXES_$(1))" MACRO_LIBS="$(REGFILE_LIB)" \
+	  CLOCK_GATE_CELL="$(CLOCK_GATE_CELL)" CLOCK_GATE_BITS="$(CLOCK_GATE_BITS)" \
 	  $$(call synthesize,$$(@D)) || { tail -20 $$(@D)/synth.log; exit 1; }
 	@grep "FLOW-040" $$(@D)/synth.log
 
@@ -402,6 +407,7 @@ clean: $(foreach l,$(LEVELS),$(l)-clean)
 include eco.mk
 include grade.mk
 include eco13.mk
+include lp.mk
 include mutants.mk
 include ci.mk
 include $(TOOLS_DIR)/checks.mk

@@ -113,6 +113,16 @@ foreach name $branch_roots {
 foreach name $clock_ports {
   lappend tree_nets [[[$block findBTerm $name] getNet] getName]
 }
+if {[info exists gated_clock_trees] && $gated_clock_trees} {
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm GCLK] getNet]
+      if {$net ne "NULL" && [$net getName] ni $tree_nets} {
+        lappend tree_nets [$net getName]
+      }
+    }
+  }
+}
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -max_slew $clock_max_slew -apply_ndr none
 

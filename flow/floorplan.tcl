@@ -111,52 +111,80 @@ puts "taps added in short rows: $added"
 
 # pins
 set_routing_layers -signal $signal_layers
-foreach {region patterns} $pin_regions {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
+
+# a level that replaces a release in place takes that release's pins as they stand
+if {[info exists pin_table]} {
+  set table [open $pin_table]
+  set placed 0
+  foreach line [split [read $table] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign [split $line \t] name layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}[lmap value [list $x1 $y1 $x2 $y2] {
+      expr {round($value * $dbu)}
+    }]
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  close $table
+  if {$placed != [llength [get_ports *]] - [llength [get_ports -quiet {VDD VSS}]]} {
+    error "the pin table places $placed of [llength [get_ports *]] ports"
+  }
+  puts "pins placed from $pin_table: $placed"
+} else {
+  foreach {region patterns} $pin_regions {
+    set names {}
+    foreach pattern $patterns {
+      foreach port [get_ports $pattern] {
+        lappend names [get_full_name $port]
+      }
+    }
+    set_io_pin_constraint -pin_names $names -region $region
+  }
+  # pins that share a wire at the level above stand side by side
+  if {[info exists pin_groups]} {
+    foreach group $pin_groups {
+      set_io_pin_constraint -group -order -pin_names $group
     }
   }
-  set_io_pin_constraint -pin_names $names -region $region
-}
-# pins that share a wire at the level above stand side by side
-if {[info exists pin_groups]} {
-  foreach group $pin_groups {
-    set_io_pin_constraint -group -order -pin_names $group
-  }
-}
-# no pins where a macro stands flush with the edge, nor on the straps of the pins' layers
-set excludes {}
-foreach {layer strap} $pdn_straps {
-  lassign $strap width spacing pitch offset
-  if {$layer ni $pin_layers_vertical} {
-    continue
-  }
-  for {set x $offset} {$x < $die_width} {set x [expr {$x + $pitch}]} {
-    # the grid centres a pair's first strap on its offset; a level that gives a clearance keeps it from
-    # both straps' edges, where the via stacks down to the rails also stand
-    if {[info exists pin_strap_clearance]} {
-      set span [format "%.3f-%.3f" [expr {$x - $width / 2 - $pin_strap_clearance}] \
-        [expr {$x + 1.5 * $width + $spacing + $pin_strap_clearance}]]
-    } else {
-      set span [format "%.3f-%.3f" [expr {$x - 0.2}] [expr {$x + 2 * $width + $spacing + 0.2}]]
+  # no pins where a macro stands flush with the edge, nor on the straps of the pins' layers
+  set excludes {}
+  foreach {layer strap} $pdn_straps {
+    lassign $strap width spacing pitch offset
+    if {$layer ni $pin_layers_vertical} {
+      continue
     }
-    lappend excludes -exclude top:$span -exclude bottom:$span
+    for {set x $offset} {$x < $die_width} {set x [expr {$x + $pitch}]} {
+      # the grid centres a pair's first strap on its offset; a level that gives a clearance keeps it from
+      # both straps' edges, where the via stacks down to the rails also stand
+      if {[info exists pin_strap_clearance]} {
+        set span [format "%.3f-%.3f" [expr {$x - $width / 2 - $pin_strap_clearance}] \
+          [expr {$x + 1.5 * $width + $spacing + $pin_strap_clearance}]]
+      } else {
+        set span [format "%.3f-%.3f" [expr {$x - 0.2}] [expr {$x + 2 * $width + $spacing + 0.2}]]
+      }
+      lappend excludes -exclude top:$span -exclude bottom:$span
+    }
   }
+  set die [$block getDieArea]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set span [format "%.3f-%.3f" [expr {[$box yMin] / double($dbu) - $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
+    if {[$box xMin] - [$die xMin] < $macro_halo * $dbu} {
+      lappend excludes -exclude left:$span
+    }
+    if {[$die xMax] - [$box xMax] < $macro_halo * $dbu} {
+      lappend excludes -exclude right:$span
+    }
+  }
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical {*}$excludes
 }
-set die [$block getDieArea]
-foreach inst $macros {
-  set box [$inst getBBox]
-  set span [format "%.3f-%.3f" [expr {[$box yMin] / double($dbu) - $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
-  if {[$box xMin] - [$die xMin] < $macro_halo * $dbu} {
-    lappend excludes -exclude left:$span
-  }
-  if {[$die xMax] - [$box xMax] < $macro_halo * $dbu} {
-    lappend excludes -exclude right:$span
-  }
-}
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical {*}$excludes
 
 write_db $out_dir/$stage.odb
 write_def $out_dir/$stage.def

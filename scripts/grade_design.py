@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write a speed grade's design file from a release's: the same sources and bench, the grade's core clock
-period in the clock list and in every bench run, and the grade's flow constraints."""
+period in the clock list and in every bench run, and the grade's flow constraints. Without a period the
+clocks and bench runs stay the release's."""
 import argparse
 import json
 
@@ -8,7 +9,7 @@ import json
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", help="the release's design file")
-    parser.add_argument("--period-ns", type=float, required=True, help="the grade's core clock period")
+    parser.add_argument("--period-ns", type=float, help="the grade's core clock period")
     parser.add_argument("--clock", default="clk", help="the core clock's port")
     parser.add_argument("--sdc", required=True, help="the grade's flow constraints")
     parser.add_argument("--config", help="the grade's flow settings, if the level has a file of its own")
@@ -27,16 +28,17 @@ def main():
     design["bench"]["files"] = [prefixed(path) for path in design["bench"]["files"]]
     design["model"] = prefixed(design["model"])
 
-    clocks = [clock for clock in design["clocks"] if clock["port"] == args.clock]
-    if len(clocks) != 1:
-        raise SystemExit(f"{args.design}: no single clock on port {args.clock}")
-    clocks[0]["period_ns"] = args.period_ns
-    clocks[0]["target_ns"] = args.period_ns
+    if args.period_ns is not None:
+        clocks = [clock for clock in design["clocks"] if clock["port"] == args.clock]
+        if len(clocks) != 1:
+            raise SystemExit(f"{args.design}: no single clock on port {args.clock}")
+        clocks[0]["period_ns"] = args.period_ns
+        clocks[0]["target_ns"] = args.period_ns
 
-    runs = design["bench"]["plusargs"]
-    if any("+period_ns=" in run for run in runs):
-        raise SystemExit(f"{args.design}: a bench run already sets its period")
-    design["bench"]["plusargs"] = [f"{run} +period_ns={args.period_ns:g}" for run in runs]
+        runs = design["bench"]["plusargs"]
+        if any("+period_ns=" in run for run in runs):
+            raise SystemExit(f"{args.design}: a bench run already sets its period")
+        design["bench"]["plusargs"] = [f"{run} +period_ns={args.period_ns:g}" for run in runs]
 
     design["flow"]["sdc"] = [args.sdc]
     if args.config:

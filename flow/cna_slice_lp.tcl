@@ -1,0 +1,2 @@
+# pins
+set pin_table lp/cna_slice.pins

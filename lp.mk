@@ -1,0 +1,96 @@
+# Release 1.4 implements release 1.1's function again at both levels for less power, as a drop-in for
+# release 1.1: the same ports, pins, outline, macro places, power grid and constraints. It builds under
+# build/lp and is checked under the names cna_slice_lp and cna_top_lp.
+LP_DIR      := lp
+LP_BUILD    := $(BUILD_DIR)/lp
+LP_SOURCES  := $(LP_BUILD)/src
+LP_PATCHES  := $(wildcard $(addprefix $(LP_DIR)/,rtl.patch model.patch tb.patch))
+LP_SLICE    := cna_slice_lp
+LP_TOP      := cna_top_lp
+LP_DESIGN   := $(LP_BUILD)/design.json
+LP_DESIGN_slice := $(LP_BUILD)/$(LP_SLICE).json
+LP_DESIGN_top   := $(LP_BUILD)/$(LP_TOP).json
+LP_DESIGNS  := $(LP_DESIGN_slice) $(LP_DESIGN_top)
+
+.PHONY: lp-sources
+lp-sources: $(LP_DESIGNS)
+
+# release 1.1's patched copy, with this release's patches over it
+$(LP_DESIGN): $(ECO_DESIGN) $(LP_PATCHES)
+	@rm -rf $(LP_SOURCES) && mkdir -p $(LP_SOURCES)
+	cp -r $(ECO_SOURCES)/. $(LP_SOURCES)/
+	for patch in $(LP_PATCHES); do patch -d $(LP_SOURCES) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 -c 'import json, sys; \
+	  old, new = sys.argv[1] + "/", sys.argv[2] + "/"; \
+	  moved = lambda p: new + p[len(old):] if p.startswith(old) else p; \
+	  d = json.load(open(sys.argv[3])); \
+	  d["files"] = [moved(p) for p in d["files"]]; \
+	  d["bench"]["files"] = [moved(p) for p in d["bench"]["files"]]; \
+	  d["model"] = moved(d["model"]); \
+	  json.dump(d, open(sys.argv[4], "w"), indent=2)' $(ECO_SOURCES) $(LP_SOURCES) $(ECO_DESIGN) $@
+
+# each level's design file with release 1.1's clock, bench runs and flow constraints
+$(LP_DESIGN_slice): designs/cna_slice.json $(LP_DESIGN) scripts/grade_design.py
+	python3 scripts/grade_design.py designs/cna_slice.json --prefix $(LP_SOURCES) \
+	  --sdc $(CONSTRAINTS_DIR)/cna_slice/flow.sdc --config $(FLOW_DIR)/$(LP_SLICE).tcl -o $@
+$(LP_DESIGN_top): design.json $(LP_DESIGN) scripts/grade_design.py
+	python3 scripts/grade_design.py design.json --prefix $(LP_SOURCES) \
+	  --sdc $(CONSTRAINTS_DIR)/cna_top/flow.sdc -o $@
+
+# Synthesis gates the clock of every register set of four bits or more that has an enable, with up to 16
+# bits behind one gate. The gates' test enables join scan_en after the scan swap.
+LP_CLOCK_GATE := ICGx1_ASAP7_75t_R
+LP_GATE_BITS  := 4:16
+LP_STAGES     := floorplan pdn scan_swap gate_test place_global scan_stitch place cts grt route final
+
+LP_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(LP_BUILD) ITEMS_DIR=$(ITEMS_DIR) \
+  ITEM_slice=$(LP_SLICE) ITEM_top=$(LP_TOP) \
+  RTL_FILES_slice="$(call design_files,$(LP_DESIGN_slice))" RTL_FILES_top="$(call design_files,$(LP_DESIGN_top))" \
+  FLOW_SETTINGS_slice=$(FLOW_DIR)/$(LP_SLICE).tcl FLOW_SETTINGS_top=$(FLOW_DIR)/$(LP_TOP).tcl \
+  CLOCK_GATE_CELL=$(LP_CLOCK_GATE) CLOCK_GATE_BITS=$(LP_GATE_BITS) \
+  STAGES="$(LP_STAGES)" PREVIOUS_gate_test=scan_swap PREVIOUS_place_global=gate_test \
+  SIGNOFF_OUT_slice=build/signoff/$(LP_SLICE) SIGNOFF_OUT_top=build/signoff/$(LP_TOP) \
+  FLAT_DIR=$(LP_BUILD)/flat BIST_DESIGN=$(LP_DESIGN_top)
+
+# both levels through GDS, with their pictures, layer checks and the top's early drop
+.PHONY: lp lp-slice lp-top
+lp: $(LP_DESIGNS)
+	$(LP_MAKE) all
+lp-slice: $(LP_DESIGNS)
+	$(LP_MAKE) slice-gds slice-abstract slice-layers
+lp-top: $(LP_DESIGNS)
+	$(LP_MAKE) top-gds top-layers
+
+# any target of the flow or of a check on this release, as make lp-TARGET
+lp-%: $(LP_DESIGNS)
+	$(LP_MAKE) $*
+
+# The pins of release 1.1's routed levels, which the floorplan places as they stand. The tables are
+# committed, so that this release builds beside release 1.1 rather than after it.
+LP_PIN_TABLES := $(LP_DIR)/cna_slice.pins $(LP_DIR)/cna_top.pins
+.PHONY: lp-pin-tables
+lp-pin-tables: $(BUILD_DIR)/cna_slice/final.def $(ECO_TOP)/final.def
+	python3 scripts/pin_table.py $(BUILD_DIR)/cna_slice/final.def --source "release 1.1's routed slice" \
+	  -o $(LP_DIR)/cna_slice.pins
+	python3 scripts/pin_table.py $(ECO_TOP)/final.def --source "release 1.1's routed top" -o $(LP_DIR)/cna_top.pins
+$(LP_BUILD)/cna_slice/floorplan.odb $(LP_BUILD)/cna_top/floorplan.odb: $(LP_PIN_TABLES)
+
+# Each level against release 1.1's routed DEF: outline, pins and their order, macro places and the grid
+LP_RELEASE_DEF_slice := $(BUILD_DIR)/cna_slice/final.def
+LP_RELEASE_DEF_top   := $(ECO_TOP)/final.def
+LP_MACROS_slice      := fakeregfile_128x64
+LP_MACROS_top        := cna_slice
+.PHONY: lp-dropin lp-dropin-cases $(foreach l,$(LEVELS),lp-$(l)-dropin)
+lp-dropin: $(foreach l,$(LEVELS),lp-$(l)-dropin)
+$(foreach l,$(LEVELS),lp-$(l)-dropin): lp-%-dropin:
+	@mkdir -p $(ITEMS_DIR) && rm -f $(ITEMS_DIR)/dropin.cna_$*_lp.items
+	python3 scripts/dropin_check.py $(LP_BUILD)/cna_$*/final.def --reference $(LP_RELEASE_DEF_$*) \
+	  --macro $(LP_MACROS_$*) --key dropin/cna_$*_lp --items $(ITEMS_DIR)/dropin.cna_$*_lp.items
+
+# the comparison on small cases, each against the reference with its exit status
+lp-dropin-cases:
+	@cd tests/cases/dropin && count=0 && while read -r name def expected; do \
+	  result=$$(python3 ../../../scripts/dropin_check.py $$def --reference reference.def --macro 'fakeregfile_*' 2>&1 </dev/null); \
+	  status=$$?; count=$$((count + 1)); echo "$$name: exit $$status, expected $$expected: $${result##*$$'\n'}"; \
+	  test $$status -eq $$expected || exit 1; \
+	done < cases.txt && test $$count -gt 0
