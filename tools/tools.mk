@@ -9,3 +9,6 @@ FLOW_TOOLS := gatesyn laypnr poppy eqcheck
 tools-check:
 	@for tool in $(FLOW_TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 .PHONY: tools-check
+
+# the router's extraction for the flow's power estimate (power_parasitics.tcl)
+POWER_PARASITICS_HOOK := $(TOOLS_DIR)/power_parasitics.tcl
