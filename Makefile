@@ -408,6 +408,9 @@ include eco.mk
 include grade.mk
 include eco13.mk
 include lp.mk
+include $(TOOLS_DIR)/workload_activity.mk
+include power.mk
+include clock_slew.mk
 include mutants.mk
 include ci.mk
 include $(TOOLS_DIR)/checks.mk

@@ -1,0 +1,7 @@
+create_clock -name clk -period 800 [get_ports clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# the mux passes clk, and the gate is open
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 1 [get_ports func_select]
+set_case_analysis 0 [get_ports scan_enable]
