@@ -25,7 +25,7 @@ CI_STATUS := $(CI_OUT)/status
 CI_RECORDED := ci-slice-function ci-top-function ci-eco-function ci-slice-early ci-top-early ci-eco-early \
   ci-slice-layout ci-top-layout ci-eco-layout ci-cases ci-mutant-cases \
   ci-grade-slice-early ci-grade-top-early ci-grade-slice-layout ci-grade-top-layout ci-eco13-layout \
-  ci-eco13-checks
+  ci-eco13-checks ci-lp-slice-early ci-lp-top-early ci-lp-slice-layout ci-lp-top-layout ci-lp-checks
 ci_status = echo $$? > $(CI_STATUS)/$@
 .PHONY: ci ci-run ci-flow ci-slice-checks ci-top-checks ci-eco-checks ci-mutants $(CI_RECORDED)
 ci: tools-check
@@ -37,12 +37,14 @@ ci: tools-check
 	    echo "$$step: exit $$result"; test "$$result" = 0 || status=1; \
 	  done; \
 	  python3 scripts/pending_items.py $(PROJECT_ITEMS) $(ECO_ITEMS) $(GRADE_ITEMS) \
-	    $(ITEMS_DIR)/scan_wiring.$(ECO13_LEVEL).items --complete \
+	    $(ITEMS_DIR)/scan_wiring.$(ECO13_LEVEL).items $(LP_ITEMS) --complete \
 	    --not-run flat_timing/cna_top --not-run flat_timing/cna_top_eco --not-run flat_timing/$(GRADE_TOP) \
+	    --not-run flat_timing/$(LP_TOP) \
 	    || status=1; \
 	  exit $$status
 ci-run: ci-flow ci-top-layout ci-cases ci-top-checks ci-eco-checks ci-eco-layout ci-mutants ci-mutant-cases \
-  ci-grade-top-layout ci-grade-slice-layout ci-grade-checks ci-eco13-checks
+  ci-grade-top-layout ci-grade-slice-layout ci-grade-checks ci-eco13-checks \
+  ci-lp-top-layout ci-lp-slice-layout ci-lp-checks
 
 # bench, coverage and mutants on the RTL; the slice is tested where it stands, in the top's bench
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -186,24 +188,28 @@ $(FLAT_DIR)/%.met: $(FLAT_INPUTS)
 	@touch $@
 
 # The whole sign-off: both levels of release 1.0 rebuilt and the ECO made on its top, beside both levels of
-# the 1.333 GHz grade and release 1.3's change on the grade's top; the command on the two slices first, whose
-# whole runs the tops' level checks ask for, then on three tops side by side, each with its log; then the
+# the 1.333 GHz grade and release 1.3's change on the grade's top, and both levels of release 1.4; the command
+# on the two slices first, whose whole runs the tops' level checks ask for, then on three tops side by side,
+# each with its log; then the
 # command on release 1.3's top beside the project's own checks of the other levels and of release 1.3 and the
 # bench's reset runs of releases 1.1 and 1.3, and flat timing of release 1.3's top once its run has written
-# its netlist and parasitics; all judged against signoff/pending. Four tops side by side would need more
-# memory than the machine has (three took 33 to 37 GB of 47). The mutants' proofs need only the RTL, so they
-# run beside the sign-off runs. Each failure is the next work. SIGNOFF_FLAGS=--release applies the release
-# bars to every run.
+# its netlist and parasitics; then release 1.4's slice beside its project checks, and its top, with its flat
+# timing and clock slew; all judged against signoff/pending. Four tops side by side would need more
+# memory than the machine has (three took 33 to 37 GB of 47), so release 1.4's pair runs after the other six.
+# The mutants' proofs need only the RTL, so they run beside the sign-off runs. Each failure is the next work.
+# SIGNOFF_FLAGS=--release applies the release bars to every run.
 SIGNOFF_SLICE_JOBS := 6
 SIGNOFF_TOP_JOBS := 5
 SIGNOFF_TOPS = cna_top cna_top_eco $(GRADE_TOP)
 .PHONY: signoff
-signoff: $(GRADE_DESIGNS) $(ECO_DESIGN)
+signoff: $(GRADE_DESIGNS) $(ECO_DESIGN) $(LP_DESIGNS)
 	@mkdir -p $(BUILD_DIR)/logs
 	status=0; \
 	  { $(MAKE) grade && $(MAKE) eco13 eco13-sources eco13-synth; } > $(BUILD_DIR)/logs/build_grade.log 2>&1 & grade=$$!; \
+	  $(MAKE) lp > $(BUILD_DIR)/logs/build_lp.log 2>&1 & low_power=$$!; \
 	  $(MAKE) all eco || status=1; \
 	  wait $$grade || { status=1; tail -30 $(BUILD_DIR)/logs/build_grade.log; }; \
+	  wait $$low_power || { status=1; tail -30 $(BUILD_DIR)/logs/build_lp.log; }; \
 	  test $$status -eq 0 || exit 1
 	status=0; \
 	  $(MAKE) -k mutant-proofs slice-bench-check > $(BUILD_DIR)/logs/mutants.log 2>&1 & mutants=$$!; \
@@ -228,10 +234,21 @@ signoff: $(GRADE_DESIGNS) $(ECO_DESIGN)
 	  done; \
 	  grep -E "^(PASS|FAIL)" $(BUILD_DIR)/logs/mutants.log; \
 	  $(MAKE) -k eco13-flat-timing; \
+	  signoff run signoff/$(LP_SLICE).toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_FLAGS) \
+	    > $(BUILD_DIR)/logs/signoff_$(LP_SLICE).log 2>&1 & low_power=$$!; \
+	  $(MAKE) -k lp-checks > $(BUILD_DIR)/logs/lp_checks.log 2>&1; \
+	  wait $$low_power || status=1; \
+	  signoff run signoff/$(LP_TOP).toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) \
+	    > $(BUILD_DIR)/logs/signoff_$(LP_TOP).log 2>&1 || status=1; \
+	  for run in $(LP_SLICE) $(LP_TOP); do \
+	    grep -E "^(PASS|FAIL|ERROR|N/A|OPEN|SIGNOFF)" $(BUILD_DIR)/logs/signoff_$$run.log; \
+	  done; \
+	  $(MAKE) -k lp-flat-timing lp-clock-slew; \
 	  python3 scripts/pending_items.py $(PROJECT_ITEMS) $(ITEMS_DIR)/flat_timing.cna_top.items \
 	    $(ECO_ITEMS) $(ITEMS_DIR)/flat_timing.cna_top_eco.items \
 	    $(GRADE_ITEMS) $(ITEMS_DIR)/flat_timing.$(GRADE_TOP).items \
-	    $(ECO13_ITEMS) $(ITEMS_DIR)/flat_timing.$(ECO13_LEVEL).items --complete || status=1; \
+	    $(ECO13_ITEMS) $(ITEMS_DIR)/flat_timing.$(ECO13_LEVEL).items \
+	    $(LP_ITEMS) $(ITEMS_DIR)/flat_timing.$(LP_TOP).items $(LP_SLEW_ITEMS) --complete || status=1; \
 	  exit $$status
 
 # the 1.333 GHz grade in three lanes once its flow has built both levels through GDS: the top's layout run;

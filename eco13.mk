@@ -97,42 +97,6 @@ eco13-reach:
 	  $(foreach target,$(ECO13_TARGETS),--target '$(target)') --out $(ECO13_BUILD)/reach.tsv \
 	  | tee $(ECO13_BUILD)/reach.log; exit $${PIPESTATUS[0]}
 
-# Releases 1.0 to 1.2 stay as released: the patched sources of releases 1.1 and 1.2 as made again from their
-# patches, their design files and the five routed DEFs are checked against committed sums, which were written
-# once from the released run. Each case writes sums of a copy and checks the copy: as it is, with one source
-# changed, with one source added and with one DEF missing.
-RELEASE_SUMS     := $(ECO13_DIR)/unchanged.sha256
-RELEASED_TREES   := $(ECO_SOURCES)
-RELEASED_DESIGNS := $(ECO_DESIGN) $(GRADE_DESIGNS)
-RELEASED_DEFS    := $(BUILD_DIR)/cna_slice/final.def $(BUILD_DIR)/cna_top/final.def $(ECO_TOP)/final.def \
-  $(GRADE_BUILD)/cna_slice/final.def $(GRADE_BUILD)/cna_top/final.def
-RELEASE_CASES    := copy:0 changed:1 added:1 missing:1
-RELEASE_CASE_DIR := $(ECO13_BUILD)/unchanged-cases
-.PHONY: release-unchanged-sums release-unchanged-check release-unchanged-cases
-release-unchanged-sums: $(ECO_DESIGN) $(GRADE_DESIGNS)
-	python3 scripts/release_sums.py write $(RELEASE_SUMS) $(addprefix --tree ,$(RELEASED_TREES)) \
-	  $(addprefix --design ,$(RELEASED_DESIGNS)) $(addprefix --file ,$(RELEASED_DEFS))
-release-unchanged-check: $(ECO_DESIGN) $(GRADE_DESIGNS)
-	python3 scripts/release_sums.py check $(RELEASE_SUMS) $(addprefix --tree ,$(RELEASED_TREES))
-release-unchanged-cases: $(ECO_DESIGN) $(GRADE_DESIGNS)
-	@for entry in $(RELEASE_CASES); do \
-	  name=$${entry%:*}; root=$(RELEASE_CASE_DIR)/$$name; rm -rf $$root; \
-	  mkdir -p $$root/$(ECO_SOURCES) && cp -r $(ECO_SOURCES)/. $$root/$(ECO_SOURCES)/ || exit 1; \
-	  for file in $(RELEASED_DESIGNS); do mkdir -p $$root/$$(dirname $$file) && cp $$file $$root/$$file || exit 1; done; \
-	  for file in $(RELEASED_DEFS); do mkdir -p $$root/$$(dirname $$file) && ln -s $(CURDIR)/$$file $$root/$$file || exit 1; done; \
-	  python3 scripts/release_sums.py write $$root.sha256 --root $$root $(addprefix --tree ,$(RELEASED_TREES)) \
-	    $(addprefix --design ,$(RELEASED_DESIGNS)) $(addprefix --file ,$(RELEASED_DEFS)) > /dev/null || exit 1; \
-	  case $$name in \
-	    changed) echo "// changed" >> $$root/$(ECO_SOURCES)/rtl/cna_axi_regs.sv;; \
-	    added) touch $$root/$(ECO_SOURCES)/rtl/cna_extra.sv;; \
-	    missing) rm $$root/$(firstword $(RELEASED_DEFS));; \
-	  esac; \
-	  python3 scripts/release_sums.py check $$root.sha256 --root $$root $(addprefix --tree ,$(RELEASED_TREES)) \
-	    > $$root.log 2>&1; status=$$?; \
-	  echo "$$name: exit $$status, expected $${entry#*:}: $$(tail -1 $$root.log)"; \
-	  test $$status -eq $${entry#*:} || exit 1; \
-	done
-
 # The metal-only change on the grade's routed top: the table's edits with every touched net's start wires
 # removed, a route of those nets alone with every other wire held, the DEF with their new wires joined, and
 # the final database, netlist and timing. The stages run in the grade's build, as its own top's do.

@@ -94,3 +94,83 @@ lp-dropin-cases:
 	  status=$$?; count=$$((count + 1)); echo "$$name: exit $$status, expected $$expected: $${result##*$$'\n'}"; \
 	  test $$status -eq $$expected || exit 1; \
 	done < cases.txt && test $$count -gt 0
+
+# The project's checks on both levels under this release's names, then the drop-in check. Flat timing and the clock slew check read the levels' whole sign-off runs.
+LP_CHECKS = $(call LEVEL_CHECKS,slice) $(call LEVEL_CHECKS,top) chain-description-check bist-gatesim-check
+.PHONY: lp-checks lp-flat-timing lp-chain-description lp-clock-slew
+lp-checks: $(LP_DESIGNS)
+	-$(LP_MAKE) -k -j 1 $(LP_CHECKS)
+	-$(MAKE) -k lp-dropin
+lp-flat-timing: $(LP_DESIGNS)
+	$(LP_MAKE) flat-timing
+lp-chain-description: $(LP_DESIGNS)
+	$(LP_MAKE) chain-description
+lp-clock-slew: $(LP_DESIGNS)
+	$(LP_MAKE) clock-slew
+
+LP_SLEW_ITEMS = $(foreach l,$(LEVELS),$(ITEMS_DIR)/clock_slew.cna_$(l)_lp.items)
+
+# every item of this release's checks
+LP_ITEM_CHECKS = check_floorplan scan_wiring $(LAYOUT_TARGETS_$(1)) scan_chains scan_shift xcheck_control \
+  xcheck_data equivalence chain_description dropin
+LP_ITEMS = $(foreach l,$(LEVELS),$(foreach check,$(call LP_ITEM_CHECKS,$(l)),\
+  $(ITEMS_DIR)/$(check).cna_$(l)_lp.items)) $(ITEMS_DIR)/bist_gatesim.$(LP_TOP).items
+
+# CI builds both levels through GDS in one lane and then runs, as the grade's lanes do, the top's layout run;
+# the early runs and the slice's layout run; and the project's checks. No power is estimated in CI.
+.PHONY: ci-lp-flow ci-lp-checks ci-lp-top-layout ci-lp-slice-early ci-lp-top-early ci-lp-slice-layout
+ci-lp-flow: $(LP_DESIGNS)
+	$(MAKE) lp
+ci-lp-top-layout: ci-lp-flow
+	signoff run signoff/$(LP_TOP).toml -j $(CI_ECO_LAYOUT_JOBS) --only $(LAYOUT_CHECKS) \
+	  --out $(CI_OUT)/$(LP_TOP).layout; $(ci_status)
+ci-lp-slice-early: ci-lp-flow
+	signoff run signoff/$(LP_SLICE).toml -j $(CI_SIGNOFF_JOBS) --early $(LP_BUILD)/cna_slice/place.def \
+	  --out $(CI_OUT)/$(LP_SLICE).early; $(ci_status)
+ci-lp-top-early: ci-lp-slice-early
+	signoff run signoff/$(LP_TOP).toml -j $(CI_SIGNOFF_JOBS) --early $(LP_BUILD)/cna_top/place.def \
+	  --out $(CI_OUT)/$(LP_TOP).early; $(ci_status)
+ci-lp-slice-layout: ci-lp-top-early
+	signoff run signoff/$(LP_SLICE).toml -j $(CI_SIGNOFF_JOBS) --only $(LAYOUT_CHECKS) \
+	  --out $(CI_OUT)/$(LP_SLICE).layout; $(ci_status)
+ci-lp-checks: ci-lp-flow $(BUILD_DIR)/cna_slice/final.gds $(ECO_TOP)/final.gds
+	-$(MAKE) lp-checks
+	$(MAKE) lp-dropin-cases; $(ci_status)
+
+# Releases 1.0 to 1.3 stay as released: the patched sources of releases 1.1 to 1.3 as made again from their
+# patches, their design files and the six routed DEFs, release 1.3's changed top among them, are checked
+# against committed sums written once from release 1.3's release run. Each case writes sums of a copy and
+# checks the copy: as it is, with one source changed, with one source added and with one DEF missing.
+RELEASE_SUMS     := $(LP_DIR)/released.sha256
+RELEASE_SUMS_RUN := run r19, the release run of release 1.3
+RELEASED_TREES   := $(ECO_SOURCES) $(ECO13_SOURCES)
+RELEASED_DESIGNS := $(ECO_DESIGN) $(GRADE_DESIGNS) $(ECO13_DESIGN) $(ECO13_GRADE_DESIGN)
+RELEASED_DEFS    := $(BUILD_DIR)/cna_slice/final.def $(BUILD_DIR)/cna_top/final.def $(ECO_TOP)/final.def \
+  $(GRADE_BUILD)/cna_slice/final.def $(GRADE_BUILD)/cna_top/final.def $(ECO13_TOP)/final.def
+RELEASE_CASES    := copy:0 changed:1 added:1 missing:1
+RELEASE_CASE_DIR := $(LP_BUILD)/unchanged-cases
+.PHONY: release-unchanged-sums release-unchanged-check release-unchanged-cases
+release-unchanged-sums: $(ECO_DESIGN) $(GRADE_DESIGNS) $(ECO13_DESIGN) $(ECO13_GRADE_DESIGN)
+	python3 scripts/release_sums.py write $(RELEASE_SUMS) $(addprefix --tree ,$(RELEASED_TREES)) \
+	  $(addprefix --design ,$(RELEASED_DESIGNS)) $(addprefix --file ,$(RELEASED_DEFS)) \
+	  --releases "releases 1.0 to 1.3" --run "$(RELEASE_SUMS_RUN)"
+release-unchanged-check: $(ECO_DESIGN) $(GRADE_DESIGNS) $(ECO13_DESIGN) $(ECO13_GRADE_DESIGN)
+	python3 scripts/release_sums.py check $(RELEASE_SUMS) $(addprefix --tree ,$(RELEASED_TREES))
+release-unchanged-cases: $(ECO_DESIGN) $(GRADE_DESIGNS) $(ECO13_DESIGN) $(ECO13_GRADE_DESIGN)
+	@for entry in $(RELEASE_CASES); do \
+	  name=$${entry%:*}; root=$(RELEASE_CASE_DIR)/$$name; rm -rf $$root; \
+	  for tree in $(RELEASED_TREES); do mkdir -p $$root/$$tree && cp -r $$tree/. $$root/$$tree/ || exit 1; done; \
+	  for file in $(RELEASED_DESIGNS); do mkdir -p $$root/$$(dirname $$file) && cp $$file $$root/$$file || exit 1; done; \
+	  for file in $(RELEASED_DEFS); do mkdir -p $$root/$$(dirname $$file) && ln -s $(CURDIR)/$$file $$root/$$file || exit 1; done; \
+	  python3 scripts/release_sums.py write $$root.sha256 --root $$root $(addprefix --tree ,$(RELEASED_TREES)) \
+	    $(addprefix --design ,$(RELEASED_DESIGNS)) $(addprefix --file ,$(RELEASED_DEFS)) > /dev/null || exit 1; \
+	  case $$name in \
+	    changed) echo "// changed" >> $$root/$(ECO13_SOURCES)/rtl/cna_axi_regs.sv;; \
+	    added) touch $$root/$(ECO_SOURCES)/rtl/cna_extra.sv;; \
+	    missing) rm $$root/$(ECO13_TOP)/final.def;; \
+	  esac; \
+	  python3 scripts/release_sums.py check $$root.sha256 --root $$root $(addprefix --tree ,$(RELEASED_TREES)) \
+	    > $$root.log 2>&1; status=$$?; \
+	  echo "$$name: exit $$status, expected $${entry#*:}: $$(tail -1 $$root.log)"; \
+	  test $$status -eq $${entry#*:} || exit 1; \
+	done
