@@ -27,11 +27,16 @@ read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
 set constraints_dir [file dirname [file dirname [file normalize $::env(SDC)]]]
 read_sdc -read_dir $::env(SDC_HELPERS) -read_dir $constraints_dir $::env(SDC)
 
-# clock gates on the registers' own enables, for a level that names a gate cell
+# clock gates on the registers' own enables, for a level that names a gate cell, in the modules that it
+# names or everywhere
 if {[info exists ::env(CLOCK_GATE_CELL)] && $::env(CLOCK_GATE_CELL) ne ""} {
   unset_dont_use $::env(CLOCK_GATE_CELL)
   lassign [split $::env(CLOCK_GATE_BITS) :] least most
-  set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $least -max_bits $most
+  set gated {}
+  if {[info exists ::env(CLOCK_GATE_REGISTERS)]} {
+    set gated $::env(CLOCK_GATE_REGISTERS)
+  }
+  set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $least -max_bits $most {*}[expr {[llength $gated] ? [list $gated] : {}}]
 }
 
 synthesize
