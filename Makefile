@@ -37,9 +37,12 @@ SDC_top         ?= $(CONSTRAINTS_top)/flow.sdc
 SDC_DEPS_slice  := $(sort $(wildcard $(dir $(SDC_slice))*.sdc $(CONSTRAINTS_DIR)/cna_slice/*.sdc))
 SDC_DEPS_top    := $(sort $(wildcard $(dir $(SDC_top))*.sdc $(CONSTRAINTS_DIR)/cna_top/*.sdc))
 
-# a level that gates clocks in synthesis names the gate cell, and the fewest and most bits behind one gate
+# a level that gates clocks in synthesis names the gate cell, the fewest and most bits behind one gate, and
+# the instances whose registers get gates (all where empty)
 CLOCK_GATE_CELL ?=
 CLOCK_GATE_BITS ?=
+CLOCK_GATE_REGISTERS_slice ?=
+CLOCK_GATE_REGISTERS_top   ?=
 
 # a speed grade's layout settings, read after the level's own (flow/DESIGN.tcl)
 FLOW_SETTINGS_slice ?=
@@ -125,6 +128,7 @@ $(BUILD_DIR)/$(DESIGN_$(1))/synth.v: $(RTL_FILES_$(1)) $(SDC_DEPS_$(1)) $(TOOLS_
 	DESIGN=$(DESIGN_$(1)) OUT_DIR=$$(@D) RTL_FILES="$(RTL_FILES_$(1))" SDC=$(SDC_$(1)) \
 	  BLACKBOXES="$(BLACKBOXES_$(1))" MACRO_LIBS="$(REGFILE_LIB)" \
 	  CLOCK_GATE_CELL="$(CLOCK_GATE_CELL)" CLOCK_GATE_BITS="$(CLOCK_GATE_BITS)" \
+	  CLOCK_GATE_REGISTERS="$(CLOCK_GATE_REGISTERS_$(1))" \
 	  $$(call synthesize,$$(@D)) || { tail -20 $$(@D)/synth.log; exit 1; }
 	@grep "FLOW-040" $$(@D)/synth.log
 
@@ -408,6 +412,7 @@ include eco.mk
 include grade.mk
 include eco13.mk
 include lp.mk
+include lp_formal.mk
 include $(TOOLS_DIR)/workload_activity.mk
 include power.mk
 include clock_slew.mk
