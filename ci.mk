@@ -25,7 +25,7 @@ CI_STATUS := $(CI_OUT)/status
 CI_RECORDED := ci-slice-function ci-top-function ci-eco-function ci-slice-early ci-top-early ci-eco-early \
   ci-slice-layout ci-top-layout ci-eco-layout ci-cases ci-mutant-cases \
   ci-grade-slice-early ci-grade-top-early ci-grade-slice-layout ci-grade-top-layout ci-eco13-layout \
-  ci-eco13-checks ci-lp-slice-early ci-lp-top-early ci-lp-slice-layout ci-lp-top-layout ci-lp-checks
+  ci-eco13-checks ci-lp-slice-early ci-lp-top-early ci-lp-slice-layout ci-lp-top-layout ci-lp-checks ci-lp-function
 ci_status = echo $$? > $(CI_STATUS)/$@
 .PHONY: ci ci-run ci-flow ci-slice-checks ci-top-checks ci-eco-checks ci-mutants $(CI_RECORDED)
 ci: tools-check
@@ -44,7 +44,7 @@ ci: tools-check
 	  exit $$status
 ci-run: ci-flow ci-top-layout ci-cases ci-top-checks ci-eco-checks ci-eco-layout ci-mutants ci-mutant-cases \
   ci-grade-top-layout ci-grade-slice-layout ci-grade-checks ci-eco13-checks \
-  ci-lp-top-layout ci-lp-slice-layout ci-lp-checks
+  ci-lp-top-layout ci-lp-slice-layout ci-lp-checks ci-lp-function
 
 # bench, coverage and mutants on the RTL; the slice is tested where it stands, in the top's bench
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants

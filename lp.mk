@@ -37,18 +37,31 @@ $(LP_DESIGN_top): design.json $(LP_DESIGN) scripts/grade_design.py
 	python3 scripts/grade_design.py design.json --prefix $(LP_SOURCES) \
 	  --sdc $(CONSTRAINTS_DIR)/cna_top/flow.sdc -o $@
 
-# Synthesis gates the clock of every register set of four bits or more that has an enable, with up to 16
-# bits behind one gate. The gates' test enables join scan_en after the scan swap.
+# Synthesis gates the clock of register sets of four bits or more that have an enable, with up to 16 bits
+# behind one gate, in the units whose enables are low for most of the workload: in the slice the
+# notification FIFO's slots and the input's time counters (1.2 % and 9 % of the cycles), and the valid flags'
+# groups and the configuration copies, whose enables the RTL patch gives (3.6 % and under 3 %); at the top
+# the counters (26 %), the TAP and the configuration delay line (RTL patch, in reset only). Elsewhere the
+# enables are high for 85 % to 100 % of the cycles, and a gate would cost more than it saves. The AXI read
+# value (50 %) stays ungated, because its registers take the core clock behind the AXI clock's, and a
+# gate's later clock left that crossing 11 ps short.
 LP_CLOCK_GATE := ICGx1_ASAP7_75t_R
 LP_GATE_BITS  := 4:16
-LP_STAGES     := floorplan pdn scan_swap gate_test place_global scan_stitch place cts grt route final
+LP_GATED_slice := u_ntf_fifo u_input u_flags u_control g_column* decay_shift interval mark_weight trim_weight
+LP_GATED_top   := u_counters u_tap u_config_pipe
+
+# A route that leaves violations is repaired on its database, where the nets that they name are routed again.
+LP_STAGES     := floorplan pdn scan_swap gate_test place_global scan_stitch place cts grt route route_repair final
 
 LP_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(LP_BUILD) ITEMS_DIR=$(ITEMS_DIR) \
   ITEM_slice=$(LP_SLICE) ITEM_top=$(LP_TOP) \
   RTL_FILES_slice="$(call design_files,$(LP_DESIGN_slice))" RTL_FILES_top="$(call design_files,$(LP_DESIGN_top))" \
   FLOW_SETTINGS_slice=$(FLOW_DIR)/$(LP_SLICE).tcl FLOW_SETTINGS_top=$(FLOW_DIR)/$(LP_TOP).tcl \
   CLOCK_GATE_CELL=$(LP_CLOCK_GATE) CLOCK_GATE_BITS=$(LP_GATE_BITS) \
+  CLOCK_GATE_REGISTERS_slice="$(LP_GATED_slice)" CLOCK_GATE_REGISTERS_top="$(LP_GATED_top)" \
   STAGES="$(LP_STAGES)" PREVIOUS_gate_test=scan_swap PREVIOUS_place_global=gate_test \
+  PREVIOUS_route_repair=route PREVIOUS_final=route_repair \
+  TWO_CORNER_STAGES="cts grt route route_repair final" TREE_STAGES="grt route route_repair final" \
   SIGNOFF_OUT_slice=build/signoff/$(LP_SLICE) SIGNOFF_OUT_top=build/signoff/$(LP_TOP) \
   FLAT_DIR=$(LP_BUILD)/flat BIST_DESIGN=$(LP_DESIGN_top)
 
@@ -73,7 +86,12 @@ lp-pin-tables: $(BUILD_DIR)/cna_slice/final.def $(ECO_TOP)/final.def
 	python3 scripts/pin_table.py $(BUILD_DIR)/cna_slice/final.def --source "release 1.1's routed slice" \
 	  -o $(LP_DIR)/cna_slice.pins
 	python3 scripts/pin_table.py $(ECO_TOP)/final.def --source "release 1.1's routed top" -o $(LP_DIR)/cna_top.pins
-$(LP_BUILD)/cna_slice/floorplan.odb $(LP_BUILD)/cna_top/floorplan.odb: $(LP_PIN_TABLES)
+
+# inside the flow's own make, the stages that read this file's settings follow it
+ifneq ($(CLOCK_GATE_CELL),)
+$(BUILD_DIR)/cna_slice/synth.v $(BUILD_DIR)/cna_top/synth.v: lp.mk
+$(BUILD_DIR)/cna_slice/floorplan.odb $(BUILD_DIR)/cna_top/floorplan.odb: $(LP_PIN_TABLES)
+endif
 
 # Each level against release 1.1's routed DEF: outline, pins and their order, macro places and the grid
 LP_RELEASE_DEF_slice := $(BUILD_DIR)/cna_slice/final.def
@@ -95,12 +113,13 @@ lp-dropin-cases:
 	  test $$status -eq $$expected || exit 1; \
 	done < cases.txt && test $$count -gt 0
 
-# The project's checks on both levels under this release's names, then the drop-in check. Flat timing and the clock slew check read the levels' whole sign-off runs.
+# The project's checks on both levels under this release's names, then the drop-in check and the enable
+# proofs. Flat timing and the clock slew check read the levels' whole sign-off runs.
 LP_CHECKS = $(call LEVEL_CHECKS,slice) $(call LEVEL_CHECKS,top) chain-description-check bist-gatesim-check
 .PHONY: lp-checks lp-flat-timing lp-chain-description lp-clock-slew
 lp-checks: $(LP_DESIGNS)
 	-$(LP_MAKE) -k -j 1 $(LP_CHECKS)
-	-$(MAKE) -k lp-dropin
+	-$(MAKE) -k lp-dropin lp-enable-proofs
 lp-flat-timing: $(LP_DESIGNS)
 	$(LP_MAKE) flat-timing
 lp-chain-description: $(LP_DESIGNS)
@@ -114,13 +133,18 @@ LP_SLEW_ITEMS = $(foreach l,$(LEVELS),$(ITEMS_DIR)/clock_slew.cna_$(l)_lp.items)
 LP_ITEM_CHECKS = check_floorplan scan_wiring $(LAYOUT_TARGETS_$(1)) scan_chains scan_shift xcheck_control \
   xcheck_data equivalence chain_description dropin
 LP_ITEMS = $(foreach l,$(LEVELS),$(foreach check,$(call LP_ITEM_CHECKS,$(l)),\
-  $(ITEMS_DIR)/$(check).cna_$(l)_lp.items)) $(ITEMS_DIR)/bist_gatesim.$(LP_TOP).items
+  $(ITEMS_DIR)/$(check).cna_$(l)_lp.items)) $(ITEMS_DIR)/bist_gatesim.$(LP_TOP).items \
+  $(ITEMS_DIR)/enable_proof.$(LP_SLICE).items $(ITEMS_DIR)/rtl_equivalence.$(LP_SLICE).items
 
 # CI builds both levels through GDS in one lane and then runs, as the grade's lanes do, the top's layout run;
-# the early runs and the slice's layout run; and the project's checks. No power is estimated in CI.
-.PHONY: ci-lp-flow ci-lp-checks ci-lp-top-layout ci-lp-slice-early ci-lp-top-early ci-lp-slice-layout
+# the early runs and the slice's layout run; and the project's checks. The bench runs on the patched sources
+# beside the flow. No power is estimated in CI.
+.PHONY: ci-lp-flow ci-lp-checks ci-lp-top-layout ci-lp-slice-early ci-lp-top-early ci-lp-slice-layout ci-lp-function
 ci-lp-flow: $(LP_DESIGNS)
 	$(MAKE) lp
+ci-lp-function: $(LP_DESIGNS)
+	signoff run signoff/$(LP_TOP).toml -j $(CI_FUNCTION_JOBS) --only lock,design,bench \
+	  --out $(CI_OUT)/$(LP_TOP).function; $(ci_status)
 ci-lp-top-layout: ci-lp-flow
 	signoff run signoff/$(LP_TOP).toml -j $(CI_ECO_LAYOUT_JOBS) --only $(LAYOUT_CHECKS) \
 	  --out $(CI_OUT)/$(LP_TOP).layout; $(ci_status)
@@ -135,7 +159,7 @@ ci-lp-slice-layout: ci-lp-top-early
 	  --out $(CI_OUT)/$(LP_SLICE).layout; $(ci_status)
 ci-lp-checks: ci-lp-flow $(BUILD_DIR)/cna_slice/final.gds $(ECO_TOP)/final.gds
 	-$(MAKE) lp-checks
-	$(MAKE) lp-dropin-cases; $(ci_status)
+	$(MAKE) lp-dropin-cases lp-enable-proof-cases; $(ci_status)
 
 # Releases 1.0 to 1.3 stay as released: the patched sources of releases 1.1 to 1.3 as made again from their
 # patches, their design files and the six routed DEFs, release 1.3's changed top among them, are checked
@@ -174,3 +198,8 @@ release-unchanged-cases: $(ECO_DESIGN) $(GRADE_DESIGNS) $(ECO13_DESIGN) $(ECO13_
 	  echo "$$name: exit $$status, expected $${entry#*:}: $$(tail -1 $$root.log)"; \
 	  test $$status -eq $${entry#*:} || exit 1; \
 	done
+
+# release 1.4's views for integration, with their manifest, under build/lp/handoff
+.PHONY: handoff-1.4
+handoff-1.4: $(LP_DESIGNS)
+	$(LP_MAKE) release-handoff RELEASE=1.4

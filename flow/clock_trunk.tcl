@@ -123,7 +123,11 @@ if {[info exists gated_clock_trees] && $gated_clock_trees} {
     }
   }
 }
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
+set root_buffers [lindex $clock_buffers end]
+if {[info exists clock_root_buffers]} {
+  set root_buffers $clock_root_buffers
+}
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $root_buffers \
   -max_slew $clock_max_slew -apply_ndr none
 
 # the forwarded clock's port buffer goes onto the nearest leaf of its branch
