@@ -134,7 +134,7 @@ LP_ITEM_CHECKS = check_floorplan scan_wiring $(LAYOUT_TARGETS_$(1)) scan_chains 
   xcheck_data equivalence chain_description dropin
 LP_ITEMS = $(foreach l,$(LEVELS),$(foreach check,$(call LP_ITEM_CHECKS,$(l)),\
   $(ITEMS_DIR)/$(check).cna_$(l)_lp.items)) $(ITEMS_DIR)/bist_gatesim.$(LP_TOP).items \
-  $(ITEMS_DIR)/enable_proof.$(LP_SLICE).items $(ITEMS_DIR)/rtl_equivalence.$(LP_SLICE).items
+  $(LP_PROOF_ITEMS)
 
 # CI builds both levels through GDS in one lane and then runs, as the grade's lanes do, the top's layout run;
 # the early runs and the slice's layout run; and the project's checks. The bench runs on the patched sources

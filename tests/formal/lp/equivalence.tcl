@@ -3,12 +3,18 @@ set box_options {}
 if {$::env(UNITS) ne ""} {
   set box_options [list -f $::env(UNITS)]
 }
+set parameter_options {}
+foreach parameter $::env(PARAMETERS) {
+  lappend parameter_options -G $parameter
+}
 
 # Each side is flattened, with its boxes turned into ports, so that their inputs are compared as outputs
 # and their outputs are shared inputs.
 foreach side {gold gate} {
-  yosys read_verilog -sv -lib $::env(KIT_BOXES)
-  yosys read_slang --top $module --ignore-timing {*}$box_options {*}[lsort [glob $::env([string toupper $side]_RTL)/*.sv]]
+  foreach boxes $::env(KIT_BOXES) {
+    yosys read_verilog -sv -lib $boxes
+  }
+  yosys read_slang --top $module --ignore-timing {*}$parameter_options {*}$box_options {*}[lsort [glob $::env([string toupper $side]_RTL)/*.sv]]
   yosys hierarchy -top $module
   yosys proc
   yosys flatten
