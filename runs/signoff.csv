@@ -31,6 +31,23 @@ cna_slice_1333,setup_slack_ns,0.024357
 cna_slice_1333,synth_cells,13742
 cna_slice_1333,timed_endpoints,37179
 cna_slice_1333,wire_length_um,103345
+cna_slice_lp,bench_cycles,4811
+cna_slice_lp,bench_echo_latency_cycles,11
+cna_slice_lp,bench_headers_per_kcycle,1000
+cna_slice_lp,cell_area_um2,2522.92
+cna_slice_lp,core_area_um2,6768.85
+cna_slice_lp,die_area_um2,6768.85
+cna_slice_lp,excepted_endpoints,16
+cna_slice_lp,exceptions,6
+cna_slice_lp,hold_slack_ns,0.012092
+cna_slice_lp,logic_power_mw,7.38643
+cna_slice_lp,multicycles,3
+cna_slice_lp,period_ns,0.8
+cna_slice_lp,power_mw,27.3991
+cna_slice_lp,setup_slack_ns,0.037665
+cna_slice_lp,synth_cells,13212
+cna_slice_lp,timed_endpoints,37468
+cna_slice_lp,wire_length_um,104209
 cna_top,bench_cycles,4803
 cna_top,bench_echo_latency_cycles,11
 cna_top,bench_headers_per_kcycle,1000
