@@ -2,17 +2,19 @@
 CI_OUT := $(BUILD_DIR)/ci
 SIGNOFF_JOBS := 6
 
-# CI runs in eight lanes of one make: the flow, then the top's layout run; the slice's function run, early
+# CI runs in lanes of one make: the flow, then the top's layout run; the slice's function run, early
 # run, checks and layout run; the top's function run, early run and checks; release 1.1's ECO, its
 # function run and early run, then its checks and layout run side by side; the proofs and the slice bench
 # behind the mutants that sign-off's mutant check leaves alive, with their bad inputs beside them, since
 # the proof of top mutant 90 is the longest step of CI; and the 1.333 GHz grade's flow at both levels, then its top's
 # layout run, its early runs and slice layout run, and its checks; and release 1.3's metal-only change on the
-# grade's routed top, with its router, slack and frozen checks, then its table and release checks. Each lane holds one job, so the flow is never kept waiting, and each step
+# grade's routed top, with its router, slack and frozen checks, then its table and release checks; and release
+# 1.4's flow at both levels, then its top's layout run, its early runs and slice layout run, its checks and
+# proofs, and its bench on the patched sources. Each lane holds one job, so the flow is never kept waiting, and each step
 # waits for its level's files besides the step before it. The two top layout runs of release 1.0 and 1.1
 # come last and end CI, so they have six and four cores, the other sign-off runs three or four, and the
 # flow and the project's checks four.
-CI_JOBS := 9
+CI_JOBS := 11
 CI_FUNCTION_JOBS := 4
 CI_SIGNOFF_JOBS := 3
 CI_TOP_LAYOUT_JOBS := 6
@@ -42,9 +44,9 @@ ci: tools-check
 	    --not-run flat_timing/$(LP_TOP) \
 	    || status=1; \
 	  exit $$status
-ci-run: ci-flow ci-top-layout ci-cases ci-top-checks ci-eco-checks ci-eco-layout ci-mutants ci-mutant-cases \
-  ci-grade-top-layout ci-grade-slice-layout ci-grade-checks ci-eco13-checks \
-  ci-lp-top-layout ci-lp-slice-layout ci-lp-checks ci-lp-function
+ci-run: ci-flow ci-top-layout ci-lp-top-layout ci-cases ci-top-checks ci-eco-checks ci-eco-layout ci-mutants \
+  ci-mutant-cases ci-grade-top-layout ci-grade-slice-layout ci-grade-checks ci-eco13-checks \
+  ci-lp-slice-layout ci-lp-checks ci-lp-function
 
 # bench, coverage and mutants on the RTL; the slice is tested where it stands, in the top's bench
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
