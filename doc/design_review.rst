@@ -322,3 +322,51 @@ scratch copy, before either was built.
        open-output rules.
      - ``make eco13-checks`` (run r17: equivalent; 11 spare cells and one tie used) and the cases
        ``eco13-spare-cells-cases``, ``eco13-drop-cases`` and ``eco13-equiv-unkept``
+
+Review of release 1.4
+---------------------
+
+Release 1.4 implements release 1.1's function again at both levels for less logic power, as a drop-in
+replacement for release 1.1. Its plan was reviewed against the requirements and the rest of the plan by a
+reviewer who had no part in it, with the sign-off command's help on power, goals, levels and limits, before
+the levels were built. The plan was fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1. The slice must lose 0.85 mW, 3 % of its total. An estimate that tracks sign-off within a few
+       percent has an error as large as the cut, one that reads the kit's regfile view counts up to 8.9 mW a
+       regfile, and at placement there is no tree, hold fix or routed wire.
+     - serious
+     - The flow reports logic power alone, with sign-off's regfile view at the typical corner, calibrated on
+       release 1.1's routed slice to within 0.1 mW of sign-off's logic figure. Levers are judged by the
+       difference of two runs at a stage that can show them, and kept only after a sign-off power run on a
+       routed database.
+     - run r21 (8.518 mW against 8.437 on release 1.1's slice); each lever's sign-off power run in run r22
+   * - P2. A goal on the top's total counts a slice miss eight times: a top that meets its own goal could be
+       listed for a miss that no work on the top can fix.
+     - serious
+     - Both goals are on logic power, ``power_mw`` less ``macro_power_mw`` (the regfiles in the slice, the
+       slices at the top): 7.6 mW and 9.2 mW. The total is reported.
+     - the goals of ``cna_slice_lp`` and ``cna_top_lp`` (signoff/cna_slice_lp.limits.toml and
+       signoff/cna_top_lp.limits.toml)
+   * - P3. Equivalence proves the netlist equal to the patched RTL, not the patch equal to release 1.1. An
+       enable that gated the write-back history on header write-backs alone would let a header forward a
+       flushed entry's bitmap.
+     - serious
+     - Each new enable is proved on release 1.1's RTL to leave its registers unchanged while it is low, and
+       each patched module is proved equivalent to release 1.1's with registers paired by name. The patch
+       adds no enable to the write-back history.
+     - ``make lp-enable-proofs`` and ``make lp-enable-proof-cases``, in CI and the release run
+   * - P4. CI and the release run grow with no budget: two more full-size lanes give about 43 minutes of CI,
+       and eight configurations side by side would need about 49 GB of the machine's 47.
+     - serious
+     - The new pair runs after the other six in ``make signoff``, with the slice beside its project checks.
+       CI builds both levels, runs no power estimate, and is measured alone. Synthesis with clock gates
+       takes seconds, so CI synthesizes both levels rather than reuse release 1.1's netlists.
+     - run r24 (CI alone); the release record, with the run's time and memory peak

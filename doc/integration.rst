@@ -414,10 +414,35 @@ cells, and the ports, pins, cells and slices stay those of release 1.2.
      - 0x434E_0103
      - 132
      - 99.75 ns
+   * - 1.4
+     - 1.25 GHz
+     - 0x434E_0104
+     - 124
+     - 100 ns
 
 The block draws 241.9 mW at the grade's workload, each slice 28.9 mW and the top's own cells 10.9 mW, with
 each regfile at the estimated 2.0 mW. The drop is 1.54 % at the top and 0.21 % in a slice at the workload's
 power, which leaves the chip 0.81 % of the 3 % at 1.25 times that power, counted as under Drop budget.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.1's function implemented again at both levels for less power, and replaces release
+1.1 in place. The ports, pin places and pin order, the outline, the slices' places and orientations, the
+power grid's straps and pins, the clocks, modes, constraints and port budgets are release 1.1's, so a chip
+that integrates release 1.1 takes release 1.4 with no change to its floorplan, budgets or software. ``make
+lp-dropin`` compares the pins, outline, macros and grid of both levels with release 1.1's routed DEFs. Every
+register behaves as in release 1.1, and ``ID`` reads 0x434E_0104. The scan chains are those of a new
+placement, described in ``doc/chains/cna_top_lp.scandef`` and ``doc/chains/cna_slice_lp.scandef``.
+
+Release 1.4 gates the clocks of registers that hold their value for most of the workload, so its power falls
+and its clock arrivals differ from release 1.1's inside the block; its timing views are its own.
+
+The block draws 228.9 mW at the workload, against release 1.1's 237.8 mW: each slice 27.4 mW and the top's
+own cells 9.7 mW, with each regfile at the estimated 2.0 mW (run r23). The drop is 1.81 % at the top and
+0.24 % in a slice at the workload's power, which leaves the chip 0.44 % of the 3 % at 1.25 times that power,
+counted as under Drop budget. Every port budget, clock and mode is release 1.1's, and the timing views are
+those of release 1.4's layout (``make handoff-1.4``).
 
 Hand-off views
 --------------
@@ -425,8 +450,9 @@ Hand-off views
 ``make handoff`` writes the views of release 1.1, its top and release 1.0's slice, into
 ``build/eco/handoff/cna_top/`` and ``build/eco/handoff/cna_slice/``, and a manifest of them, which names the
 release, into ``build/eco/handoff/``. ``make handoff-1.0`` writes release 1.0's into ``build/handoff/``, and
-``make handoff-1333`` writes release 1.2's into ``build/g1333/handoff/``, with the same files and a manifest
-that names the grade. The manifest lists 28 files, 14 for each level. The chip uses the views of ``cna_top``,
+``make handoff-1333`` writes release 1.2's into ``build/g1333/handoff/``, ``make handoff-1.3`` release 1.3's
+into ``build/eco13/handoff/`` and ``make handoff-1.4`` release 1.4's into ``build/lp/handoff/``, with the same
+files and a manifest that names the release. The manifest lists 28 files, 14 for each level. The chip uses the views of ``cna_top``,
 and the slice's serve checks inside the block.
 
 .. list-table::

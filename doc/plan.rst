@@ -720,6 +720,219 @@ slice 6.
      - 0, 264
      - 11 and a tie, 253
 
+Power recovery at 1.25 GHz (release 1.4)
+----------------------------------------
+
+Release 1.4 implements release 1.1's function again at both levels for less logic power, as a drop-in
+replacement for release 1.1. Logic power is sign-off's ``power_mw`` less its ``macro_power_mw``, on the bench's
+full-rate workload in func mode at the typical corner, with each regfile at 2.0 mW and, at the top, each slice
+at its own run's power. The goals are 7.6 mW for the slice and 9.2 mW for the top's own logic, 10 % under
+release 1.1's 8.45 mW and 10.24 mW (run r19). Everything else is release 1.1's target: timing in every mode
+at SS and FF with the same clocks, uncertainty, OCV and port budgets, flat timing, the clock slew limits, the
+SLVT share, the drop shares, scan, BIST, throughput and the echo latency.
+
+The levels are ``cna_slice_lp`` and ``cna_top_lp``, built under ``build/lp`` by the flow's own scripts with the
+settings of ``flow/cna_slice_lp.tcl`` and ``flow/cna_top_lp.tcl`` read over the release's
+(``make lp``). Their sources are release 1.1's patched copy with the patches of ``lp/`` over it (``make
+lp-sources``), and their constraints are those of releases 1.0 and 1.1 (``constraints/cna_slice`` and
+``constraints/cna_top``). The ECO's chain-head exceptions of ``constraints/cna_top_eco`` name wires that the
+ECO drew and do not apply to a top that is placed anew.
+
+Drop-in
+~~~~~~~
+
+The floorplan places every signal pin where release 1.1's routed DEF has it, from the tables
+``lp/cna_slice.pins`` and ``lp/cna_top.pins`` (``make lp-pin-tables`` writes them from those DEFs). The outline,
+the macro places and orientations and the power grid come from the same settings as release 1.1's. ``make
+lp-dropin`` compares each level's routed DEF with release 1.1's (outline, each pin's layer, shape and place,
+the pins' order along each edge, the macros, the grid's every shape and via, and the supply pins), and fails
+on any difference. Left to the pin placer, 297 of the slice's 310 pins moved along their edges by up to 54 um
+in a first build, which the check reported.
+
+What the power goes into
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r21 breaks release 1.1's logic power down by group. Flip-flops draw 66 % of the slice's logic power
+and 63 % of the top's, and the clock tree 29 % and 27 %. A flip-flop draws 1.4 to 1.6 uW whether its value
+moves or not, and in the workload nearly every register changes in under 5 % of the cycles, but only the
+BIST engine's registers had a gated clock. Combinational logic, hold and repair buffers make up the rest,
+and leakage is 0.3 % at the typical corner, so the threshold mix is no lever for this goal.
+
+The flow's estimate
+~~~~~~~~~~~~~~~~~~~
+
+``make power-lp_slice`` and ``power-lp_top`` report logic power at each stage (``flow/power.tcl``), from the
+bench's workload simulated on the RTL (``make workload-activity``) and sign-off's regfile view, at the typical
+corner. Flip-flops take their RTL register's activity by name, since the netlist is flat. On release 1.1's
+routed slice the estimate reads 8.518 mW against sign-off's 8.437 mW (run r21). At placement the clock
+tree is missing, so a lever that acts on the tree or the hold fix is judged after the tree or routing, and
+every lever is kept only after a sign-off power run on a routed database.
+
+Clock gates
+~~~~~~~~~~~
+
+Synthesis turns register enables into clock gates (``ICGx1``) where four or more bits share an enable, with
+at most 16 bits behind one gate. The gates' test enable comes out of synthesis tied low, so the stage
+``gate_test`` joins it to ``scan_en`` and the gated registers shift with the chains. At the top each gate's
+output gets a tree of its own.
+
+A first build gated every enable (run r22): 33 gates for 463 bits in the slice and 132 gates for 1,811 bits
+at the top. The slice dropped to 7.51 to 7.72 mW, depending on the tree, but the top rose to 10.91 mW. Its
+enables are high in 85 % of the cycles (the notification merge's skid buffers load whenever they are not
+full), so the flip-flops saved only 0.25 mW, and the 132 trees drew 1.0 mW more. Gates are therefore put
+only where the workload leaves the enable low, 61 gates for 823 bits in the slice and 38 for 426 bits at
+the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - Enable high
+   * - slice
+     - the notification FIFO's slots, the input's time counters
+     - 1.2 %, 9 %
+   * - slice
+     - the valid flags, in 16 groups of 16 (RTL patch)
+     - 3.6 %
+   * - slice
+     - the configuration copies and decay masks (RTL patch)
+     - under 3 %, in reset
+   * - top
+     - the counters, the TAP
+     - 26 %, 2 %
+   * - top
+     - the configuration delay line (RTL patch)
+     - in reset
+
+The AXI read value (50 %) stays ungated at the top: its registers take the core clock behind the AXI clock's,
+and the gate's later clock left that crossing 11 ps short in a trial.
+
+RTL patch
+~~~~~~~~~
+
+Two register groups of the slice had no common enable. The 256 valid flags each had their own, and the
+configuration copies (``decay_shift``, ``interval``, ``mark_weight``, ``trim_weight``, the decay masks and
+each column's weights) loaded every cycle. ``lp/rtl.patch`` writes the flags in 16 groups of 16, each loading
+on a clear or on a set in its group, and the copies with an enable that is high in reset and where the copy
+differs from its source. The top's configuration delay line (``cna_config_pipe``, five stages of 37 bits)
+takes the same enable, with the core reset as a new input. The next state of every register is release 1.1's. The reset term starts the copies
+known in four-state simulation, where an unknown copy never compares unequal to its source; without it the
+synthesized netlist failed four bench runs. The patch also makes ``ID`` read 0x434E_0104, and ``lp/tb.patch``
+makes the bench expect it.
+
+``make lp-enable-proofs`` proves on release 1.1's RTL that each register keeps its value in every cycle in
+which its new enable is low (SBY, unbounded), and that each patched module, the slice and the top with their
+units as boxes among them, is equivalent to release 1.1's with registers paired by name. ``make lp-enable-proof-cases`` shows each proof failing on a wrong enable.
+
+Routing
+~~~~~~~
+
+The top's strip west of slice 7 is where release 1.3's change found one free M3 track, and new placements
+crowd it further. Two builds of the top left one violation there after ten minutes of detailed routing. The
+stage ``route_repair`` removes the wires of the nets that the router's last violations name and routes them
+again with the rest held, at most three times; it cleared that violation in one round.
+
+Releases and runs
+~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.3 stay buildable exactly. ``make release-unchanged-check`` compares the patched sources and
+design files of releases 1.1 to 1.3 and the six routed DEFs of releases 1.0 to 1.3, release 1.3's changed top
+among them, with ``lp/released.sha256``, written once from run r19's build. ``make signoff`` runs release 1.4's
+pair after the other six configurations: the slice beside release 1.4's project checks, then the top, then
+flat timing and the clock slew check, so that the memory peak of the three tops side by side does not grow.
+CI builds both levels through detailed routing, with early and layout runs, the bench on the patched sources
+and the project's checks, and estimates no power.
+
+Figures
+~~~~~~~
+
+From the sign-off runs of run r23 on both levels, against release 1.1's of run r19. Logic power is sign-off's
+figure less the macros, at the workload at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice, release 1.1
+     - Slice, release 1.4
+     - Top, release 1.1
+     - Top, release 1.4
+   * - logic power (goal)
+     - 8.437 mW
+     - 7.386 mW (7.6)
+     - 10.237 mW
+     - 9.729 mW (9.2), listed
+   * - clock tree and gates
+     - 2.419
+     - 2.491
+     - 2.750
+     - 2.903
+   * - flip-flops
+     - 5.608
+     - 4.456
+     - 6.410
+     - 5.750
+   * - hold buffers
+     - 0.020
+     - 0.015
+     - 0.045
+     - 0.043
+   * - repair and port buffers
+     - 0.159
+     - 0.166
+     - 0.811
+     - 0.819
+   * - other logic and lockup latches
+     - 0.231
+     - 0.259
+     - 0.221
+     - 0.214
+   * - leakage at TT, at SS 100 C
+     - 0.023, 0.119 mW
+     - 0.017, 0.105 mW
+     - 0.041, 0.242 mW
+     - 0.036, 0.215 mW
+   * - total with the macros
+     - 28.450 mW
+     - 27.399 mW
+     - 237.838 mW
+     - 228.922 mW
+   * - setup at SS, hold at FF, worst mode
+     - +37.5 ps, +9.5 ps
+     - +37.7 ps, +12.1 ps
+     - +18.0 ps, +11.7 ps
+     - +17.8 ps, +11.1 ps
+   * - flat timing, setup and hold
+     -
+     -
+     - +22.2 ps, +3.8 ps
+     - +15.8 ps, +11.1 ps
+   * - static drop at the workload
+     - 0.23 %
+     - 0.24 %
+     - 1.52 %
+     - 1.81 %
+   * - slow-corner clock slew, 70 ps
+     - 65.0 ps
+     - 66.4 ps
+     - 134.4 ps
+     - 87.6 ps, listed
+   * - SLVT share of the cells
+     - 8.2 %
+     - 5.6 %
+     - 8.2 %
+     - 7.0 %
+
+The slice meets its goal by 0.21 mW. The top misses its own by 0.53 mW, after three attempts and the RTL
+patch's gated delay line (run r22), and stays listed. Its notification merge holds 2,250 flip-flops
+(3.45 mW) in skid buffers that load whenever they are not full, in 99.6 % of the workload's cycles, and gates
+on exact data compares would take their enables from the slices' outputs, which arrive too late for a clock
+gate, so synthesis leaves their multiplexers. What is left beside them is the clock tree (2.90 mW) and the
+repair buffers on the long wires of the tall outline (0.77 mW). The slow-corner clock slew check was never met
+by release 1.1's top (134.4 ps on its trunk and upper tree); release 1.4's reads 87.6 ps on the trunk's spine
+and tap inputs and stays listed as well.
+
 Risks
 -----
 

@@ -1329,3 +1329,57 @@ Each changed check was seen to fail on a bad input: ``make eco13-spare-cells-cas
 declared, a declared spare still on its ties, a used spare with its output open, a declared tie that drives
 only spares, an unknown name), ``make eco13-drop-cases`` (a kept spare, one left out, a stale keep name) and
 ``make eco13-equiv-unkept``, in which the used spares are left out of the netlist and equivalence fails.
+
+Release 1.4
+-----------
+
+Release 1.4's bench is the fixed bench with ``lp/tb.patch``, which expects ``ID`` 0x434E_0104. Its twelve runs
+pass on release 1.4's RTL in sign-off's bench check of ``cna_top_lp``, and the slice is tested where it stands
+in the top's bench as before. On release 1.1's RTL the same bench failed the five runs that read ``ID``, on that
+read alone (run r22).
+
+The RTL patch gives register groups new enables. ``make lp-enable-proofs`` proves with SBY (``abc pdr``, so the
+proof is unbounded) on release 1.1's RTL that each register keeps its value in every cycle in which its new
+enable is low: the valid flags' 16 groups, the slice's configuration copies, the decay masks, each column's
+weights and each stage of the top's configuration delay line. It then proves each patched module equivalent
+to release 1.1's, with registers and ports paired by name (Yosys' equivalence passes; the slice and the top
+with their units as boxes, the new reset pins left unpaired, so that the proofs hold for any value on them).
+``ID`` lives in the register file, which the top's proof leaves as a box, and the bench checks it.
+``make lp-enable-proof-cases`` runs each proof on a wrong enable (a group decode off by one, a compare that
+misses one bit) and on patched RTL carrying the same faults, and every one fails.
+
+The project's checks run on both levels under the names ``cna_slice_lp`` and ``cna_top_lp`` (``make
+lp-checks``), with the drop-in check, flat timing (``make lp-flat-timing``) and the slow-corner clock slew
+check (``make lp-clock-slew``). The clock slew check reads the slew at every pin of each mode's clock network
+at SS from the level's sign-off run and holds it to the tree's 70 ps target; its cases (``make
+clock-slew-cases``) fail a weak clock buffer, a clock net without parasitics, a missing SPEF, a level that
+does not link and a mode without clocks. The drop-in check's cases (``make lp-dropin-cases``) fail a moved
+pin, two pins exchanged, a moved or turned macro, a narrowed strap, other units and a truncated DEF, and pass a
+DEF whose standard cells and signal wires alone differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result (run r23)
+   * - floorplan check, aspect ratio, channels, SLVT share
+     - pass; SLVT 5.6 % of the slice's cells and 7.0 % of the top's
+   * - drop-in against release 1.1's routed DEFs
+     - pass at both levels: outline, 310 and 506 signal pins and their order, 10 regfiles and 8 slices, the
+       grid's 28,073 and 70,518 shapes, the supply pins
+   * - scan chains and the shift of all 72 chains
+     - pass, 462 to 463 flops a slice chain and 515 to 516 a top chain, with the gated registers
+   * - four-state reset check, control and data
+     - pass at both levels
+   * - equivalence of each routed netlist with release 1.4's RTL
+     - pass at both levels
+   * - enable proofs and module equivalence with release 1.1's RTL
+     - 5 enable proofs and 6 module proofs pass, 11 cases fail
+   * - BIST through the TAP on both routed netlists, and a planted failing macro
+     - pass, and the run with one more failing macro fails
+   * - chain descriptions
+     - ``doc/chains/cna_slice_lp`` and ``cna_top_lp``, as routed
+   * - slow-corner clock slew, 70 ps
+     - slice 66.4 ps in every mode
+   * - scan wiring
+     - slice 1.43 %; top 13.51 %, listed like release 1.1's top (12.93 % and 13.26 %)

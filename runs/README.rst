@@ -368,3 +368,33 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      -
      - layouts unchanged
      - `r20 <r20_ci_release.rst>`_
+   * - r21
+     - release 1.1's slice and top (run r19's sign-off runs)
+     - logic power by group, leakage by flavour at TT and SS, the flow's power estimate within 0.1 mW of sign-off on the slice, and the slow-corner clock slew (top 134.4 ps)
+     -
+     -
+     -
+     -
+     -
+     - logic 8.437 mW slice, 10.237 mW top
+     - `r21 <r21_power_breakdown.rst>`_
+   * - r22
+     - release 1.4's slice and top, each lever
+     - clock gates on every enable, then where the enable is low; release 1.1's pins from a table; BUFx4 at the clusters tried and left out; RTL enables for the flags and copies; a route repair stage
+     -
+     -
+     -
+     -
+     - 1 violation, repaired
+     - slice 7.514 to 7.386 mW, top 10.907 to 9.729 mW
+     - `r22 <r22_power_levers.rst>`_
+   * - r23
+     - release 1.4's slice and top
+     - slice SIGNOFF PASS; top fails its goal (listed) and its level check on a slice run older than the top's sources; project checks pass but the listed scan wiring; clock slew listed at the top
+     - +37.7, +17.8
+     - 0
+     - +12.1, +11.1
+     - 0
+     - 0
+     - 15,671 and 26,075 cells; logic 7.386 and 9.729 mW
+     - `r23 <r23_lp_signoff.rst>`_
