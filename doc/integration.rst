@@ -452,8 +452,8 @@ Hand-off views
 release, into ``build/eco/handoff/``. ``make handoff-1.0`` writes release 1.0's into ``build/handoff/``, and
 ``make handoff-1333`` writes release 1.2's into ``build/g1333/handoff/``, ``make handoff-1.3`` release 1.3's
 into ``build/eco13/handoff/`` and ``make handoff-1.4`` release 1.4's into ``build/lp/handoff/``, with the same
-files and a manifest that names the release. The manifest lists 28 files, 14 for each level. The chip uses the views of ``cna_top``,
-and the slice's serve checks inside the block.
+files and a manifest that names the release. The manifest lists 28 files, 14 for each level. The chip uses the
+views of ``cna_top``, and the slice's serve checks inside the block.
 
 .. list-table::
    :header-rows: 1

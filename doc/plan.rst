@@ -816,14 +816,15 @@ configuration copies (``decay_shift``, ``interval``, ``mark_weight``, ``trim_wei
 each column's weights) loaded every cycle. ``lp/rtl.patch`` writes the flags in 16 groups of 16, each loading
 on a clear or on a set in its group, and the copies with an enable that is high in reset and where the copy
 differs from its source. The top's configuration delay line (``cna_config_pipe``, five stages of 37 bits)
-takes the same enable, with the core reset as a new input. The next state of every register is release 1.1's. The reset term starts the copies
-known in four-state simulation, where an unknown copy never compares unequal to its source; without it the
-synthesized netlist failed four bench runs. The patch also makes ``ID`` read 0x434E_0104, and ``lp/tb.patch``
-makes the bench expect it.
+takes the same enable, with the core reset as a new input. The next state of every register is release 1.1's.
+The reset term starts the copies known in four-state simulation, where an unknown copy never compares unequal
+to its source; without it the synthesized netlist failed four bench runs. The patch also makes ``ID`` read
+0x434E_0104, and ``lp/tb.patch`` makes the bench expect it.
 
 ``make lp-enable-proofs`` proves on release 1.1's RTL that each register keeps its value in every cycle in
 which its new enable is low (SBY, unbounded), and that each patched module, the slice and the top with their
-units as boxes among them, is equivalent to release 1.1's with registers paired by name. ``make lp-enable-proof-cases`` shows each proof failing on a wrong enable.
+units as boxes among them, is equivalent to release 1.1's with registers paired by name. ``make
+lp-enable-proof-cases`` shows each proof failing on a wrong enable.
 
 Routing
 ~~~~~~~

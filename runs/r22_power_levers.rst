@@ -119,17 +119,17 @@ ungated.
 RTL enables
 -----------
 
-Two groups of the slice had no common enable: the 256 valid flags (0.385 mW, no flag changed in the
-workload) and the configuration copies (about 140 bits loading every cycle from values that change only on a
+Two groups of the slice had no common enable: the 256 valid flags (0.385 mW, no flag changed in the workload)
+and the configuration copies (about 140 bits loading every cycle from values that change only on a
 configuration write). Expected: about 0.5 mW. ``lp/rtl.patch`` gives each group of 16 flags one enable and
-each copy an enable that is high in reset and where it differs from its source, each proved on release
-1.1's RTL (``make lp-enable-proofs``). Written first as ``if (d != q)``, the copies stayed unknown in four-state simulation
-and the bench failed on the workload; with the reset term every run passes on the RTL and the netlist.
-Written as a branch, the flags' clear became a synchronous reset and synthesis found no enable; written as a
-mask, each group got a gate. Gates in the slice rose from 30 to 61 (823 bits), and its logic power fell to
-7.386 mW, sequential 4.464 mW, 0.214 mW under the goal. The patch makes ``ID`` read 0x434E_0104; the bench with
-``lp/tb.patch`` passes its twelve runs on the patched RTL and fails the five that read ``ID`` on release 1.1's,
-each on that read alone (``register 000 reads 434e0101, expected 434e0104``).
+each copy an enable that is high in reset and where it differs from its source, each proved on release 1.1's
+RTL (``make lp-enable-proofs``). Written first as ``if (d != q)``, the copies stayed unknown in four-state
+simulation and the bench failed on the workload; with the reset term every run passes on the RTL and the
+netlist. Written as a branch, the flags' clear became a synchronous reset and synthesis found no enable;
+written as a mask, each group got a gate. Gates in the slice rose from 30 to 61 (823 bits), and its logic
+power fell to 7.386 mW, sequential 4.464 mW, 0.214 mW under the goal. The patch makes ``ID`` read 0x434E_0104;
+the bench with ``lp/tb.patch`` passes its twelve runs on the patched RTL and fails the five that read ``ID``
+on release 1.1's, each on that read alone (``register 000 reads 434e0101, expected 434e0104``).
 
 At the top the same kind of enable was tried on the configuration copies at each slice's edge, the BIST
 fail registers and the delay line. Synthesis took none on the first two, whose copies drive the slices' pins
