@@ -49,6 +49,7 @@ LP_CLOCK_GATE := ICGx1_ASAP7_75t_R
 LP_GATE_BITS  := 4:16
 LP_GATED_slice := u_ntf_fifo u_input u_flags u_control g_column* decay_shift interval mark_weight trim_weight
 LP_GATED_top   := u_counters u_tap u_config_pipe
+LP_SETTINGS_top := $(FLOW_DIR)/$(LP_TOP).tcl
 
 # A route that leaves violations is repaired on its database, where the nets that they name are routed again.
 LP_STAGES     := floorplan pdn scan_swap gate_test place_global scan_stitch place cts grt route route_repair final
@@ -56,7 +57,7 @@ LP_STAGES     := floorplan pdn scan_swap gate_test place_global scan_stitch plac
 LP_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(LP_BUILD) ITEMS_DIR=$(ITEMS_DIR) \
   ITEM_slice=$(LP_SLICE) ITEM_top=$(LP_TOP) \
   RTL_FILES_slice="$(call design_files,$(LP_DESIGN_slice))" RTL_FILES_top="$(call design_files,$(LP_DESIGN_top))" \
-  FLOW_SETTINGS_slice=$(FLOW_DIR)/$(LP_SLICE).tcl FLOW_SETTINGS_top=$(FLOW_DIR)/$(LP_TOP).tcl \
+  FLOW_SETTINGS_slice=$(FLOW_DIR)/$(LP_SLICE).tcl FLOW_SETTINGS_top="$(LP_SETTINGS_top)" \
   CLOCK_GATE_CELL=$(LP_CLOCK_GATE) CLOCK_GATE_BITS=$(LP_GATE_BITS) \
   CLOCK_GATE_REGISTERS_slice="$(LP_GATED_slice)" CLOCK_GATE_REGISTERS_top="$(LP_GATED_top)" \
   STAGES="$(LP_STAGES)" PREVIOUS_gate_test=scan_swap PREVIOUS_place_global=gate_test \
