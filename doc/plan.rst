@@ -829,10 +829,14 @@ lp-enable-proof-cases`` shows each proof failing on a wrong enable.
 Routing
 ~~~~~~~
 
-The top's strip west of slice 7 is where release 1.3's change found one free M3 track, and new placements
-crowd it further. Two builds of the top left one violation there after ten minutes of detailed routing. The
-stage ``route_repair`` removes the wires of the nets that the router's last violations name and routes them
-again with the rest held, at most three times; it cleared that violation in one round.
+The counters' clock gates and their trees stand at the west end of the channel between slices 6 and 7, where
+it meets the strip west of slice 7, in which release 1.3's change found one free M3 track. Global routing left
+edges there over their tracks, and with release 1.1's adjustment of 0.25 the detailed router took 10 to 13
+minutes to close them, twice with one violation left. The top's settings raise the adjustment to 0.35, and
+the route closes in 2.2 minutes. A build without the counters' gates closed in under a minute, but would
+give back 0.26 mW. The stage ``route_repair`` removes the wires of the nets that the router's last violations
+name and routes them again with the rest held, at most three times; it cleared the one violation of an
+earlier build in one round.
 
 Releases and runs
 ~~~~~~~~~~~~~~~~~

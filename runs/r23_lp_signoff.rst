@@ -4,7 +4,10 @@ r23: sign-off of release 1.4's two levels, and the project's checks
 Both levels were built by ``make lp`` in the project's checkout from the sources of commit b82c07e (the RTL
 patch with the top's delay line, gates in the slice's FIFO, time counters, valid flags and configuration
 copies and in the top's counters, TAP and delay line), and signed off one at a time with ``--record``. The
-top routed clean after 11.7 minutes of detailed routing, and the repair stage found nothing to do.
+top routed clean after 11.7 minutes of detailed routing, and the repair stage found nothing to do. After this
+run the top's global routing adjustment was raised to 0.35 (commit c6c5030, run r22), which changes the top's
+layout; its figures below are those of the top before that change, and the changed top is signed off in the
+release run.
 
 Sign-off
 --------
