@@ -14,7 +14,7 @@ SIGNOFF_JOBS := 6
 # waits for its level's files besides the step before it. The two top layout runs of release 1.0 and 1.1
 # come last and end CI, so they have six and four cores, the other sign-off runs three or four, and the
 # flow and the project's checks four.
-CI_JOBS := 11
+CI_JOBS := 10
 CI_FUNCTION_JOBS := 4
 CI_SIGNOFF_JOBS := 3
 CI_TOP_LAYOUT_JOBS := 6

@@ -139,14 +139,15 @@ LP_ITEMS = $(foreach l,$(LEVELS),$(foreach check,$(call LP_ITEM_CHECKS,$(l)),\
 
 # CI builds both levels through GDS in one lane and then runs, as the grade's lanes do, the top's layout run;
 # the early runs and the slice's layout run; and the project's checks. The bench runs on the patched sources
-# beside the flow. No power is estimated in CI.
+# after release 1.1's bench, and the top's layout run after release 1.0's, because with five function runs
+# or five top layout runs side by side the machine ran out of memory. No power is estimated in CI.
 .PHONY: ci-lp-flow ci-lp-checks ci-lp-top-layout ci-lp-slice-early ci-lp-top-early ci-lp-slice-layout ci-lp-function
 ci-lp-flow: $(LP_DESIGNS)
 	$(MAKE) lp
-ci-lp-function: $(LP_DESIGNS)
+ci-lp-function: $(LP_DESIGNS) ci-eco-function
 	signoff run signoff/$(LP_TOP).toml -j $(CI_FUNCTION_JOBS) --only lock,design,bench \
 	  --out $(CI_OUT)/$(LP_TOP).function; $(ci_status)
-ci-lp-top-layout: ci-lp-flow
+ci-lp-top-layout: ci-lp-flow ci-top-layout
 	signoff run signoff/$(LP_TOP).toml -j $(CI_ECO_LAYOUT_JOBS) --only $(LAYOUT_CHECKS) \
 	  --out $(CI_OUT)/$(LP_TOP).layout; $(ci_status)
 ci-lp-slice-early: ci-lp-flow
