@@ -398,3 +398,13 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      - 0
      - 15,671 and 26,075 cells; logic 7.386 and 9.729 mW
      - `r23 <r23_lp_signoff.rst>`_
+   * - r24
+     - CI, all levels and release 1.4's lanes
+     - CI alone at 7228bd2 in 2,634 s, memory peak 41.6 GB; every step passed, and the comparison failed on release 1.4's top chain description, written before the routing adjustment; written again
+     -
+     -
+     -
+     -
+     -
+     - release 1.4's top with the adjustment; scan wiring 13.43 %
+     - `r24 <r24_ci_lp.rst>`_
