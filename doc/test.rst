@@ -1382,4 +1382,4 @@ DEF whose standard cells and signal wires alone differ.
    * - slow-corner clock slew, 70 ps
      - slice 66.4 ps in every mode
    * - scan wiring
-     - slice 1.43 %; top 13.51 %, listed like release 1.1's top (12.93 % and 13.26 %)
+     - slice 1.43 %; top 13.51 % (13.43 % after the routing adjustment, run r24), listed like release 1.1's top (12.93 % and 13.26 %)
