@@ -139,14 +139,15 @@ gated the delay line's 185 bits, which took the top from 10.07 to 9.73 mW (run r
 Routing
 -------
 
-Two builds of the top left one spacing violation on M4 at the west edge of slice 7, by a repair buffer's
-net in the 5.2 um strip, after ten minutes of detailed routing (``DRT-9910``). The stage ``route_repair``
-removed that net's wires and routed it again with the rest held, clean in one round (83 s). Later builds
-routed clean, in 26 s to 13 minutes: the router reaches a few violations within two minutes and spends the
-rest on them, in the strip west of slice 7 at y 454 to 470 um, where global routing reports its tightest
-edges (``GRT-1288``, near x 3.4 um, y 459.4 um). The counters' clock gates and their trees stand at the west
-end of the channel between slices 6 and 7, next to that spot. In CI the route of run r23's top took over 19
-minutes beside the other lanes, so two builds were made from run r23's sources: without the counters' gates
-the route closed in 52 s, and with the global routing adjustment at 0.35 in place of 0.25 it closed in 143 s,
-with the gates kept. The adjustment was taken, since the gates save 0.26 mW; that top reads +20.2 ps setup and
-+16.2 ps hold in the flow, and the drop-in check passes.
+Two builds of the top left one spacing violation on M4 at the west edge of slice 7, by a repair buffer's net
+in the 5.2 um strip, after ten minutes of detailed routing (``DRT-9910``). The stage ``route_repair`` removed
+that net's wires and routed it again with the rest held, clean in one round (83 s). Later builds routed clean,
+in 26 s to 13 minutes: the router reaches a few violations within two minutes and spends the rest on them, in
+the strip west of slice 7 at y 454 to 470 um, where global routing reports its tightest edges (``GRT-1288``,
+near x 3.4 um, y 459.4 um). The counters' clock gates and their trees stand at the west end of the channel
+between slices 6 and 7, next to that spot. In CI the route of run r23's top took over 19 minutes beside the
+other lanes, so two builds were made from run r23's sources: without the counters' gates the route closed in
+52 s, and with the global routing adjustment at 0.35 in place of 0.25 it closed in 143 s, with the gates kept.
+The adjustment was taken, since the gates save 0.26 mW; that top reads +20.2 ps setup and +16.2 ps hold in the
+flow, and the drop-in check passes. A sign-off power run on it (``--only power``) read 9.724 mW of logic,
+against 9.729 mW before the adjustment.
