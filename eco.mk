@@ -1,13 +1,21 @@
 # Release 1.1 as an ECO on the routed top of release 1.0. The RTL, bench and model changes stand as
 # patches in eco/, applied to copies under ECO_SOURCES; rtl/, tb/ and model/ stay those of release 1.0.
+# ECO_SOURCES is release 1.1 as released, whose RTL the 1.333 GHz grade implements. Release 1.1.1 adds the
+# TAP's reset mend (tap_reset/) over it under MENDED_SOURCES, and the ECO, release 1.3.1 and release 1.4
+# are made from that copy.
 ECO_DIR      := eco
 ECO_BUILD    := $(BUILD_DIR)/eco
 ECO_SOURCES  := $(ECO_BUILD)/src
 ECO_PATCHES  := $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch
 ECO_DESIGN   := $(ECO_BUILD)/design.json
+MEND_DIR     := tap_reset
+MEND_PATCHES := $(MEND_DIR)/rtl.patch $(MEND_DIR)/tb.patch
+MEND_RUNS    := +test=tap_tms_reset +seed=1
+MENDED_SOURCES := $(ECO_BUILD)/mended/src
+MENDED_DESIGN  := $(ECO_BUILD)/mended/design.json
 
 .PHONY: eco-sources
-eco-sources: $(ECO_DESIGN)
+eco-sources: $(ECO_DESIGN) $(MENDED_DESIGN)
 
 # the copies, patched, and a design file that names them
 $(ECO_DESIGN): $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv)
@@ -22,13 +30,28 @@ $(ECO_DESIGN): $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv tb/models/
 	  d["model"] = prefix(d["model"]); \
 	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SOURCES) $@
 
-# synthesis of the patched RTL, with the flow's own script and constraints; the ECO takes its new cells from it
+# release 1.1.1: the mend over release 1.1's copy, with the bench run that shows it
+$(MENDED_DESIGN): $(ECO_DESIGN) $(MEND_PATCHES)
+	@rm -rf $(MENDED_SOURCES) && mkdir -p $(MENDED_SOURCES)
+	cp -r $(ECO_SOURCES)/. $(MENDED_SOURCES)/
+	for patch in $(MEND_PATCHES); do patch -d $(MENDED_SOURCES) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 -c 'import json, sys; \
+	  old, new = sys.argv[1] + "/", sys.argv[2] + "/"; \
+	  moved = lambda p: new + p[len(old):] if p.startswith(old) else p; \
+	  d = json.load(open(sys.argv[3])); \
+	  d["files"] = [moved(p) for p in d["files"]]; \
+	  d["bench"]["files"] = [moved(p) for p in d["bench"]["files"]]; \
+	  d["bench"]["plusargs"].append(sys.argv[5]); \
+	  d["model"] = moved(d["model"]); \
+	  json.dump(d, open(sys.argv[4], "w"), indent=2)' $(ECO_SOURCES) $(MENDED_SOURCES) $(ECO_DESIGN) $@ '$(MEND_RUNS)'
+
+# synthesis of the mended RTL, with the flow's own script and constraints; the ECO takes its new cells from it
 # and equivalence compares the ECO's netlist with it
 ECO_TOP    := $(ECO_BUILD)/cna_top
-ECO_RTL     = $(call design_files,$(ECO_DESIGN))
+ECO_RTL     = $(call design_files,$(MENDED_DESIGN))
 .PHONY: eco-synth
 eco-synth: $(ECO_TOP)/synth.v
-$(ECO_TOP)/synth.v: $(ECO_DESIGN) $(SDC_DEPS_top) $(TOOLS_DIR)/synth.tcl
+$(ECO_TOP)/synth.v: $(MENDED_DESIGN) $(SDC_DEPS_top) $(TOOLS_DIR)/synth.tcl
 	@mkdir -p $(@D)
 	DESIGN=cna_top OUT_DIR=$(@D) RTL_FILES="$(ECO_RTL)" SDC=$(SDC_top) \
 	  BLACKBOXES="$(BLACKBOXES_top)" MACRO_LIBS="$(REGFILE_LIB)" \
@@ -115,7 +138,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) ITEMS_DIR=$(ITEMS
 ECO_CHECKS := top-check top-scan-wiring top-slvt-share top-aspect-ratio top-slice-channels top-chains top-shift \
   top-xcheck top-xdata top-equiv top-chain-description-check
 .PHONY: eco-checks eco-flat-timing eco-chain-description
-eco-checks: $(ECO_TOP)/final.gds $(ECO_LINK) $(ECO_PLACED) $(ECO_DESIGN)
+eco-checks: $(ECO_TOP)/final.gds $(ECO_LINK) $(ECO_PLACED) $(MENDED_DESIGN)
 	-$(ECO_MAKE) -k -j 1 $(ECO_CHECKS)
 eco-flat-timing: $(ECO_LINK)
 	$(ECO_MAKE) flat-timing
@@ -163,10 +186,10 @@ eco-stall-proof-cases: $(ECO_DESIGN)
 	    echo "saturating stall count: exit $$status, expected a counterexample (exit 2)"; exit 1; \
 	  fi
 
-# Hand-off of release 1.1: the ECO's top with release 1.0's slice, each mode's constraints from the ECO's
+# Hand-off of release 1.1.1: the ECO's top with release 1.0's slice, each mode's constraints from the ECO's
 # own, and the manifest naming the release. make handoff-1.0 writes release 1.0's into build/handoff/.
 .PHONY: handoff handoff-1.0
 handoff: $(ECO_TOP)/final.gds $(ECO_LINK)
-	$(ECO_MAKE) release-handoff RELEASE=1.1 SDC_top=$(ECO_SDC) MODE_SDC_DIR_top=$(CONSTRAINTS_DIR)/cna_top_eco
+	$(ECO_MAKE) release-handoff RELEASE=1.1.1 SDC_top=$(ECO_SDC) MODE_SDC_DIR_top=$(CONSTRAINTS_DIR)/cna_top_eco
 handoff-1.0:
 	$(MAKE) release-handoff RELEASE=1.0

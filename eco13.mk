@@ -1,6 +1,6 @@
 # Release 1.3 is a metal-only ECO on the routed top of the 1.333 GHz grade: TICK_DIV resets to 132 and an
-# ID read returns 0x434E_0103. Its patches apply in this order over release 1.1's patched copy, and the
-# slice is the grade's own.
+# ID read returns 0x434E_0103. Release 1.3.1 adds the TAP's reset mend in the same change. Its patches apply
+# in this order over release 1.1.1's copy, and the slice is the grade's own.
 ECO13_DIR     := eco/1.3
 ECO13_BUILD   := $(BUILD_DIR)/eco13
 ECO13_SOURCES := $(ECO13_BUILD)/src
@@ -13,9 +13,9 @@ ECO13_GRADE_DESIGN := $(ECO13_BUILD)/$(ECO13_LEVEL).json
 eco13-sources: $(ECO13_DESIGN) $(ECO13_GRADE_DESIGN)
 
 # the copies, patched, and a design file that names them
-$(ECO13_DESIGN): $(ECO_DESIGN) $(ECO13_PATCHES)
+$(ECO13_DESIGN): $(MENDED_DESIGN) $(ECO13_PATCHES)
 	@rm -rf $(ECO13_SOURCES) && mkdir -p $(ECO13_SOURCES)
-	cp -r $(ECO_SOURCES)/. $(ECO13_SOURCES)/
+	cp -r $(MENDED_SOURCES)/. $(ECO13_SOURCES)/
 	for patch in $(ECO13_PATCHES); do patch -d $(ECO13_SOURCES) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 -c 'import json, sys; \
 	  old, new = sys.argv[1] + "/", sys.argv[2] + "/"; \
@@ -24,7 +24,7 @@ $(ECO13_DESIGN): $(ECO_DESIGN) $(ECO13_PATCHES)
 	  d["files"] = [moved(p) for p in d["files"]]; \
 	  d["bench"]["files"] = [moved(p) for p in d["bench"]["files"]]; \
 	  d["model"] = moved(d["model"]); \
-	  json.dump(d, open(sys.argv[4], "w"), indent=2)' $(ECO_SOURCES) $(ECO13_SOURCES) $(ECO_DESIGN) $@
+	  json.dump(d, open(sys.argv[4], "w"), indent=2)' $(MENDED_SOURCES) $(ECO13_SOURCES) $(MENDED_DESIGN) $@
 
 # the ECO's top at the grade's period, with the grade top's constraints
 ECO13_CONSTRAINTS := $(CONSTRAINTS_DIR)/$(GRADE_TOP)
@@ -32,7 +32,7 @@ ECO13_SDC         := $(ECO13_CONSTRAINTS)/flow.sdc
 ECO13_SDC_DEPS    := $(sort $(wildcard $(ECO13_CONSTRAINTS)/*.sdc $(CONSTRAINTS_DIR)/cna_top/*.sdc))
 $(ECO13_GRADE_DESIGN): design.json $(ECO13_DESIGN) scripts/grade_design.py
 	python3 scripts/grade_design.py design.json --period-ns $(GRADE_PERIOD) --prefix $(ECO13_SOURCES) \
-	  --sdc $(ECO13_SDC) -o $@
+	  --run '$(MEND_RUNS)' --sdc $(ECO13_SDC) -o $@
 
 # synthesis of the patched RTL as the grade's top was synthesized, the slice a black box
 ECO13_TOP := $(ECO13_BUILD)/cna_top
@@ -50,7 +50,8 @@ $(ECO13_TOP)/synth.v: $(ECO13_GRADE_DESIGN) $(ECO13_SDC_DEPS) $(TOOLS_DIR)/synth
 ECO13_GATES   := $(ECO13_DIR)/gates.tsv
 ECO13_ROUTED  := $(GRADE_BUILD)/cna_top
 ECO13_TARGETS := u_axi_regs.rdata_q[1]$$_DFFE_PP_ \
-  $(foreach bit,3 4 5 6 7,u_axi_regs.tick_div_q[$(bit)]$$_DFFE_PP_ u_axi_regs.core_tick_div[$(bit)]$$_DFF_P_)
+  $(foreach bit,3 4 5 6 7,u_axi_regs.tick_div_q[$(bit)]$$_DFFE_PP_ u_axi_regs.core_tick_div[$(bit)]$$_DFF_P_) \
+  u_tap.ir_q[0]$$_DFFE_PN1P_ $(foreach bit,1 2 3 4,u_tap.ir_q[$(bit)]$$_DFFE_PN0P_) u_tap.request_q$$_DFFE_PN0P_
 ECO13_LEFS     = $(CELL_LEFS) $(REGFILE_LEF) $(GRADE_BUILD)/cna_slice/abstract/cna_slice.lef
 ECO13_GATES_CHECK = python3 scripts/eco_gates.py $(1) --routed $(ECO13_ROUTED)/final.v --reference $(ECO13_TOP)/synth.v \
   --top cna_top $(addprefix --lef ,$(ECO13_LEFS)) $(ECO_CELL_LIBS) --spare '$(GRADE_SPARE_PATTERN)' \
@@ -288,11 +289,11 @@ ECO13_ITEM_CHECKS = check_floorplan scan_wiring $(LAYOUT_TARGETS_top) scan_chain
   xcheck_data equivalence chain_description bist_gatesim spare_cells
 ECO13_ITEMS = $(foreach check,$(ECO13_ITEM_CHECKS),$(ITEMS_DIR)/$(check).$(ECO13_LEVEL).items)
 
-# Hand-off of release 1.3: the grade's slice and the changed top, each mode's constraints from the grade's
+# Hand-off of release 1.3.1: the grade's slice and the changed top, each mode's constraints from the grade's
 # own, and the manifest naming the release, under build/eco13/handoff
-.PHONY: handoff-1.3
-handoff-1.3: eco13-inputs $(ECO13_LINK)
-	$(ECO13_MAKE) release-handoff RELEASE=1.3
+.PHONY: handoff-1.3.1
+handoff-1.3.1: eco13-inputs $(ECO13_LINK)
+	$(ECO13_MAKE) release-handoff RELEASE=1.3.1
 
 # the change's own wires over the placed cells of the channel between slices 6 and 7, every other net's
 # wires left out, as the plan shows them

@@ -218,7 +218,8 @@ set rectified {}
 
 # Rectification of the changed registers. Each keeps its released logic, which the new terms only
 # extend: the read value takes NTF_STALL_COUNT at word 0x00F and ID bit 0 at word 0, the read error clears
-# at word 0x00F, and the write error clears at word 0x00F, the new end of the map.
+# at word 0x00F, and the write error clears at word 0x00F, the new end of the map. The TAP's registers
+# follow below.
 proc register_qn {name} {
   return [pin_net $name QN]
 }
@@ -271,6 +272,21 @@ set write_take [add_cell AND4x1_ASAP7_75t_R eco_write_take_0f A [port_net axi_aw
   C $write_ready D $write_hit]
 set write_keep [add_cell INVx1_ASAP7_75t_R eco_write_keep A $write_take]
 rectify {u_axi_regs.write_error_q$_DFFE_PP_} AND2x2_ASAP7_75t_R eco_write_error A OLD_D B $write_keep
+
+# The TAP's reset mend: the instruction takes IDCODE and the BIST request clears at the edge that
+# enters Test-Logic-Reset, Select-IR-Scan (0x4) with tms high, as well as in that state.
+proc tap_state_qn {bit} {
+  return [register_qn "u_tap.state_q\[$bit\]\$_DFF_PN1_"]
+}
+set state_2 [add_cell INVx1_ASAP7_75t_R eco_tap_state_2 A [tap_state_qn 2]]
+set enter_reset [add_cell AND5x1_ASAP7_75t_R eco_tap_enter_reset A [tap_state_qn 3] B $state_2 C [tap_state_qn 1] \
+  D [tap_state_qn 0] E [port_net tms]]
+set stay [add_cell INVx1_ASAP7_75t_R eco_tap_stay A $enter_reset]
+rectify {u_tap.ir_q[0]$_DFFE_PN1P_} OR2x2_ASAP7_75t_R eco_tap_ir_0 A OLD_D B $enter_reset
+foreach bit {1 2 3 4} {
+  rectify "u_tap.ir_q\[$bit\]\$_DFFE_PN0P_" AND2x2_ASAP7_75t_R eco_tap_ir_$bit A OLD_D B $stay
+}
+rectify {u_tap.request_q$_DFFE_PN0P_} AND2x2_ASAP7_75t_R eco_tap_request A OLD_D B $stay
 
 # the rectified registers must be exactly those whose logic the new synthesis changed
 set expected [lsort $eco_changed_registers]

@@ -2,9 +2,9 @@ include = ["signoff/cna_top_1333.limits.toml", "signoff/cna_top.shared.toml"]
 design = "build/eco13/cna_top_1333_eco.json"
 patience = 3
 
-# Release 1.3: the grade's ID and TICK_DIV reset value changed by a metal-only ECO on the grade's routed top,
-# with spare cells and rewired gates from eco/1.3/gates.tsv. Equivalence compares the changed netlist with a
-# synthesis of the patched RTL.
+# Release 1.3.1: the grade's ID and TICK_DIV reset value and the TAP's reset mend, changed by a metal-only ECO
+# on the grade's routed top, with spare cells and rewired gates from eco/1.3/gates.tsv. Equivalence compares
+# the changed netlist with a synthesis of the patched RTL.
 
 [files]
 synth = "build/eco13/cna_top/synth.v"
@@ -59,8 +59,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Estimate: the change table touches 37 nets, the new nets of the used spares, the nets that gain or lose
-# a pin and the used groups' tie nets. No other net is routed again.
+# Estimate: the change table touches 53 nets, the new nets of the used spares, the nets that gain or lose
+# a pin and the used groups' tie nets, 37 for the ID and TICK_DIV and 16 for the TAP. No other net is routed
+# again.
 [[goal]]
 figure = "nets_rerouted"
-max = 37
+max = 53

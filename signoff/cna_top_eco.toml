@@ -1,9 +1,9 @@
 include = ["signoff/cna_top.limits.toml", "signoff/cna_top.shared.toml"]
-design = "build/eco/design.json"
+design = "build/eco/mended/design.json"
 patience = 3
 
-# Release 1.1: the notification stall counter, added by an ECO on release 1.0's final top. Equivalence
-# compares the ECO's netlist with a synthesis of the patched RTL.
+# Release 1.1.1: release 1.1's notification stall counter and the TAP's reset mend, added by an ECO on
+# release 1.0's final top. Equivalence compares the ECO's netlist with a synthesis of the patched RTL.
 [files]
 synth = "build/eco/cna_top/synth.v"
 def = "build/eco/cna_top/final.def"
