@@ -37,7 +37,7 @@ define bench_case
 	  fi
 endef
 
-BENCH_CASES := eco-config ntf-count-missed echo-late live-counters
+BENCH_CASES := eco-config ntf-count-missed echo-late live-counters tap-tms-reset-late
 .PHONY: bench-cases $(addprefix bench-case-,$(BENCH_CASES))
 
 bench-cases:
@@ -76,6 +76,16 @@ bench-case-live-counters: $(ECO_DESIGN)
 	@$(call bench_copy,live-counters,$(ECO_SOURCES)/*,$(BENCH_PATCH_live-counters))
 	@$(call bench_files,$(ECO_DESIGN),$(ECO_SOURCES)/,$(BENCH_CASES_DIR)/live-counters/src/,$(BENCH_CASES_DIR)/live-counters/files.f)
 	$(call bench_case,live-counters)
+
+# Release 1.1's patched copy clears the BIST request one tck edge after Test-Logic-Reset is entered, so a
+# reset by tms with tck stopped right after it leaves the run going to its end
+BENCH_PATCH_tap-tms-reset-late ?= tap_reset/tb.patch
+BENCH_ARGS_tap-tms-reset-late  := +test=tap_tms_reset +seed=1
+BENCH_FAILS_tap-tms-reset-late := the whole hold of a run
+bench-case-tap-tms-reset-late: $(ECO_DESIGN)
+	@$(call bench_copy,tap-tms-reset-late,$(ECO_SOURCES)/*,$(BENCH_PATCH_tap-tms-reset-late))
+	@$(call bench_files,$(ECO_DESIGN),$(ECO_SOURCES)/,$(BENCH_CASES_DIR)/tap-tms-reset-late/src/,$(BENCH_CASES_DIR)/tap-tms-reset-late/files.f)
+	$(call bench_case,tap-tms-reset-late)
 
 # The probe: every run of the design file at both clocks and seeds 1 to 8, on release 1.0's sources with
 # the bench of tb/ and on release 1.1's patched copy, and the runs that reset or use the TAP with tck

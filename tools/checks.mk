@@ -30,7 +30,7 @@ log_item = python3 scripts/log_item.py --key $(1)/$(ITEM_$(2)) --status $(3) --l
   --pass '$(strip $(5))' --fail '$(strip $(6))' --items $(call item_file,$(1),$(2))
 
 CHECKS_ALL := $(foreach l,$(LEVELS),$(l)-chains $(l)-shift $(l)-xcheck $(l)-xdata $(l)-equiv)
-CHECKS_BAD := $(foreach l,$(LEVELS),$(l)-shift-cut $(l)-xcheck-bad $(l)-equiv-bad) chains-cases
+CHECKS_BAD := $(foreach l,$(LEVELS),$(l)-shift-cut $(l)-shift-early-strobe $(l)-xcheck-bad $(l)-equiv-bad) chains-cases
 .PHONY: checks checks-bad $(CHECKS_ALL) $(CHECKS_BAD) $(foreach l,$(LEVELS),$(l)-shift-run)
 checks: $(CHECKS_ALL)
 checks-bad: $(CHECKS_BAD)
@@ -100,7 +100,7 @@ $(foreach l,$(LEVELS),$(l)-shift-run): %-shift-run:
 	@for file in $(CHECKS_$*)/shift/cells/*.v tests/scan/fakeregfile_128x64.v $(SHIFT_NETLISTS_$*) \
 	    tests/scan/scan_shift_tb.sv; do echo $$file; done > $(CHECKS_$*)/shift/files.f
 	@start=$$(date +%s); \
-	$(SIMULATOR) -I $(CHECKS_$*)/shift -f $(CHECKS_$*)/shift/files.f --top scan_shift_tb \
+	$(SIMULATOR) -I $(CHECKS_$*)/shift -f $(CHECKS_$*)/shift/files.f --top scan_shift_tb $(SHIFT_ARGS) \
 	  > $(CHECKS_$*)/shift/shift.log 2>&1; status=$$?; \
 	echo "$$(( $$(date +%s) - start )) s" | tee -a $(CHECKS_$*)/shift/shift.log; \
 	grep -E "^(scan|SCAN|ERROR)" $(CHECKS_$*)/shift/shift.log; \
@@ -118,6 +118,15 @@ $(foreach l,$(LEVELS),$(l)-shift-cut): %-shift-cut: top-chains
 	  CHECKS_slice=$(CUT_DIR) ITEMS_DIR=$(CUT_DIR)/items
 	! $(SUBMAKE) $*-shift-run NETLIST_slice=$(CUT_DIR)/cut.v \
 	  CHECKS_$*=$(CHECKS_$*)/cut SHIFT_FRESH="" ITEMS_DIR=$(CHECKS_$*)/cut/items
+
+# the protocol's failing case: the first strobe after capture moved one edge earlier, which the bench's
+# assertion must reject
+EARLY_STROBE_MESSAGE := scan_out strobed before rising clk edge 1 after scan_en rose
+$(foreach l,$(LEVELS),$(l)-shift-early-strobe): %-shift-early-strobe: %-chains
+	! $(SUBMAKE) $*-shift-run SHIFT_ARGS=+strobe_first_edge \
+	  CHECKS_$*=$(CHECKS_$*)/early_strobe ITEMS_DIR=$(CHECKS_$*)/early_strobe/items
+	grep -q "$(EARLY_STROBE_MESSAGE)" $(CHECKS_$*)/early_strobe/shift/shift.log || \
+	  { echo "$*: the early strobe failed without the protocol assertion"; exit 1; }
 
 # four-state reset check of the RTL, from an unknown start
 XCHECK_MODELS := $(SIM_CELL_FILES) $(STDCELL_SIM)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/models/fakeregfile_128x64.sv

@@ -1,22 +1,22 @@
-# The bench's reset and configuration runs on releases 1.1 and 1.3, each on its patched RTL and on its routed
-# netlists of both levels together, at the release's clock. Netlists are taken as built.
+# The bench's reset, configuration and TAP reset runs on releases 1.1.1 and 1.3.1, each on its patched RTL and
+# on its routed netlists of both levels together, at the release's clock. Netlists are taken as built.
 
 RELEASE_BENCH_DIR   = $(BUILD_DIR)/release_bench
-RELEASE_BENCH_RUNS := config axi_reset reset_min
-BENCH_RELEASES     := 1.1 1.3
+RELEASE_BENCH_RUNS := config axi_reset reset_min tap_tms_reset
+BENCH_RELEASES     := 1.1.1 1.3.1
 
 # each release's design file, clock, routed netlists (the slice's first), and the ID and TICK_DIV it resets to
-RELEASE_DESIGN_1.1    = $(ECO_DESIGN)
-RELEASE_PERIOD_1.1   := 0.8
-RELEASE_NETLISTS_1.1  = $(BUILD_DIR)/cna_slice/final.v $(ECO_TOP)/final.v
-RELEASE_ID_1.1       := 0x434e0101
-RELEASE_TICK_DIV_1.1 := 124
+RELEASE_DESIGN_1.1.1    = $(MENDED_DESIGN)
+RELEASE_PERIOD_1.1.1   := 0.8
+RELEASE_NETLISTS_1.1.1  = $(BUILD_DIR)/cna_slice/final.v $(ECO_TOP)/final.v
+RELEASE_ID_1.1.1       := 0x434e0101
+RELEASE_TICK_DIV_1.1.1 := 124
 
-RELEASE_DESIGN_1.3    = $(ECO13_GRADE_DESIGN)
-RELEASE_PERIOD_1.3    = $(GRADE_PERIOD)
-RELEASE_NETLISTS_1.3  = $(GRADE_BUILD)/cna_slice/final.v $(ECO13_TOP)/final.v
-RELEASE_ID_1.3       := 0x434e0103
-RELEASE_TICK_DIV_1.3 := 132
+RELEASE_DESIGN_1.3.1    = $(ECO13_GRADE_DESIGN)
+RELEASE_PERIOD_1.3.1    = $(GRADE_PERIOD)
+RELEASE_NETLISTS_1.3.1  = $(GRADE_BUILD)/cna_slice/final.v $(ECO13_TOP)/final.v
+RELEASE_ID_1.3.1       := 0x434e0103
+RELEASE_TICK_DIV_1.3.1 := 132
 
 RELEASE_BENCH_NETLISTS = $(foreach release,$(BENCH_RELEASES),$(RELEASE_NETLISTS_$(release)))
 
@@ -66,8 +66,9 @@ endef
 release-bench-cells:
 	@$(SUBMAKE) bist-gatesim-cells BIST_GATESIM_DIR=$(RELEASE_BENCH_DIR)
 
-# twelve runs, one after the other, and the table
-release-bench: $(ECO_DESIGN) $(ECO13_GRADE_DESIGN) release-bench-cells
+# every run of each release on its RTL and netlists, one after the other, and the table
+RELEASE_BENCH_COUNT = $(words $(foreach release,$(BENCH_RELEASES),$(foreach source,rtl netlist,$(RELEASE_BENCH_RUNS))))
+release-bench: $(MENDED_DESIGN) $(ECO13_GRADE_DESIGN) release-bench-cells
 	@for netlist in $(RELEASE_BENCH_NETLISTS); do test -f $$netlist || { echo "no $$netlist"; exit 1; }; done
 	@rm -rf $(addprefix $(RELEASE_BENCH_DIR)/,$(BENCH_RELEASES) summary.txt)
 	@$(foreach release,$(BENCH_RELEASES),$(foreach source,rtl netlist,\
@@ -93,14 +94,14 @@ release-bench: $(ECO_DESIGN) $(ECO13_GRADE_DESIGN) release-bench-cells
 	  echo "# a value with no error line in the run's log is the one that the bench expects and every read matched" >> $$table; \
 	  cat $$table; \
 	  echo "release bench: $$runs runs, $$((runs - failed)) pass, $$failed fail, $$total s; table in $$table"; \
-	  test $$runs -eq 12 && test $$failed -eq 0
+	  test $$runs -eq $(RELEASE_BENCH_COUNT) && test $$failed -eq 0
 
 # The bad input: each release's bench on the other's routed netlists must fail on the ID or TICK_DIV it reads.
-RELEASE_BENCH_CASES := 1.3:1.1 1.1:1.3
+RELEASE_BENCH_CASES := 1.3.1:1.1.1 1.1.1:1.3.1
 case_bench          = $(firstword $(subst :, ,$(1)))
 case_netlist        = $(lastword $(subst :, ,$(1)))
 case_folder         = $(RELEASE_BENCH_DIR)/cases/bench_$(call case_bench,$(1))_on_$(call case_netlist,$(1))
-release-bench-cases: $(ECO_DESIGN) $(ECO13_GRADE_DESIGN) release-bench-cells
+release-bench-cases: $(MENDED_DESIGN) $(ECO13_GRADE_DESIGN) release-bench-cells
 	@for netlist in $(RELEASE_BENCH_NETLISTS); do test -f $$netlist || { echo "no $$netlist"; exit 1; }; done
 	@rm -rf $(RELEASE_BENCH_DIR)/cases
 	@$(foreach case,$(RELEASE_BENCH_CASES),\
