@@ -55,7 +55,7 @@ ci-slice-function ci-top-function: ci-%-function:
 	  --out $(CI_OUT)/$(DESIGN_$*).function; $(ci_status)
 
 # the ECO's bench on its patched sources; its mutants and coverage are left to the whole sign-off run
-ci-eco-function: $(ECO_DESIGN)
+ci-eco-function: $(MENDED_DESIGN)
 	signoff run signoff/cna_top_eco.toml -j $(CI_FUNCTION_JOBS) --only lock,design,bench \
 	  --out $(CI_OUT)/cna_top_eco.function; $(ci_status)
 
@@ -108,9 +108,10 @@ ci-mutant-cases:
 	$(MAKE) mutant-proofs-cases slice-bench-cases; $(ci_status)
 
 # each project check seen to fail on its bad inputs, at the end of the slice's lane
-ci-cases: ci-slice-layout
+ci-cases: ci-slice-layout ci-top-checks
 	$(MAKE) scan-wiring-cases layout-target-cases pending-items-cases chain-description-cases scan-select-cases handoff-cases \
-	  eco-start-cases scan-input-cases eco-stall-proof-cases grade-spare-cells-cases bench-cases; $(ci_status)
+	  eco-start-cases scan-input-cases eco-stall-proof-cases grade-spare-cells-cases bench-cases \
+	  slice-shift-early-strobe top-shift-early-strobe; $(ci_status)
 
 # The comparison on small cases: a listed failure passes; an unlisted one fails, and so do a row for an
 # item that passes or is never printed, a row for a check that cannot run, and a check that left its
@@ -204,7 +205,7 @@ SIGNOFF_SLICE_JOBS := 6
 SIGNOFF_TOP_JOBS := 5
 SIGNOFF_TOPS = cna_top cna_top_eco $(GRADE_TOP)
 .PHONY: signoff
-signoff: $(GRADE_DESIGNS) $(ECO_DESIGN) $(LP_DESIGNS)
+signoff: $(GRADE_DESIGNS) $(MENDED_DESIGN) $(LP_DESIGNS)
 	@mkdir -p $(BUILD_DIR)/logs
 	status=0; \
 	  { $(MAKE) grade && $(MAKE) eco13 eco13-sources eco13-synth; } > $(BUILD_DIR)/logs/build_grade.log 2>&1 & grade=$$!; \
@@ -279,7 +280,7 @@ ci-grade-checks: ci-grade-flow
 # checks and of the used-spare lists; then the top's scan wiring share, which signoff/pending lists
 ECO13_CI_CHECKS := $(LAYOUT_CHECKS),frozen
 .PHONY: ci-eco13-layout ci-eco13-checks
-ci-eco13-layout: ci-grade-flow $(ECO_DESIGN)
+ci-eco13-layout: ci-grade-flow $(MENDED_DESIGN)
 	$(MAKE) eco13 eco13-sources eco13-synth && \
 	  signoff run signoff/$(ECO13_LEVEL).toml -j $(CI_ECO_LAYOUT_JOBS) --only $(ECO13_CI_CHECKS) \
 	    --out $(CI_OUT)/$(ECO13_LEVEL).layout; $(ci_status)

@@ -15,10 +15,10 @@ LP_DESIGNS  := $(LP_DESIGN_slice) $(LP_DESIGN_top)
 .PHONY: lp-sources
 lp-sources: $(LP_DESIGNS)
 
-# release 1.1's patched copy, with this release's patches over it
-$(LP_DESIGN): $(ECO_DESIGN) $(LP_PATCHES)
+# release 1.1.1's copy, with this release's patches over it
+$(LP_DESIGN): $(MENDED_DESIGN) $(LP_PATCHES)
 	@rm -rf $(LP_SOURCES) && mkdir -p $(LP_SOURCES)
-	cp -r $(ECO_SOURCES)/. $(LP_SOURCES)/
+	cp -r $(MENDED_SOURCES)/. $(LP_SOURCES)/
 	for patch in $(LP_PATCHES); do patch -d $(LP_SOURCES) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 -c 'import json, sys; \
 	  old, new = sys.argv[1] + "/", sys.argv[2] + "/"; \
@@ -27,15 +27,15 @@ $(LP_DESIGN): $(ECO_DESIGN) $(LP_PATCHES)
 	  d["files"] = [moved(p) for p in d["files"]]; \
 	  d["bench"]["files"] = [moved(p) for p in d["bench"]["files"]]; \
 	  d["model"] = moved(d["model"]); \
-	  json.dump(d, open(sys.argv[4], "w"), indent=2)' $(ECO_SOURCES) $(LP_SOURCES) $(ECO_DESIGN) $@
+	  json.dump(d, open(sys.argv[4], "w"), indent=2)' $(MENDED_SOURCES) $(LP_SOURCES) $(MENDED_DESIGN) $@
 
 # each level's design file with release 1.1's clock, bench runs and flow constraints
 $(LP_DESIGN_slice): designs/cna_slice.json $(LP_DESIGN) scripts/grade_design.py
 	python3 scripts/grade_design.py designs/cna_slice.json --prefix $(LP_SOURCES) \
 	  --sdc $(CONSTRAINTS_DIR)/cna_slice/flow.sdc --config $(FLOW_DIR)/$(LP_SLICE).tcl -o $@
 $(LP_DESIGN_top): design.json $(LP_DESIGN) scripts/grade_design.py
-	python3 scripts/grade_design.py design.json --prefix $(LP_SOURCES) \
-	  --sdc $(CONSTRAINTS_DIR)/cna_top/flow.sdc -o $@
+	python3 scripts/grade_design.py design.json --prefix $(LP_SOURCES) --run '$(MEND_RUNS)' \
+	  --sdc $(LP_SDC_top) -o $@
 
 # Synthesis gates the clock of register sets of four bits or more that have an enable, with up to 16 bits
 # behind one gate, in the units whose enables are low for most of the workload: in the slice the
@@ -51,13 +51,16 @@ LP_GATED_slice := u_ntf_fifo u_input u_flags u_control g_column* decay_shift int
 LP_GATED_top   := u_counters u_tap u_config_pipe
 LP_SETTINGS_top := $(FLOW_DIR)/$(LP_TOP).tcl
 
+# The top's flow times the slices' scan outputs as the tester strobes them, so that repair closes them.
+LP_SDC_top := $(CONSTRAINTS_DIR)/$(LP_TOP)/flow.sdc
+
 # A route that leaves violations is repaired on its database, where the nets that they name are routed again.
 LP_STAGES     := floorplan pdn scan_swap gate_test place_global scan_stitch place cts grt route route_repair final
 
 LP_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(LP_BUILD) ITEMS_DIR=$(ITEMS_DIR) \
   ITEM_slice=$(LP_SLICE) ITEM_top=$(LP_TOP) \
   RTL_FILES_slice="$(call design_files,$(LP_DESIGN_slice))" RTL_FILES_top="$(call design_files,$(LP_DESIGN_top))" \
-  FLOW_SETTINGS_slice=$(FLOW_DIR)/$(LP_SLICE).tcl FLOW_SETTINGS_top="$(LP_SETTINGS_top)" \
+  FLOW_SETTINGS_slice=$(FLOW_DIR)/$(LP_SLICE).tcl FLOW_SETTINGS_top="$(LP_SETTINGS_top)" SDC_top=$(LP_SDC_top) \
   CLOCK_GATE_CELL=$(LP_CLOCK_GATE) CLOCK_GATE_BITS=$(LP_GATE_BITS) \
   CLOCK_GATE_REGISTERS_slice="$(LP_GATED_slice)" CLOCK_GATE_REGISTERS_top="$(LP_GATED_top)" \
   STAGES="$(LP_STAGES)" PREVIOUS_gate_test=scan_swap PREVIOUS_place_global=gate_test \
@@ -163,26 +166,27 @@ ci-lp-checks: ci-lp-flow $(BUILD_DIR)/cna_slice/final.gds $(ECO_TOP)/final.gds
 	-$(MAKE) lp-checks
 	$(MAKE) lp-dropin-cases lp-enable-proof-cases; $(ci_status)
 
-# Releases 1.0 to 1.3 stay as released: the patched sources of releases 1.1 to 1.3 as made again from their
-# patches, their design files and the six routed DEFs, release 1.3's changed top among them, are checked
-# against committed sums written once from release 1.3's release run. Each case writes sums of a copy and
-# checks the copy: as it is, with one source changed, with one source added and with one DEF missing.
+# Releases 1.0 and 1.2 stay as released, and so does release 1.1's patched copy, which the grade implements:
+# those sources, their design files and the four routed DEFs are checked against committed sums written from
+# release 1.3's release run. Releases 1.1.1 and 1.3.1 replace releases 1.1 and 1.3, whose layouts are made
+# at the commit that the README names. Each case writes sums of a copy and checks the copy: as it is, with
+# one source changed, with one source added and with one DEF missing.
 RELEASE_SUMS     := $(LP_DIR)/released.sha256
 RELEASE_SUMS_RUN := run r19, the release run of release 1.3
-RELEASED_TREES   := $(ECO_SOURCES) $(ECO13_SOURCES)
-RELEASED_DESIGNS := $(ECO_DESIGN) $(GRADE_DESIGNS) $(ECO13_DESIGN) $(ECO13_GRADE_DESIGN)
-RELEASED_DEFS    := $(BUILD_DIR)/cna_slice/final.def $(BUILD_DIR)/cna_top/final.def $(ECO_TOP)/final.def \
-  $(GRADE_BUILD)/cna_slice/final.def $(GRADE_BUILD)/cna_top/final.def $(ECO13_TOP)/final.def
+RELEASED_TREES   := $(ECO_SOURCES)
+RELEASED_DESIGNS := $(ECO_DESIGN) $(GRADE_DESIGNS)
+RELEASED_DEFS    := $(BUILD_DIR)/cna_slice/final.def $(BUILD_DIR)/cna_top/final.def \
+  $(GRADE_BUILD)/cna_slice/final.def $(GRADE_BUILD)/cna_top/final.def
 RELEASE_CASES    := copy:0 changed:1 added:1 missing:1
 RELEASE_CASE_DIR := $(LP_BUILD)/unchanged-cases
 .PHONY: release-unchanged-sums release-unchanged-check release-unchanged-cases
-release-unchanged-sums: $(ECO_DESIGN) $(GRADE_DESIGNS) $(ECO13_DESIGN) $(ECO13_GRADE_DESIGN)
+release-unchanged-sums: $(ECO_DESIGN) $(GRADE_DESIGNS)
 	python3 scripts/release_sums.py write $(RELEASE_SUMS) $(addprefix --tree ,$(RELEASED_TREES)) \
 	  $(addprefix --design ,$(RELEASED_DESIGNS)) $(addprefix --file ,$(RELEASED_DEFS)) \
-	  --releases "releases 1.0 to 1.3" --run "$(RELEASE_SUMS_RUN)"
-release-unchanged-check: $(ECO_DESIGN) $(GRADE_DESIGNS) $(ECO13_DESIGN) $(ECO13_GRADE_DESIGN)
+	  --releases "releases 1.0 and 1.2 and release 1.1's sources" --run "$(RELEASE_SUMS_RUN)"
+release-unchanged-check: $(ECO_DESIGN) $(GRADE_DESIGNS)
 	python3 scripts/release_sums.py check $(RELEASE_SUMS) $(addprefix --tree ,$(RELEASED_TREES))
-release-unchanged-cases: $(ECO_DESIGN) $(GRADE_DESIGNS) $(ECO13_DESIGN) $(ECO13_GRADE_DESIGN)
+release-unchanged-cases: $(ECO_DESIGN) $(GRADE_DESIGNS)
 	@for entry in $(RELEASE_CASES); do \
 	  name=$${entry%:*}; root=$(RELEASE_CASE_DIR)/$$name; rm -rf $$root; \
 	  for tree in $(RELEASED_TREES); do mkdir -p $$root/$$tree && cp -r $$tree/. $$root/$$tree/ || exit 1; done; \
@@ -191,9 +195,9 @@ release-unchanged-cases: $(ECO_DESIGN) $(GRADE_DESIGNS) $(ECO13_DESIGN) $(ECO13_
 	  python3 scripts/release_sums.py write $$root.sha256 --root $$root $(addprefix --tree ,$(RELEASED_TREES)) \
 	    $(addprefix --design ,$(RELEASED_DESIGNS)) $(addprefix --file ,$(RELEASED_DEFS)) > /dev/null || exit 1; \
 	  case $$name in \
-	    changed) echo "// changed" >> $$root/$(ECO13_SOURCES)/rtl/cna_axi_regs.sv;; \
+	    changed) echo "// changed" >> $$root/$(ECO_SOURCES)/rtl/cna_axi_regs.sv;; \
 	    added) touch $$root/$(ECO_SOURCES)/rtl/cna_extra.sv;; \
-	    missing) rm $$root/$(ECO13_TOP)/final.def;; \
+	    missing) rm $$root/$(GRADE_BUILD)/cna_top/final.def;; \
 	  esac; \
 	  python3 scripts/release_sums.py check $$root.sha256 --root $$root $(addprefix --tree ,$(RELEASED_TREES)) \
 	    > $$root.log 2>&1; status=$$?; \

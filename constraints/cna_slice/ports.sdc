@@ -79,12 +79,13 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max $enable_in [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
-# every chain ends in a lockup latch that opens on the falling edge, so scan_out counts from that edge
-set_output_delay {*}$outside -clock_fall -max $scan_out [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -clock_fall -min 0 [get_ports {scan_out[*]}]
+# The tester strobes every scan_out before the rising edge. Each chain ends in a lockup latch that opens
+# on the falling edge, so the slice's share at the tester's clock is 500 ps after that edge.
+set_output_delay {*}$outside -max $scan_out [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # scan_en reaches scan_out only through the chains' output gates, so the path exists in capture alone.
-# The tester strobes scan_out no earlier than the second edge after scan_en rises; the scan shift bench
-# asserts that protocol.
+# The tester strobes scan_out no earlier than the second edge after scan_en rises (Choiseul-CNA
+# integration, section Ports and budgets), which the scan shift simulation asserts after a capture.
 set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_ports {scan_out[*]}]

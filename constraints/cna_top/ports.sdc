@@ -48,21 +48,15 @@ set_input_delay {*}$outside -min 0 [get_ports ntf_ready]
 set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set own_chains {}
-set slice_chains {}
-for {set chain 0} {$chain < 72} {incr chain} {
-  if {$chain < 8} {
-    lappend own_chains "scan_out\[$chain\]"
-  } else {
-    lappend slice_chains "scan_out\[$chain\]"
-  }
-}
-set_output_delay {*}$outside -max $scan_budget [get_ports $own_chains]
-set_output_delay {*}$outside -min 0 [get_ports $own_chains]
 
-# each slice chain ends in a lockup latch that opens on the falling edge, so its scan_out counts from that edge
-set_output_delay {*}$outside -clock_fall -max $scan_budget [get_ports $slice_chains]
-set_output_delay {*}$outside -clock_fall -min 0 [get_ports $slice_chains]
+# The tester strobes all 72 scan outputs before the rising edge. A slice chain ends in a lockup latch that
+# opens on the falling edge, so its output has 10 % of the period, half of it in the slice.
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set slice_chains {}
+for {set chain 8} {$chain < 72} {incr chain} {
+  lappend slice_chains "scan_out\[$chain\]"
+}
 
 # The fail registers beside each slice share the fail wire with the slice's scan output, and the port is
 # scan_en AND (scan_en ? scan data : fail bit), so no fail bit reaches it. The path is timed only in
@@ -86,7 +80,7 @@ set_output_delay {*}$tap -max $tap_budget [get_ports {tdo tdo_en}]
 set_output_delay {*}$tap -min 0 [get_ports {tdo tdo_en}]
 
 # scan_en reaches scan_out only through the chains' output gates, so the path exists in capture alone.
-# The tester strobes scan_out no earlier than the second edge after scan_en rises; the scan shift bench
-# asserts that protocol.
+# The tester strobes scan_out no earlier than the second edge after scan_en rises (Choiseul-CNA
+# integration, section Ports and budgets), which the scan shift simulation asserts after a capture.
 set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_ports {scan_out[*]}]

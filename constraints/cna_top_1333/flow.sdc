@@ -6,6 +6,12 @@ set at_speed 1
 set release_constraints [file join [file dirname [info script]] .. cna_top]
 source [file join $release_constraints clocks.sdc]
 source [file join $release_constraints ports.sdc]
+
+# The grade's routed top was made with the slices' scan outputs held against the falling edge, which
+# asks more of hold than the rising edge at which the tester strobes them. The flow keeps that check,
+# so that the grade's top is made again as released.
+set_output_delay {*}$outside -clock_fall -max $scan_budget [get_ports $slice_chains]
+set_output_delay {*}$outside -clock_fall -min 0 [get_ports $slice_chains]
 source [file join [file dirname [info script]] crossings.sdc]
 
 # Shift through the scan ports runs at the tester's clock, and scan_en gates every chain's ends, so
