@@ -36,7 +36,8 @@ First review
        set restarts BIST after every core reset.
      - serious
      - Steering and flush stop and the pipelines drain before the engines take the macros; no notification
-       while BIST runs; valid flags cleared at the end; a core reset takes the request as already seen.
+       while BIST runs; valid flags cleared at the end of a run that took the macros; a core reset takes the
+       request as already seen.
      - ``bist`` (a header every cycle to every slice across start and end, ``ntf_valid`` low during
        BIST); ``core_reset`` (request left set, ``rst_n`` pulse, a header in the first cycle after)
    * - R4. Registering ``ntf_ready`` before use loses or repeats notifications.

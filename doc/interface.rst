@@ -179,7 +179,7 @@ leave in header order. The estimates in the echo are those after this header's u
      - trim estimate of the coolest path
    * - 62
      - ``path_range``
-     - the header's path was ``PATHS`` or above, and was not counted
+     - the header's path was ``PATHS`` or above, and changed no estimate, bitmap or count
    * - 63
      - ``notified``
      - this header raised a notification
@@ -240,8 +240,8 @@ Connection state
 Each connection has a path word, a coalescer entry and a valid flag. The path word holds, for every path *p*
 below ``PATHS``, an 8-bit mark estimate ``mark[p]`` and an 8-bit trim estimate ``trim[p]``. The coalescer
 entry holds ``bitmap[PATHS-1:0]``, ``count[7:0]``, ``last_update[15:0]`` and ``notify_time[15:0]``. Valid
-flags are cleared by the core reset and at the end of a BIST run. An entry whose flag is clear reads as all
-zero.
+flags are cleared by the core reset and at the end of a BIST run that took the macros. An entry whose flag is
+clear reads as all zero.
 
 Time
 ~~~~
@@ -250,8 +250,9 @@ The block keeps a 16-bit time that advances by one tick every ``TICK_DIV`` + 1 c
 at the fifth rising edge of ``clk`` after ``rst_n`` rises: a header sampled at that edge or later is
 processed, and one sampled earlier is dropped without an echo. The time of a header sampled at the *k*-th edge
 after the core leaves reset (k = 0 for that edge) is floor(k / (``TICK_DIV`` + 1)) mod 2\ :sup:`16`, while
-``TICK_DIV`` stays unchanged. The time of a flush operation is taken the same way, at the edge where it would
-have been sampled had it been a header.
+``TICK_DIV`` stays unchanged. The time base counts cycles from 0 after each tick and ticks in the cycle in
+which the count is ``TICK_DIV`` or more, so a lowered value takes effect at once. The time of a flush
+operation is taken the same way, at the edge where it would have been sampled had it been a header.
 
 At the reset value of ``TICK_DIV`` (124) a tick is 125 cycles, 100 ns at 1.25 GHz. The 1.333 GHz grade counts
 the same cycles, so its tick at the reset value is 93.75 ns, and intervals and decay run 6.7 % faster in real
@@ -297,7 +298,7 @@ Credits
 Each slice holds up to four raised notifications that the top has not yet taken from it. A decision finds a
 credit free when fewer than four are held or in flight. Whether a credit is free depends on back-pressure and
 on the other slices, so the testbench treats it as a free choice of the design, and checks every other field
-exactly. With ``ntf_ready`` high and no more than one notification raised per slice in any four cycles, a
+exactly. With ``ntf_ready`` high and no more than one notification raised per slice in any eight cycles, a
 credit is always free. An entry refused for want of a credit stays pending and is sent by a later header or
 by the flush.
 
@@ -306,7 +307,7 @@ Flush
 
 With ``FLUSH_ENABLE`` set and no BIST run in progress, a slice uses each cycle in which no header enters it to
 flush the next entry of a pointer that counts 0 to 255 and wraps. The pointer is 0 after a core reset and
-advances at every such cycle, whether or not the entry's flag is set. A flush notification has ``cause`` 1 and a
+advances at every flush, whether or not the entry's flag is set. A flush notification has ``cause`` 1 and a
 zero tag.
 
 Register map
@@ -380,12 +381,12 @@ access answers ``OKAY``. Bits not listed read zero and ignore writes.
      - ``MARK_COUNT``
      - RO
      - 0
-     - processed headers with ``ce`` set
+     - processed headers with ``ce`` set, whatever their path
    * - 0x02C
      - ``TRIM_COUNT``
      - RO
      - 0
-     - processed headers with ``trim`` set
+     - processed headers with ``trim`` set, whatever their path
    * - 0x030
      - ``ECHO_COUNT``
      - RO
@@ -425,7 +426,9 @@ a ``clk`` edge *n*, and the read returns every counter as it stood before edge *
 transaction of each kind at a time. Where a write and a read can both be taken in one cycle, the write is
 taken first and the read in a later cycle, so a read of the same register returns the written value. Address bits 1:0 are
 ignored. A write to a read-only register answers ``OKAY`` and changes nothing. ``COUNTER_CLEAR`` acts only
-with ``axi_wstrb[0]`` set.
+with ``axi_wstrb[0]`` set. A ``COUNTER_CLEAR`` write taken at ``clk`` edge *t* clears the counters at edge
+*t* + 2, so that they then count the headers sampled from edge *t* + 1 and the echoes, notifications taken
+and stalled edges from edge *t* + 2.
 
 Conflicts and ordering
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -446,12 +449,12 @@ Conflicts and ordering
    * - A configuration write during traffic
      - Headers sampled before the write is taken use the old value. Headers sampled 8 or more cycles after
        the cycle in which ``axi_bvalid`` rises use the new value. Headers between may use either, each
-       field separately. ``TICK_DIV`` is compared as a bound, so a lowered value takes effect at once.
+       field separately. ``TICK_DIV`` acts as given in Time (above).
    * - An AXI read and write together
      - The write is taken first (above).
    * - A BIST start with headers arriving
-     - Headers sampled from the cycle after the start is seen are dropped and counted in ``DROP_COUNT``;
-       earlier headers complete and echo normally.
+     - Headers sampled from the second edge after the start are dropped and counted in ``DROP_COUNT``,
+       and earlier headers complete and echo normally.
    * - A time gap of 2\ :sup:`16` ticks or more
      - Taken modulo 2\ :sup:`16` (above).
 
@@ -473,20 +476,25 @@ Resets
    * - ``axi_rst_n``
      - 16 ``clk`` cycles
      - the AXI interface and configuration registers (to their reset values)
-     - ``clk`` traffic, which uses the reset values from then on, counters, the TAP
+     - ``clk`` traffic, counters, the TAP
    * - ``trst_n``
      - one ``tck`` cycle
      - the TAP (Test-Logic-Reset, IDCODE selected, ``BIST_CTRL`` zero)
      - traffic, unless a BIST run was in progress, which is aborted
 
 While the core is in reset no header is processed or counted, ``echo_valid`` and ``ntf_valid`` are low, and
-counters read zero. While the AXI interface is in reset ``axi_awready``, ``axi_wready``, ``axi_arready``,
-``axi_bvalid`` and ``axi_rvalid`` are low, even while ``axi_aclk`` is stopped, and a transaction under way is
-dropped. The slave samples requests from the fifth rising edge of ``axi_aclk`` after ``axi_rst_n`` rises,
-so the first transfer completes at the sixth at the earliest. Until six ``clk`` cycles after the ``clk``-side
-copy of the AXI reset is released, the slices see the reset values of the configuration and counter clears
-are ignored, because the AXI registers may not yet have had a clock edge. A core reset during a BIST run ends
-it without a result. A core reset never starts BIST: the core takes the TAP's request as already seen.
+counters read zero. A core reset drops the headers sampled before ``rst_n`` falls whose echo would come after
+it, with their notifications, and every notification not yet taken. A core reset during a BIST run ends it
+without a result. A core reset never starts BIST: the core takes the TAP's request as already seen.
+
+While the AXI interface is in reset ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+``axi_rvalid`` are low, even while ``axi_aclk`` is stopped, and a transaction under way is dropped. Headers
+sampled before ``axi_rst_n`` falls use the old configuration, and those sampled 16 or more cycles after it
+use the reset values. Headers between may use either, each field separately. The slave samples requests from
+the fifth rising edge of ``axi_aclk`` after ``axi_rst_n`` rises, so the first transfer completes at the sixth
+at the earliest. Until six ``clk`` cycles after the ``clk``-side copy of the AXI reset is released, the
+slices see the reset values of the configuration and counter clears are ignored, because the AXI registers
+may not yet have had a clock edge.
 
 ``axi_aclk`` runs unless both resets are asserted. After both have been asserted together, its first rising
 edge comes at the fifth ``clk`` edge after the first release; its phase against ``clk`` depends on that
@@ -500,7 +508,8 @@ The TAP follows IEEE 1149.1 (its state machine and instructions are described in
 the falling edge, and ``tdo_en`` is high during Shift-IR and Shift-DR. The instruction register is 5 bits and
 captures ``5'b00001``. Test-Logic-Reset, entered by ``trst_n`` or by ``tms``, selects ``IDCODE`` and clears ``BIST_CTRL``. Codes
 not listed select ``BYPASS``. The instruction and ``BIST_CTRL`` change at the rising ``tck`` edge that leaves
-Update-IR or Update-DR.
+Update-IR or Update-DR, or that enters Test-Logic-Reset. When ``tms`` leads to Test-Logic-Reset,
+``BIST_CTRL`` is clear from the edge that enters it, even if ``tck`` stops right after that edge.
 
 .. list-table::
    :header-rows: 1
@@ -529,19 +538,26 @@ BIST
 
 BIST runs March C- (up-write 0; up read 0 write 1; up read 1 write 0; down read 0 write 1; down read 1 write
 0; up read 0) over every row and bit of all 80 macros at the core clock, the ten macros of each slice in
-parallel. A run starts when the request rises, as seen on ``clk``. The top then stops steering, so later
-headers are dropped and counted; the flush stops; the last write-back of the pipelines lands; then the
-engines take the macros. When every engine has finished, the fail map is latched, done is set, every valid
-flag is cleared and traffic resumes while the request stays high. Done clears when the request falls. A fall
-of the request during a run aborts it: the engines stop, every valid flag is cleared and traffic resumes,
-with done clear. The fail map holds until the next start. No notification is raised while BIST holds the
-slices; notifications already raised still leave. The top waits 16 cycles from the stop of steering before
-it hands the macros over. A run that is not aborted sets done 805 cycles after it starts. Steering stops for
-the same 805 cycles, and with a header in every cycle a run drops 805 headers in a row.
-The fail map is cleared at each start, so an aborted run leaves it zero. The status is read through ``BIST_STATUS``; its fail map
-field reads zero from the start of a run, or a TAP reset, until done is seen on ``tck``, and then holds. Its
-done bit reads as set from the same ``tck`` edge as the fail map, so a read that shows done shows the whole
-map.
+parallel. A change of the request is seen at the third ``clk`` edge after the rising ``tck`` edge that makes
+it, or at the fourth when the two edges nearly meet. A run starts at the edge that sees the rise. The top then
+stops steering, and headers sampled from the second edge after the start are dropped and counted. The flush
+stops from the slot before the first dropped header. The last write-back of the pipelines lands, and the top
+waits 16 cycles from the stop of steering before it hands the macros to the engines. When every engine has
+finished, the fail map is latched, done is set, every valid flag is cleared and traffic resumes while the
+request stays high. Done clears when the request falls. A fall of the request during a run aborts it: the
+engines stop and traffic resumes, with done clear. Every valid flag is cleared once the engines have taken the
+macros, and a fall seen by the 16th edge after the start leaves the connection state. Headers are processed
+again from the second edge after done is set, or after the edge that sees a fall, and the flush resumes from
+the slot of the last dropped header or the one after it. A run that is not aborted sets done 805 cycles after
+it starts, so with a header in every cycle it drops 805 headers in a row. No notification is raised while BIST
+holds the slices, and notifications already raised still leave.
+
+A read of ``STATUS`` whose address is taken at ``clk`` edge *n* returns running and done as they stood before
+edge *n* - 1, as the counters do: running from the start of a run to done or to the edge that sees a fall, and
+done from done until the edge that sees the fall. The fail map holds until the next start. It is cleared at
+each start, so an aborted run leaves it zero. The status is read through ``BIST_STATUS``; its fail map field
+reads zero from the start of a run, or a TAP reset, until done is seen on ``tck``, and then holds. Its done
+bit reads as set from the same ``tck`` edge as the fail map, so a read that shows done shows the whole map.
 
 Slice ports
 -----------

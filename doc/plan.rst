@@ -362,9 +362,10 @@ r06). At the top the 64 input feeds run from the north edge down the 4:1 outline
 17.8 mm, and the BIST controller's fail registers, where the shared fail wires end, stand mid-die, so the top
 misses the 4 % target at 12.9 % of its 0.32 m (run r06, with the attempts in its record).
 
-BIST runs March C- (10 operations per row) over each slice's ten macros in parallel at 1.25 GHz, about 1,300
-cycles. The TAP's request is a level: a rise starts a run and a fall during a run aborts it, so a TAP reset
-cannot start BIST, and a core reset takes the request as already seen, so it cannot either.
+BIST runs March C- (10 operations per row) over each slice's ten macros in parallel at 1.25 GHz and takes 805
+cycles from its start to done. The TAP's request is a level: a rise starts a run and a fall during a run
+aborts it, so a TAP reset cannot start BIST, and a core reset takes the request as already seen, so it cannot
+either.
 
 Release 1.1 ECO
 ---------------

@@ -661,10 +661,9 @@ Checks
      - ``config``
      - A read and a write at 0x040, 0x100, 0x7FC and 0xFFC answer ``SLVERR`` and the read data is zero.
 
-The interface does not fix the edge at which a clear acts. From release 1.2.1 on, every counter read after a
-clear, the stall count's included, must fit one and the same edge of the clear's window, from two edges
-before the write is taken to 13 after ``axi_bvalid`` rises, with each counter exact from that edge on (see
-`Counter reads of the bench`_).
+From release 1.2.1 on, every counter read after a clear, the stall count's included, must fit one and the same
+edge of the window that the bench accepts for the clear, from two edges before the write is taken to 13 after
+``axi_bvalid`` rises, with each counter exact from that edge on (see `Counter reads of the bench`_).
 
 Results
 ~~~~~~~
@@ -1094,11 +1093,10 @@ to the drops from its own edge on. A read is judged once every header sampled up
 echo due. The judgement is deferred rather than waited for, so every run keeps the length it had, and all
 twelve runs of release 1.0 at 0.8 ns end at the same cycle as before.
 
-The interface does not fix the edge at which ``COUNTER_CLEAR`` acts. The bench takes every edge from two
-before the write is taken to 13 after ``axi_bvalid`` rises as a candidate, keeps each counter's count at each
-of them, and requires every read after the clear to fit one and the same candidate for all counters. In the
-RTL the clear acts at the second ``clk`` edge after the ``axi_aclk`` edge that takes the write, and in the
-``config`` run the reads after the clear during traffic leave only that edge.
+The bench takes every edge from two before the write is taken to 13 after ``axi_bvalid`` rises as a candidate,
+keeps each counter's count at each of them, and requires every read after the clear to fit one and the same
+candidate for all counters. In the RTL the clear acts at the second ``clk`` edge after the ``axi_aclk`` edge
+that takes the write, and in the ``config`` run the reads after the clear during traffic leave only that edge.
 
 The ``config`` run with seed 1 at 0.75 ns failed on release 1.1's patched sources, and on release 1.0 alike,
 with ``NTF_COUNT reads 70, expected 72``. ``check_counters`` compared each counter with the bench's live count
