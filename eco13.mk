@@ -44,10 +44,12 @@ $(ECO13_TOP)/synth.v: $(ECO13_GRADE_DESIGN) $(ECO13_SDC_DEPS) $(TOOLS_DIR)/synth
 	  BLACKBOXES="$(BLACKBOXES_top)" MACRO_LIBS="$(REGFILE_LIB)" \
 	  $(call synthesize,$(@D)) || { tail -20 $(@D)/synth.log; exit 1; }
 
-# The change is a table of instances and the nets their pins take on the grade's routed top. The check applies
-# it in memory and compares every register in its fan-out with the synthesis above; the targets must differ
-# from it before the change.
-ECO13_GATES   := $(ECO13_DIR)/gates.tsv
+# The change is a table of instances and the nets their pins take on the grade's routed top: release 1.3's
+# table, then release 1.3.1's rows for the TAP's reset mend, applied together. The check applies it in memory
+# and compares every register in its fan-out with the synthesis above; the targets must differ from it
+# before the change.
+ECO13_TABLES  := $(ECO13_DIR)/gates.tsv eco/1.3.1/gates.tsv
+ECO13_GATES   := $(ECO13_BUILD)/gates.tsv
 ECO13_ROUTED  := $(GRADE_BUILD)/cna_top
 ECO13_TARGETS := u_axi_regs.rdata_q[1]$$_DFFE_PP_ \
   $(foreach bit,3 4 5 6 7,u_axi_regs.tick_div_q[$(bit)]$$_DFFE_PP_ u_axi_regs.core_tick_div[$(bit)]$$_DFF_P_) \
@@ -56,14 +58,19 @@ ECO13_LEFS     = $(CELL_LEFS) $(REGFILE_LEF) $(GRADE_BUILD)/cna_slice/abstract/c
 ECO13_GATES_CHECK = python3 scripts/eco_gates.py $(1) --routed $(ECO13_ROUTED)/final.v --reference $(ECO13_TOP)/synth.v \
   --top cna_top $(addprefix --lef ,$(ECO13_LEFS)) $(ECO_CELL_LIBS) --spare '$(GRADE_SPARE_PATTERN)' \
   $(foreach target,$(ECO13_TARGETS),--target '$(target)')
+
+$(ECO13_GATES): $(ECO13_TABLES)
+	@mkdir -p $(@D)
+	{ cat $(firstword $^); for table in $(wordlist 2,$(words $^),$^); do tail -n +2 $$table; done; } > $@
+
 .PHONY: eco13-gates-check eco13-gates-cases
-eco13-gates-check: $(ECO13_TOP)/synth.v
+eco13-gates-check: $(ECO13_TOP)/synth.v $(ECO13_GATES)
 	$(call ECO13_GATES_CHECK,$(ECO13_GATES)) | tee $(ECO13_BUILD)/gates_check.log; exit $${PIPESTATUS[0]}
 
 # the check on changed copies of the table, each with its exit status: bit 4's reset term left on the reset,
 # a spare that is already taken, and a row for an instance that the top does not have
 ECO13_GATES_CASES := reset_kept:1 spare_taken:2 unknown_instance:2
-eco13-gates-cases: $(ECO13_TOP)/synth.v
+eco13-gates-cases: $(ECO13_TOP)/synth.v $(ECO13_GATES)
 	@mkdir -p $(ECO13_BUILD)/gates-cases
 	@sed 's/^\(_16981_.*\)C=spare_12_tie_low/\1C=net4513/' $(ECO13_GATES) > $(ECO13_BUILD)/gates-cases/reset_kept.tsv
 	@sed 's/^spare_13_mux2\t/spare_12_mux2\t/' $(ECO13_GATES) > $(ECO13_BUILD)/gates-cases/spare_taken.tsv
@@ -91,7 +98,7 @@ $(ECO13_BUILD)/slack_%.tsv: $(ECO13_ROUTED)/final.odb $(ECO13_GATES) scripts/eco
 # spare cells within reach of the targets on the grade's routed top, and the distances of those the table uses
 ECO13_RADII := 60 120
 .PHONY: eco13-reach
-eco13-reach:
+eco13-reach: $(ECO13_GATES)
 	@mkdir -p $(ECO13_BUILD)
 	python3 scripts/spare_reach.py $(ECO13_ROUTED)/final.def $(addprefix --lef ,$(ECO13_LEFS)) \
 	  --spare '$(GRADE_SPARE_PATTERN)' $(addprefix --radius ,$(ECO13_RADII)) --gates $(ECO13_GATES) \
