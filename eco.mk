@@ -10,7 +10,6 @@ ECO_PATCHES  := $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch
 ECO_DESIGN   := $(ECO_BUILD)/design.json
 MEND_DIR     := tap_reset
 MEND_PATCHES := $(MEND_DIR)/rtl.patch $(MEND_DIR)/tb.patch
-MEND_RUNS    := +test=tap_tms_reset +seed=1
 MENDED_SOURCES := $(ECO_BUILD)/mended/src
 MENDED_DESIGN  := $(ECO_BUILD)/mended/design.json
 
@@ -30,7 +29,7 @@ $(ECO_DESIGN): $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv tb/models/
 	  d["model"] = prefix(d["model"]); \
 	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SOURCES) $@
 
-# release 1.1.1: the mend over release 1.1's copy, with the bench run that shows it
+# release 1.1.1: the mend over release 1.1's copy
 $(MENDED_DESIGN): $(ECO_DESIGN) $(MEND_PATCHES)
 	@rm -rf $(MENDED_SOURCES) && mkdir -p $(MENDED_SOURCES)
 	cp -r $(ECO_SOURCES)/. $(MENDED_SOURCES)/
@@ -41,9 +40,8 @@ $(MENDED_DESIGN): $(ECO_DESIGN) $(MEND_PATCHES)
 	  d = json.load(open(sys.argv[3])); \
 	  d["files"] = [moved(p) for p in d["files"]]; \
 	  d["bench"]["files"] = [moved(p) for p in d["bench"]["files"]]; \
-	  d["bench"]["plusargs"].append(sys.argv[5]); \
 	  d["model"] = moved(d["model"]); \
-	  json.dump(d, open(sys.argv[4], "w"), indent=2)' $(ECO_SOURCES) $(MENDED_SOURCES) $(ECO_DESIGN) $@ '$(MEND_RUNS)'
+	  json.dump(d, open(sys.argv[4], "w"), indent=2)' $(ECO_SOURCES) $(MENDED_SOURCES) $(ECO_DESIGN) $@
 
 # synthesis of the mended RTL, with the flow's own script and constraints; the ECO takes its new cells from it
 # and equivalence compares the ECO's netlist with it

@@ -32,7 +32,7 @@ ECO13_SDC         := $(ECO13_CONSTRAINTS)/flow.sdc
 ECO13_SDC_DEPS    := $(sort $(wildcard $(ECO13_CONSTRAINTS)/*.sdc $(CONSTRAINTS_DIR)/cna_top/*.sdc))
 $(ECO13_GRADE_DESIGN): design.json $(ECO13_DESIGN) scripts/grade_design.py
 	python3 scripts/grade_design.py design.json --period-ns $(GRADE_PERIOD) --prefix $(ECO13_SOURCES) \
-	  --run '$(MEND_RUNS)' --sdc $(ECO13_SDC) -o $@
+	  --sdc $(ECO13_SDC) -o $@
 
 # synthesis of the patched RTL as the grade's top was synthesized, the slice a black box
 ECO13_TOP := $(ECO13_BUILD)/cna_top

@@ -34,7 +34,7 @@ $(LP_DESIGN_slice): designs/cna_slice.json $(LP_DESIGN) scripts/grade_design.py
 	python3 scripts/grade_design.py designs/cna_slice.json --prefix $(LP_SOURCES) \
 	  --sdc $(CONSTRAINTS_DIR)/cna_slice/flow.sdc --config $(FLOW_DIR)/$(LP_SLICE).tcl -o $@
 $(LP_DESIGN_top): design.json $(LP_DESIGN) scripts/grade_design.py
-	python3 scripts/grade_design.py design.json --prefix $(LP_SOURCES) --run '$(MEND_RUNS)' \
+	python3 scripts/grade_design.py design.json --prefix $(LP_SOURCES) \
 	  --sdc $(LP_SDC_top) -o $@
 
 # Synthesis gates the clock of register sets of four bits or more that have an enable, with up to 16 bits

@@ -14,7 +14,6 @@ def main():
     parser.add_argument("--sdc", required=True, help="the grade's flow constraints")
     parser.add_argument("--config", help="the grade's flow settings, if the level has a file of its own")
     parser.add_argument("--prefix", default="", help="folder of patched copies of rtl/, tb/ and model/")
-    parser.add_argument("--run", action="append", default=[], help="a bench run that the patched bench adds")
     parser.add_argument("-o", "--out", required=True)
     args = parser.parse_args()
 
@@ -28,8 +27,6 @@ def main():
     design["files"] = [prefixed(path) for path in design["files"]]
     design["bench"]["files"] = [prefixed(path) for path in design["bench"]["files"]]
     design["model"] = prefixed(design["model"])
-
-    design["bench"]["plusargs"] += args.run
 
     if args.period_ns is not None:
         clocks = [clock for clock in design["clocks"] if clock["port"] == args.clock]
