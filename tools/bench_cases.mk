@@ -80,7 +80,7 @@ bench-case-live-counters: $(ECO_DESIGN)
 # Release 1.1's patched copy clears the BIST request one tck edge after Test-Logic-Reset is entered, so a
 # reset by tms with tck stopped right after it leaves the run going to its end
 BENCH_PATCH_tap-tms-reset-late ?= tap_reset/tb.patch
-BENCH_ARGS_tap-tms-reset-late  := +test=tap_tms_reset +seed=1
+BENCH_ARGS_tap-tms-reset-late  := +test=tap_reset +seed=1
 BENCH_FAILS_tap-tms-reset-late := the whole hold of a run
 bench-case-tap-tms-reset-late: $(ECO_DESIGN)
 	@$(call bench_copy,tap-tms-reset-late,$(ECO_SOURCES)/*,$(BENCH_PATCH_tap-tms-reset-late))

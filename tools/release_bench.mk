@@ -2,7 +2,7 @@
 # on its routed netlists of both levels together, at the release's clock. Netlists are taken as built.
 
 RELEASE_BENCH_DIR   = $(BUILD_DIR)/release_bench
-RELEASE_BENCH_RUNS := config axi_reset reset_min tap_tms_reset
+RELEASE_BENCH_RUNS := config axi_reset reset_min tap_reset
 BENCH_RELEASES     := 1.1.1 1.3.1
 
 # each release's design file, clock, routed netlists (the slice's first), and the ID and TICK_DIV it resets to
