@@ -18,6 +18,16 @@ foreach line [split [read $report] \n] {
 close $report
 puts "nets in the router's violations: [llength $names] $names"
 
+# nets that the settings name, for violations that only sign-off's deck sees
+if {[info exists repair_nets]} {
+  foreach name $repair_nets {
+    if {$name ni $names} {
+      lappend names $name
+    }
+  }
+  puts "nets named by the settings: [llength $repair_nets] $repair_nets"
+}
+
 # Each such net loses its wires and is routed again with the rest held, at most three times.
 lassign [split $signal_layers -] bottom_layer top_layer
 set_routing_layers -signal $signal_layers -clock $signal_layers
