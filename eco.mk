@@ -43,23 +43,32 @@ $(MENDED_DESIGN): $(ECO_DESIGN) $(MEND_PATCHES)
 	  d["model"] = moved(d["model"]); \
 	  json.dump(d, open(sys.argv[4], "w"), indent=2)' $(ECO_SOURCES) $(MENDED_SOURCES) $(ECO_DESIGN) $@
 
-# synthesis of the mended RTL, with the flow's own script and constraints; the ECO takes its new cells from it
-# and equivalence compares the ECO's netlist with it
+# Syntheses with the flow's own script and constraints: of release 1.1's RTL, from which the ECO takes its new
+# cells as release 1.1's did, and of the mended RTL, with which equivalence compares the ECO's netlist. The
+# TAP's six registers are rectified by hand in the ECO script, so the rest of the change stays release 1.1's.
 ECO_TOP    := $(ECO_BUILD)/cna_top
 ECO_RTL     = $(call design_files,$(MENDED_DESIGN))
+ECO_DELTA_SYNTH := $(ECO_BUILD)/release/synth.v
 .PHONY: eco-synth
-eco-synth: $(ECO_TOP)/synth.v
+eco-synth: $(ECO_TOP)/synth.v $(ECO_DELTA_SYNTH)
 $(ECO_TOP)/synth.v: $(MENDED_DESIGN) $(SDC_DEPS_top) $(TOOLS_DIR)/synth.tcl
 	@mkdir -p $(@D)
 	DESIGN=cna_top OUT_DIR=$(@D) RTL_FILES="$(ECO_RTL)" SDC=$(SDC_top) \
 	  BLACKBOXES="$(BLACKBOXES_top)" MACRO_LIBS="$(REGFILE_LIB)" \
 	  $(call synthesize,$(@D)) || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep "FLOW-040" $(@D)/synth.log
+$(ECO_DELTA_SYNTH): $(ECO_DESIGN) $(SDC_DEPS_top) $(TOOLS_DIR)/synth.tcl
+	@mkdir -p $(@D)
+	DESIGN=cna_top OUT_DIR=$(@D) RTL_FILES="$(call design_files,$(ECO_DESIGN))" SDC=$(SDC_top) \
+	  BLACKBOXES="$(BLACKBOXES_top)" MACRO_LIBS="$(REGFILE_LIB)" \
+	  $(call synthesize,$(@D)) || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep "FLOW-040" $(@D)/synth.log
 
-# the netlist delta between the two syntheses, for the ECO script
+# the netlist delta between release 1.0's synthesis and release 1.1's, for the ECO script
 ECO_CELL_LIBS := $(foreach lib,$(LIBS_ss),$(if $(findstring _RVT_,$(lib)),$(if $(findstring _SEQ_,$(lib)),,--liberty $(lib))))
-$(ECO_TOP)/delta.tcl: $(ECO_TOP)/synth.v $(BUILD_DIR)/cna_top/synth.v $(BUILD_DIR)/cna_top/final.odb scripts/eco_delta.py
-	python3 scripts/eco_delta.py --old $(BUILD_DIR)/cna_top/synth.v --new $(ECO_TOP)/synth.v \
+$(ECO_TOP)/delta.tcl: $(ECO_DELTA_SYNTH) $(BUILD_DIR)/cna_top/synth.v $(BUILD_DIR)/cna_top/final.odb scripts/eco_delta.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_delta.py --old $(BUILD_DIR)/cna_top/synth.v --new $(ECO_DELTA_SYNTH) \
 	  --routed $(BUILD_DIR)/cna_top/final.v --top cna_top \
 	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS_top)) $(ECO_CELL_LIBS) --out $@ > $(@D)/delta.log 2>&1 \
 	  || { tail -5 $(@D)/delta.log; exit 1; }

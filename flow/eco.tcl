@@ -274,7 +274,8 @@ set write_keep [add_cell INVx1_ASAP7_75t_R eco_write_keep A $write_take]
 rectify {u_axi_regs.write_error_q$_DFFE_PP_} AND2x2_ASAP7_75t_R eco_write_error A OLD_D B $write_keep
 
 # The TAP's reset mend: the instruction takes IDCODE and the BIST request clears at the edge that
-# enters Test-Logic-Reset, Select-IR-Scan (0x4) with tms high, as well as in that state.
+# enters Test-Logic-Reset, Select-IR-Scan (0x4) with tms high, as well as in that state. The delta is
+# release 1.1's, so these six registers are rectified here alone.
 proc tap_state_qn {bit} {
   return [register_qn "u_tap.state_q\[$bit\]\$_DFF_PN1_"]
 }
@@ -287,9 +288,11 @@ foreach bit {1 2 3 4} {
   rectify "u_tap.ir_q\[$bit\]\$_DFFE_PN0P_" AND2x2_ASAP7_75t_R eco_tap_ir_$bit A OLD_D B $stay
 }
 rectify {u_tap.request_q$_DFFE_PN0P_} AND2x2_ASAP7_75t_R eco_tap_request A OLD_D B $stay
+set tap_registers [list {u_tap.ir_q[0]$_DFFE_PN1P_} {u_tap.ir_q[1]$_DFFE_PN0P_} {u_tap.ir_q[2]$_DFFE_PN0P_} \
+  {u_tap.ir_q[3]$_DFFE_PN0P_} {u_tap.ir_q[4]$_DFFE_PN0P_} {u_tap.request_q$_DFFE_PN0P_}]
 
-# the rectified registers must be exactly those whose logic the new synthesis changed
-set expected [lsort $eco_changed_registers]
+# the rectified registers must be exactly those whose logic release 1.1's synthesis changed, and the TAP's
+set expected [lsort [concat $eco_changed_registers $tap_registers]]
 if {[lsort $rectified] ne $expected} {
   error "rectified [llength $rectified] registers, the delta changes [llength $expected]"
 }
