@@ -107,7 +107,7 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(FLOW_DIR)/gds.
 # sign-off's frozen check counts no fill, so this check of the project's own covers it.
 .PHONY: eco-start-check eco-start-cases
 eco-start-check: $(ECO_TOP)/final.odb
-	@mkdir -p $(ITEMS_DIR)
+	@mkdir -p $(ITEMS_DIR) && rm -f $(ITEMS_DIR)/eco_start.cna_top_eco.items
 	python3 scripts/eco_start_check.py $(BUILD_DIR)/cna_top/final.def $(ECO_TOP)/final.def \
 	  $(addprefix --lef ,$(CELL_LEFS)) --fill 'FILLER*' --key eco_start/cna_top_eco \
 	  --items $(ITEMS_DIR)/eco_start.cna_top_eco.items

@@ -289,8 +289,8 @@ scratch copy, before either was built.
      - serious
      - Release 1.3's patches stand in ``eco/1.3`` and are applied into a copy of their own. Release 1.1 and
        the grade take their two patches by name.
-     - ``make release-unchanged-check`` (and its cases) on the patched sources of releases 1.1 and 1.2 and
-       the five routed DEFs; the byte-for-byte DEF comparison of each release run
+     - ``make release-unchanged-check`` (and its cases) on release 1.1's patched sources and the routed DEFs
+       of releases 1.0 and 1.2; the byte-for-byte DEF comparison of each release run
    * - M2. The bench wrote the reset value of ``TICK_DIV`` in four places, so a patch of one of them would
        fail ``reset_min`` and ``axi_reset`` on a correct design.
      - serious

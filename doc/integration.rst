@@ -111,14 +111,40 @@ The functional interfaces' figures are those at speed.
      - 8 ns of 20 ns (40 %)
      - 12 ns in, and 2 ns out from the falling edge to the next rising edge, each less 25 ps
    * - scan and test
-     - ``scan_in[71:0]``, ``scan_en`` and ``test_mode`` in, ``scan_out[71:0]`` out
+     - ``scan_in[71:0]``, ``scan_en`` and ``test_mode`` in, ``scan_out[7:0]`` out
      - ``clk``
      - 4 ns of 10 ns (40 %)
      - 6 ns less 25 ps
+   * - slice chains' scan out
+     - ``scan_out[71:8]`` (launched on the falling edge)
+     - ``clk``
+     - 4 ns of 10 ns (40 %) before the rising edge
+     - 1 ns from the falling edge less 25 ps, 500 ps of it in the slice
 
-In shift and capture every other port has 40 % of the tester's 10 ns as well. The ``scan_out`` ports of
-the slices' chains, 8 to 71, are launched from the falling edge of ``clk`` (Choiseul-CNA test, section Scan),
-and the tester strobes ``scan_out`` no earlier than the second edge after ``scan_en`` rises.
+In shift and capture every other port has 40 % of the tester's 10 ns as well. The tester strobes all 72
+``scan_out`` ports in one window before the rising edge of ``clk``. The ports of the slices' chains, 8 to 71,
+are launched from the falling edge (Choiseul-CNA test, section Scan), so they have 1 ns inside the block.
+Release 1.4 meets that budget. The tops of releases 1.0, 1.1.1, 1.2 and 1.3.1 are frozen as laid out and miss
+it at SS, so on those releases the tester must strobe ``scan_out[71:8]`` in the window below, which ends
+at the falling edge that follows the rising edge, before any of these pins changes. Pins 0 to 7 and every
+other port keep the budget in the table. The tester strobes ``scan_out`` no earlier than the second rising
+edge after ``scan_en`` rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``scan_out[71:8]`` at SS (run r25)
+     - Strobe window for ``scan_out[71:8]``
+   * - 1.0, 1.1.1
+     - 636 ps late at a 4 ns budget outside (117 ps at TT)
+     - from 3.3 ns before the rising edge to the next falling edge
+   * - 1.2, 1.3.1
+     - 381 ps and 380 ps late
+     - from 3.6 ns before the rising edge to the next falling edge
+   * - 1.4
+     - met, +126 ps
+     - from 4 ns before the rising edge to the next falling edge
 
 Clocks
 ------
@@ -333,6 +359,18 @@ netlists and GDS change, and so do the ``func`` and ``bist`` constraints, which 
 first flop of each of the top's chains. The scan chains of the top are four or five flops longer, as
 ``doc/chains`` gives them.
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 is release 1.1 with the TAP's reset by ``tms`` mended. In releases 1.0 to 1.3 the instruction
+and ``BIST_CTRL`` were cleared one ``tck`` edge after Test-Logic-Reset was entered, so a reset by ``tms``
+with ``tck`` then stopped left a BIST run going to its end. In release 1.1.1 they clear at the edge that
+enters Test-Logic-Reset, as the Choiseul-CNA interface gives in section Test access port. The change is made
+by the same ECO on release 1.0's top as release 1.1, with 12 more cells, so the ports, pins, outline,
+placement of every release 1.0 cell, registers, ``ID`` (0x434E_0101) and modes are release 1.1's, and so are
+the LEF and the pin map. The hand-off views (``make handoff``) and their manifest name release 1.1.1, and
+release 1.1.1 replaces release 1.1, whose layout is built at commit e71ace1.
+
 Release 1.2
 -----------
 
@@ -383,8 +421,9 @@ exactly, and 132 gives 99.75 ns.
 
 Release 1.3 changes the grade's ``ID`` to 0x434E_0103 and the reset value of ``TICK_DIV`` to 132, so that
 software can tell the grade from the 1.25 GHz part and the reset tick is 133 cycles, 99.75 ns, with the 16-bit
-time wrapping in 6.5 ms. The change is made in the metal layers of the grade's top alone, with its spare
-cells, and the ports, pins, cells and slices stay those of release 1.2.
+time wrapping in 6.5 ms. Release 1.3.1 adds the TAP's reset mend of release 1.1.1 and replaces release 1.3,
+whose layout is built at commit e71ace1. Both changes are made in the metal layers of the grade's top alone,
+with its spare cells, and the ports, pins, cells and slices stay those of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +438,7 @@ cells, and the ports, pins, cells and slices stay those of release 1.2.
      - 0x434E_0100
      - 124
      - 100 ns
-   * - 1.1
+   * - 1.1, 1.1.1
      - 1.25 GHz
      - 0x434E_0101
      - 124
@@ -409,7 +448,7 @@ cells, and the ports, pins, cells and slices stay those of release 1.2.
      - 0x434E_0101
      - 124
      - 93.75 ns
-   * - 1.3
+   * - 1.3, 1.3.1
      - 1.333 GHz
      - 0x434E_0103
      - 132
@@ -436,7 +475,9 @@ register behaves as in release 1.1, and ``ID`` reads 0x434E_0104. The scan chain
 placement, described in ``doc/chains/cna_top_lp.scandef`` and ``doc/chains/cna_slice_lp.scandef``.
 
 Release 1.4 gates the clocks of registers that hold their value for most of the workload, so its power falls
-and its clock arrivals differ from release 1.1's inside the block; its timing views are its own.
+and its clock arrivals differ from release 1.1's inside the block; its timing views are its own. It carries
+the TAP's reset mend of release 1.1.1, and its top meets the slices' scan output budget, so the tester
+strobes all 72 ``scan_out`` ports in the budget's window.
 
 The block draws 228.9 mW at the workload, against release 1.1's 237.8 mW: each slice 27.4 mW and the top's
 own cells 9.7 mW, with each regfile at the estimated 2.0 mW (run r23). The drop is 1.81 % at the top and
@@ -447,10 +488,10 @@ those of release 1.4's layout (``make handoff-1.4``).
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.1, its top and release 1.0's slice, into
+``make handoff`` writes the views of release 1.1.1, its top and release 1.0's slice, into
 ``build/eco/handoff/cna_top/`` and ``build/eco/handoff/cna_slice/``, and a manifest of them, which names the
 release, into ``build/eco/handoff/``. ``make handoff-1.0`` writes release 1.0's into ``build/handoff/``, and
-``make handoff-1333`` writes release 1.2's into ``build/g1333/handoff/``, ``make handoff-1.3`` release 1.3's
+``make handoff-1333`` writes release 1.2's into ``build/g1333/handoff/``, ``make handoff-1.3.1`` release 1.3.1's
 into ``build/eco13/handoff/`` and ``make handoff-1.4`` release 1.4's into ``build/lp/handoff/``, with the same
 files and a manifest that names the release. The manifest lists 28 files, 14 for each level. The chip uses the
 views of ``cna_top``, and the slice's serve checks inside the block.
@@ -503,37 +544,34 @@ on its typical view, so they are estimates until the regfile has views of its ow
 Open items
 ----------
 
-Every check of the sign-off command passes at both levels, and flat timing across both levels meets setup and
-hold in every mode. The project's own checks on the routed levels (floorplan, chains, shift, equivalence,
-reset, scan wiring, SLVT share, aspect ratio, channels, chain descriptions, the scan select proof, the
-gate-level BIST and flat timing) each print a keyed item, and ``signoff/pending``, which is the reference,
-lists the items that stay open. It holds the scan wiring of both tops alone:
+The sign-off command passes every check of every slice, every check but release 1.4's power goal at release
+1.4's top, and every check but slack at the four frozen tops, where ``scan_out[71:8]`` misses the tester's
+strobe at SS as the table under Ports and budgets gives (run r25). The project's own checks on the routed levels (floorplan,
+chains, shift, equivalence, reset, scan wiring, SLVT share, aspect ratio, channels, chain descriptions, the
+scan select proof, the gate-level BIST and flat timing) each print a keyed item, and ``signoff/pending``,
+which is the reference, lists the items that stay open:
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Level
+   * - Items
+     - Levels
      - State
-   * - ``scan_wiring/cna_top``
-     - top
-     - 12.93 % of the routed wire (41.7 of 322.7 mm) against 4 %. The 64 scan input feeds run from the north
-       ports down the outline to the slices, 17.8 mm or 5.5 % alone, because no functional wire runs from
-       the north band to one slice. The slice chains' outputs ride the BIST fail wires only as far as the
-       controller's fail registers, which the placer puts mid-die, and the 12.5 mm from there to the ports
-       stays scan wiring. Because the input feeds alone exceed 4 %, no arrangement that keeps 72 independent
-       chains at the boundary meets the target.
-   * - ``scan_wiring/cna_top_eco``
-     - top of release 1.1
-     - 13.26 % of the routed wire (43.4 of 327.5 mm). The ECO's 34 registers open the eight chains beside
-       the counters in the north-west corner, which adds 1.7 mm of scan wire from the north ports.
-
-The flat timing items of run r06, hold misses of up to 3.7 ps at FF on the header inputs into the steering
-register, are gone in run r07. The top's flow now keeps 20 ps of hold margin, which adds 32 um\ :sup:`2` of
-hold buffers, and flat timing meets hold at FF by +3.7 ps in ``shift`` and +3.9 ps in the other modes. Every
-path across the slice boundary meets hold by at least 31.4 ps, and setup meets in every mode (+37.5 ps at SS).
-
-The item ``chain_description/cna_top`` failed in run r07, because the run's sources held Scan chains of
-cna_top as written from the run r06 layout, whose port wiring of chain 0 names ``net11412`` where the r07
-layout has ``net11831``. The description now committed was written again from the top with the 20 ps hold
-margin, and it matches the r07 layout in all 73 stubs.
+   * - ``slack:output_setup`` in ``shift`` and ``capture``, and flat timing in those modes at SS
+     - the tops of releases 1.0, 1.1.1, 1.2 and 1.3.1
+     - ``scan_out[71:8]`` late at SS by 636 ps, 636 ps, 381 ps and 380 ps (and by 117 ps at TT in releases 1.0
+       and 1.1.1). A slice chain leaves its lockup latch at the falling edge, and the top's wiring from slice 0
+       to the north ports takes 1.26 ns of the 1 ns. The layouts are frozen as released, so the tester uses
+       the strobe windows given under Ports and budgets.
+   * - ``scan_wiring``
+     - every top
+     - 12.93 % to 13.5 % of the routed wire against 4 %. The 64 scan input feeds run from the north ports down
+       the outline to the slices, 17.8 mm or 5.5 % alone, because no functional wire runs from the north band
+       to one slice, so no arrangement that keeps 72 independent chains at the boundary meets the target.
+   * - ``goals:logic_power_mw``
+     - release 1.4's top
+     - 9.61 mW against 9.2 (the Choiseul-CNA plan, section Power recovery at 1.25 GHz)
+   * - ``clock_slew``
+     - release 1.4's top
+     - the trunk's spine and tap inputs over the tree's 70 ps target at SS; every register and slice clock pin
+       under it

@@ -303,6 +303,9 @@ Port budgets
    * - TAP, scan
      - 40 % of the period
      - 60 % less uncertainty
+   * - ``scan_out[71:8]``, the slices' chains
+     - 40 % of the period before the rising edge
+     - 1 ns from the falling edge that launches them, less uncertainty: 500 ps in the slice, 500 ps at the top
 
 The slice's own budgets follow from its neighbours at the top: headers come from the steering register
 beside its west edge and echoes go to the merge register in the east strip. They are given in the slice's
@@ -407,6 +410,17 @@ chains run 515 to 516 flops.
    * - frozen
      - ports, pins, pin order, outline and placement kept
 
+Release 1.1.1 is the same ECO made from release 1.1's sources with the TAP's reset mend (``tap_reset/``), in
+which the instruction and ``BIST_CTRL`` clear at the rising ``tck`` edge that enters Test-Logic-Reset. The
+delta then names six more changed registers, ``ir_q[4:0]`` and ``request_q``, and each keeps its released logic
+behind one new gate: an AND5 decodes Select-IR-Scan with ``tms`` high, ``ir_q[0]`` takes it through an OR2
+(IDCODE's 1), and ``ir_q[4:1]`` and ``request_q`` its inverse through AND2s. The delta is taken from a synthesis of
+release 1.1's RTL, as release 1.1's was, so the rest of the change is release 1.1's; one from a synthesis of
+the mended RTL brought other cells and tap buffers and missed flat timing by 5.8 ps on ``ntf_valid``. The ECO
+adds 349 cells (at most 400), moves none and reroutes 536 nets (at most 600), and its netlist is equivalent
+to a synthesis of the mended RTL (run r25). Release 1.1.1 replaces release 1.1; the layout of release 1.1 itself is built at commit
+e71ace1.
+
 Speed grade 1333 (release 1.2)
 ------------------------------
 
@@ -457,6 +471,9 @@ closer when the clock is faster. The block's part therefore loses the whole 50 p
    * - TAP, scan
      - 40 % of the period
      - 60 % less uncertainty
+   * - ``scan_out[71:8]``, the slices' chains
+     - 40 % of the period before the rising edge
+     - 1 ns from the falling edge that launches them, less uncertainty: 500 ps in the slice, 500 ps at the top
 
 The slice's own budgets (``constraints/cna_slice/ports.sdc``) also stay in ps, so the slice keeps 50 ps
 less of each cycle inside. The flows keep the release's hold margins, 16 ps in the slice and 20 ps at the
@@ -618,8 +635,8 @@ addresses ``ID`` and the read is taken. The bit stays out of ``read_value_q``, t
 and the RTL is written in the same form as the gate change so that equivalence pairs register for register.
 The bench patch changes the bench's ``TICK_DIV_RESET`` and expected ``ID``, and the model patch the model's
 reset value. Release 1.1's ECO and the grade take their two patches by name, and ``make
-release-unchanged-check`` compares the patched sources of releases 1.1 and 1.2 and the five routed DEFs of
-releases 1.0 to 1.2 with committed sums.
+release-unchanged-check`` compares release 1.1's patched sources and the routed DEFs of releases 1.0 and 1.2
+with committed sums.
 
 The change was found by synthesizing the patched RTL as the grade's top (``make eco13-synth``): only the
 eleven target registers differ. The gates are chosen by hand and written as data in ``eco/1.3/gates.tsv``,
@@ -678,7 +695,7 @@ wires are held as special wiring, because the router otherwise moves neighbours 
 final database, netlist and timing. The level's configuration (``signoff/cna_top_1333_eco.toml``) includes the
 locked limits of ``cna_top_1333`` and holds ports, pins, pin order, outline, base layers and the clock tree
 of the grade's final top, and the layers V4 to M9, with goals of no cell added, removed, moved or resized and
-at most 37 nets rerouted, the table's own count.
+at most 37 nets rerouted, the table's own count (53 with release 1.3.1's table).
 
 The change routes cleanly in one call of the router. The DEF differs from the grade's in 37 nets, and
 only in their wires, all of which lie on M1 to M4 before and after. The masks that change are M1 to M4 and
@@ -721,6 +738,17 @@ slice 6.
      - 0, 264
      - 11 and a tie, 253
 
+Release 1.3.1 adds the TAP's reset mend to the same metal-only change, from a table of its own
+(``eco/1.3.1/gates.tsv``) applied after release 1.3's. The grade's TAP clears the instruction and the
+request through one hold term, ``_15124_`` (state neither Update-IR nor Test-Logic-Reset), which feeds the five
+instruction AO32s and the request's OA332. Group 20 stands 5 um from the TAP's registers, and four of its
+cells form the new term: a NAND2 and a NOR2 give state bits 1 and 0 low with ``tms`` high, the AO22 as an AND2
+gives bit 3 low and bit 2 high, and the AOI22 clears the term in Select-IR-Scan with ``tms`` high as well as in
+Update-IR and Test-Logic-Reset. The AO32s take it in place of ``_15124_``, and the OA332 takes it with the
+Update-IR decode. Every net that the table touches lies on M1 to M4; a first table that took ``tms`` from
+``net164``, whose wires reach M7, failed sign-off's frozen check on V4 to M7. The two tables use 15 spare cells
+and reroute 53 nets, and the route has no violation.
+
 Power recovery at 1.25 GHz (release 1.4)
 ----------------------------------------
 
@@ -736,7 +764,11 @@ The levels are ``cna_slice_lp`` and ``cna_top_lp``, built under ``build/lp`` by 
 settings of ``flow/cna_slice_lp.tcl`` and ``flow/cna_top_lp.tcl`` read over the release's
 (``make lp``). Their sources are release 1.1's patched copy with the patches of ``lp/`` over it (``make
 lp-sources``), and their constraints are those of releases 1.0 and 1.1 (``constraints/cna_slice`` and
-``constraints/cna_top``). The ECO's chain-head exceptions of ``constraints/cna_top_eco`` name wires that the
+``constraints/cna_top``). Release 1.1's patched copy here is release 1.1.1's, with the TAP's reset mend. The
+top's flow takes a constraint file of its own, ``constraints/cna_top_lp/flow.sdc``, which times the slices'
+scan outputs as the tester strobes them, 1 ns after the falling edge that launches them, as the second
+rising edge of the core clock less 200 ps, so that repair buffers their long wires from the slices to the
+north ports. The top meets them by +125.6 ps at SS in shift and capture (run r25). The ECO's chain-head exceptions of ``constraints/cna_top_eco`` name wires that the
 ECO drew and do not apply to a top that is placed anew.
 
 Drop-in
@@ -837,14 +869,17 @@ minutes to close them, twice with one violation left. The top's settings raise t
 the route closes in 2.2 minutes. A build without the counters' gates closed in under a minute, but would
 give back 0.26 mW. The stage ``route_repair`` removes the wires of the nets that the router's last violations
 name and routes them again with the rest held, at most three times; it cleared the one violation of an
-earlier build in one round.
+earlier build in one round. The settings may name nets for it too: sign-off's deck found an M3 corner spacing
+(M3.S.6) where ``net3258``'s via lands beside the slice's own M3, which the slice's abstract does not show to
+the router, and the stage routes that net again.
 
 Releases and runs
 ~~~~~~~~~~~~~~~~~
 
-Releases 1.0 to 1.3 stay buildable exactly. ``make release-unchanged-check`` compares the patched sources and
-design files of releases 1.1 to 1.3 and the six routed DEFs of releases 1.0 to 1.3, release 1.3's changed top
-among them, with ``lp/released.sha256``, written once from run r19's build. ``make signoff`` runs release 1.4's
+Releases 1.0 and 1.2 stay buildable exactly, and so do release 1.1's patched sources, which the grade
+implements. ``make release-unchanged-check`` compares those sources and design files and the four routed
+DEFs of releases 1.0 and 1.2 with ``lp/released.sha256``, written from run r19's build. Releases 1.1.1 and 1.3.1
+replace releases 1.1 and 1.3, whose layouts are built at commit e71ace1. ``make signoff`` runs release 1.4's
 pair after the other six configurations: the slice beside release 1.4's project checks, then the top, then
 flat timing and the clock slew check, so that the memory peak of the three tops side by side does not grow.
 CI builds both levels through detailed routing, with early and layout runs, the bench on the patched sources

@@ -325,8 +325,15 @@ Shift runs
 
 The scan shift check (``make slice-shift``, ``make top-shift``) traces every chain in the routed netlist,
 then shifts a distinct pseudo-random sequence through every chain with ``scan_en`` held high and compares
-each bit at ``scan_out`` against the traced length and inversion. At the top the slices are their own
-routed netlists, so all 72 chains shift through both levels, over the fail-wire selects. Every chain passed:
+each bit at ``scan_out`` against the traced length and inversion. It then drops ``scan_en`` for one capture
+edge, during which every ``scan_out`` must read 0, raises it again and shifts a second sequence, strobing as
+the tester does from the second rising edge after ``scan_en`` rises. The captured bits are functional values
+and are not compared; the second sequence behind them is, with each bit counted by the rising edges since
+``scan_en`` rose. An assertion fails any strobe before the second rising edge, which is the protocol that
+the constraints' multicycle path from ``scan_en`` to ``scan_out`` rests on. ``make slice-shift-early-strobe``
+and ``make top-shift-early-strobe`` move the first strobe one edge earlier and must fail on that assertion,
+as they do. At the top the slices are their own routed netlists, so all 72 chains shift through both
+levels, over the fail-wire selects. Every chain passed:
 
 .. list-table::
    :header-rows: 1
@@ -338,13 +345,13 @@ routed netlists, so all 72 chains shift through both levels, over the fail-wire 
      - Item
    * - slice
      - 8
-     - 591
-     - 1,030
+     - 591 and 591
+     - 1,030 and 1,030
      - ``scan_shift/cna_slice``
    * - top with eight slices
      - 72
-     - 640
-     - 12,403
+     - 640 and 640
+     - 12,403 and 12,403
      - ``scan_shift/cna_top``
 
 ::
@@ -353,7 +360,14 @@ routed netlists, so all 72 chains shift through both levels, over the fail-wire 
     feeds through blocks: 64 of 64 straight
     SCAN CHAINS PASS: cna_top, 8 chains, lengths 511 to 512
     scan shift: 72 channels, 640 cycles, scan_en held high
-    SCAN SHIFT PASS: 72 channels, 12403 bits compared
+    scan shift: 72 channels pass, 12403 bits compared
+    scan shift: after capture, 639 strobes, 12403 bits compared, scan_out 0 at 2 reads with scan_en low
+    SCAN SHIFT PASS: 72 channels, 12403 bits compared in shift, 12403 after capture
+
+With the first strobe one edge early the top's run fails::
+
+    ERROR: tests/scan/scan_shift_tb.sv:51: scan_out strobed before rising clk edge 1 after scan_en rose (strobe at 641.4 ns, scan_en at 641.0 ns); the tester strobes from edge 2 on
+    ERROR: tests/scan/scan_shift_tb.sv:155: SCAN SHIFT FAIL: 1 of 640 strobes after capture before the second rising edge after scan_en rose
 
 The shift simulation has no delays, so it shows the chains' order, length and inversion only. Hold in
 shift, across the lockup latches and across the slice boundary, rests on the timing runs.
@@ -362,7 +376,9 @@ Shift and capture timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Worst slack in each test mode in ps, from the sign-off command at each level and from flat timing across
-both levels. At each level the two modes share their worst paths.
+both levels (run r25, releases 1.0 and 1.4). At each level the two modes share their worst paths. Every
+``scan_out`` is timed against the rising edge at which the tester strobes, with 40 % of the 10 ns period
+outside.
 
 .. list-table::
    :header-rows: 1
@@ -373,38 +389,51 @@ both levels. At each level the two modes share their worst paths.
      - Setup, FF
      - Hold, SS
      - Hold, FF
-   * - slice
+   * - slice (release 1.0)
      - shift, capture
-     - +4,827.7
-     - +4,903.1
+     - +155.6
+     - +321.9
      - +30.0
      - +9.5
-   * - top
+   * - top (release 1.0)
      - shift, capture
-     - +519.6
-     - +661.4
+     - -636.4, listed
+     - +183.0
      - +30.2
      - +13.4
-   * - flat, both levels
+   * - flat, both levels (release 1.0)
      - shift
-     - +519.6
-     - +661.4
+     - -598.2, listed
+     - +206.7
      - +13.0
      - +3.7
-   * - flat, both levels
+   * - flat, both levels (release 1.0)
      - capture
-     - +519.6
-     - +661.4
+     - -597.5, listed
+     - +206.4
      - +12.4
      - +3.9
+   * - slice (release 1.4)
+     - shift, capture
+     - +235.7
+     - +349.2
+     - +26.1
+     - +12.1
+   * - top (release 1.4)
+     - shift, capture
+     - +125.6
+     - +494.1
+     - +45.0
+     - +18.6
 
-The slice's worst hold paths are shift paths into ``SI`` pins, ``u_control.address_time[1]`` to
-``u_coalescer.prep_fallback[0]/SI`` at SS and ``scan_in[2]`` to ``u_picker.pick_load[2][6]/SI`` at FF. At the
-top the worst hold paths are port inputs, which the test modes time too: ``ntf_ready`` into
-``u_ntf_merge.u_out_skid.head_data_q[99]`` at SS and the header input ``hdr_data[37]`` at FF. Flat timing
-finds the same worst paths and meets hold in both modes at both corners, and no scan path is among its ten
-worst. The top's worst setup path at SS is not a scan path but BIST done from the controller into the TAP's
-synchronizer on ``tck``, and at FF the worst setup-side check is the recovery of ``trst_n`` into the TAP.
+The slice's worst setup paths in both modes run from the last lockup latch of a chain, which opens on the
+falling edge, through its ``scan_en`` gate to ``scan_out``: 323 ps of the 500 ps that the slice's constraints
+leave after the falling edge. At release 1.0's top the same outputs continue from slice 0 over its fail wire,
+the scan select and the port gate to the north ports, 1.26 ns of wire and buffers, and miss the tester's
+strobe by 636 ps at SS; the layout is frozen as released, and the integration notes give the window in which
+the tester strobes those pins. Release 1.4's top, whose flow times these paths as the tester strobes them,
+meets them. The slice's worst hold paths are shift paths into ``SI`` pins, and at the top the worst hold paths
+are port inputs, which the test modes time too.
 
 Scan wiring
 ~~~~~~~~~~~
@@ -1327,6 +1356,35 @@ Each changed check was seen to fail on a bad input: ``make eco13-spare-cells-cas
 declared, a declared spare still on its ties, a used spare with its output open, a declared tie that drives
 only spares, an unknown name), ``make eco13-drop-cases`` (a kept spare, one left out, a stale keep name) and
 ``make eco13-equiv-unkept``, in which the used spares are left out of the netlist and equivalence fails.
+
+Releases 1.1.1 and 1.3.1
+------------------------
+
+Releases 1.1.1 and 1.3.1 take the bench of releases 1.1 and 1.3 with ``tap_reset/tb.patch``, which ends the
+``tap_reset`` run with a reset of the TAP by ``tms`` during a BIST run. The run starts BIST through the TAP
+with a header in every cycle, and 100 to 600 cycles later, from Run-Test/Idle, drives ``tms`` high at three
+rising ``tck`` edges and stops ``tck`` low after the falling edge that follows the third. It checks that
+headers count again within 6 cycles of the edge that entered Test-Logic-Reset, which is the interface's
+bound (the fall is seen at the third or fourth edge and headers count from the second edge after that), that
+fewer than a run's 805 headers are dropped, that ``STATUS`` reads done and running clear, and the counters
+and model as every run does. This part comes last, because ``tck`` stays stopped. On the mended RTL the last
+dropped header is 4 cycles after the edge, at both clocks, seeds 1 and 2 and four ``tck`` phases. On release
+1.1's RTL the run fails at every seed and clock tried::
+
+    ERROR 9139600: STATUS is 00000001: BIST still runs after Test-Logic-Reset by tms
+    ERROR 9627600: 805 headers dropped in a row, the whole hold of a run, with tck stopped 262 cycles after the request
+    ERROR 9627600: headers dropped until core cycle 11422, 559 cycles after Test-Logic-Reset was entered, over 6
+    ERROR 9632400: STATUS reads 00000002 after an abort by Test-Logic-Reset by tms
+
+``make bench-case-tap-tms-reset-late`` runs it on release 1.1's RTL and must fail on the whole hold of a run,
+and is among ``make bench-cases``. ``make release-bench`` runs ``tap_reset`` beside ``config``, ``axi_reset``
+and ``reset_min`` on releases 1.1.1 and 1.3.1, on the RTL and on the routed netlists of both levels, 16 runs,
+so the mend is simulated through the ECO's cells and through release 1.3.1's spare cells.
+
+Release 1.1.1's ECO and release 1.3.1's metal-only change are proved equivalent to a synthesis of their
+mended RTL at sign-off. ``make eco13-gates-check`` applies both change tables of release 1.3.1 and compares
+the 18 target registers, the TAP's six among them, with that synthesis over every value of their leaves, and
+``make eco13-reach`` checks that no net the tables touch has wires above M4.
 
 Release 1.4
 -----------

@@ -408,3 +408,13 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      -
      - release 1.4's top with the adjustment; scan wiring 13.43 %
      - `r24 <r24_ci_lp.rst>`_
+   * - r25
+     - every level, with the TAP's reset mend and the scan outputs at the tester's strobe
+     - slices SIGNOFF PASS; the four frozen tops SIGNOFF OPEN on scan_out[71:8] at SS (listed); release 1.4's top OPEN on its power goal (listed); failed on the way: the lock (a locked table), 13 bench runs, the frozen masks (net164), one M3 spacing on release 1.4's top, flat timing of a first ECO by 5.8 ps
+     - +18.0, +6.8
+     - 0 but scan_out
+     - +11.7, +18.6
+     - 0
+     - 0
+     - ECO 349 cells added, 536 nets; metal change 53 nets, 15 spares; release 1.4 logic 9.61 mW
+     - `r25 <r25_tap_mend_scan_out.rst>`_

@@ -61,7 +61,7 @@ cna_top,max_delays_ns,0.8
 cna_top,multicycles,3
 cna_top,period_ns,0.8
 cna_top,power_mw,237.71
-cna_top,setup_slack_ns,0.022557
+cna_top,setup_slack_ns,-0.63644
 cna_top,synth_cells,13919
 cna_top,timed_endpoints,41124
 cna_top,wire_length_um,322361
@@ -78,7 +78,7 @@ cna_top_1333,max_delays_ns,0.75
 cna_top_1333,multicycles,3
 cna_top_1333,period_ns,0.75
 cna_top_1333,power_mw,241.896
-cna_top_1333,setup_slack_ns,0.00865
+cna_top_1333,setup_slack_ns,-0.38086
 cna_top_1333,synth_cells,14088
 cna_top_1333,timed_endpoints,41430
 cna_top_1333,wire_length_um,322680
@@ -95,7 +95,7 @@ cna_top_1333_eco,max_delays_ns,0.75
 cna_top_1333_eco,multicycles,3
 cna_top_1333_eco,period_ns,0.75
 cna_top_1333_eco,power_mw,241.897
-cna_top_1333_eco,setup_slack_ns,0.008686
+cna_top_1333_eco,setup_slack_ns,-0.38086
 cna_top_1333_eco,synth_cells,14114
 cna_top_1333_eco,timed_endpoints,41430
 cna_top_1333_eco,wire_length_um,323649
@@ -112,25 +112,25 @@ cna_top_eco,max_delays_ns,0.8
 cna_top_eco,multicycles,3
 cna_top_eco,period_ns,0.8
 cna_top_eco,power_mw,237.838
-cna_top_eco,setup_slack_ns,0.018019
+cna_top_eco,setup_slack_ns,-0.63626
 cna_top_eco,synth_cells,14231
 cna_top_eco,timed_endpoints,41414
 cna_top_eco,wire_length_um,327459
 cna_top_lp,bench_cycles,4811
 cna_top_lp,bench_echo_latency_cycles,11
 cna_top_lp,bench_headers_per_kcycle,1000
-cna_top_lp,cell_area_um2,3512.12
+cna_top_lp,cell_area_um2,3636.95
 cna_top_lp,core_area_um2,74383.9
 cna_top_lp,die_area_um2,74383.9
 cna_top_lp,excepted_endpoints,1024
 cna_top_lp,exceptions,19
-cna_top_lp,hold_slack_ns,0.011129
-cna_top_lp,logic_power_mw,9.72921
+cna_top_lp,hold_slack_ns,0.018557
+cna_top_lp,logic_power_mw,9.6124
 cna_top_lp,max_delays_ns,0.8
 cna_top_lp,multicycles,3
 cna_top_lp,period_ns,0.8
-cna_top_lp,power_mw,228.922
-cna_top_lp,setup_slack_ns,0.01776
-cna_top_lp,synth_cells,14423
+cna_top_lp,power_mw,228.806
+cna_top_lp,setup_slack_ns,0.005591
+cna_top_lp,synth_cells,14093
 cna_top_lp,timed_endpoints,41620
-cna_top_lp,wire_length_um,322961
+cna_top_lp,wire_length_um,332578
