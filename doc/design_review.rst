@@ -297,9 +297,9 @@ scratch copy, before either was built.
      - One bench constant, ``TICK_DIV_RESET``, which release 1.3's bench patch alone changes, with the
        model's reset value in the model patch. The register map gives the ``ID`` and reset value of each
        release.
-     - ``make release-bench``: the ``config``, ``axi_reset`` and ``reset_min`` runs of releases 1.1 and 1.3 on
-       their RTL and routed netlists, and ``make release-bench-cases``; sign-off's bench and gate-level runs
-       on ``cna_top_1333_eco`` (run r17)
+     - ``make release-bench``: the ``config``, ``axi_reset``, ``reset_min`` and ``tap_reset`` runs of releases
+       1.1.1 and 1.3.1 on their RTL and routed netlists (releases 1.1 and 1.3 in run r17), and ``make
+       release-bench-cases``; sign-off's bench and gate-level runs on ``cna_top_1333_eco``
    * - M3. The minimal fix of ``check_counters`` broke release 1.1's bench patch, the check after a clear
        had the same race, the stall compare was live too, the header counts' edge is less 4, and the bench
        kept no drop history.

@@ -353,8 +353,8 @@ Release 1.1 is release 1.0 with one register added at the top. ``NTF_STALL_COUNT
 ``clk`` edges at which the block offers a notification that the transmit scheduler does not take, and
 ``ID`` reads 0x434E_0101. Offsets from 0x040 up answer ``SLVERR`` as before, and 0x03C now answers ``OKAY``.
 Ports, pins, outline, placement of every release 1.0 cell, echo latency, throughput, the slices and the
-modes are unchanged, so the LEF and the pin map stand. The hand-off views of release 1.1 (``make handoff``)
-are the ECO's top with release 1.0's slice, and their manifest names the release. The top's Liberty, SPEF,
+modes are unchanged, so the LEF and the pin map stand. The hand-off views are the ECO's top with release
+1.0's slice, and their manifest names the release. The top's Liberty, SPEF,
 netlists and GDS change, and so do the ``func`` and ``bist`` constraints, which now hold no path into the
 first flop of each of the top's chains. The scan chains of the top are four or five flops longer, as
 ``doc/chains`` gives them.

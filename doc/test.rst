@@ -1306,18 +1306,20 @@ Release 1.3
 Release 1.3's bench is the fixed bench with ``eco/1.3/tb.patch``, which sets ``TICK_DIV_RESET`` to 132 and
 the expected ``ID`` to 0x434E_0103. Its twelve runs pass on release 1.3's RTL at 0.75 ns in sign-off's bench
 check of ``cna_top_1333_eco``, and on its routed netlist in the gate-level check. ``make release-bench`` runs
-the bench's ``config``, ``axi_reset`` and ``reset_min`` runs of releases 1.1 and 1.3, each with its own bench
-on its patched RTL and on its routed netlists of both levels together, and tables the ``ID`` and ``TICK_DIV``
-reset value that each run read: 0x434E_0101 and 124 for release 1.1, 0x434E_0103 and 132 for release 1.3.
+the bench's ``config``, ``axi_reset``, ``reset_min`` and ``tap_reset`` runs of releases 1.1.1 and 1.3.1, each
+with its own bench on its patched RTL and on its routed netlists of both levels together, and tables the
+``ID`` and ``TICK_DIV`` reset value that each run read: 0x434E_0101 and 124 for release 1.1.1, 0x434E_0103 and
+132 for release 1.3.1.
 The bench prints a register's value only where it differs from its own, so a passing run shows the bench's
 value. Its cases (``make release-bench-cases``) run each release's bench on the other's netlists, and both
 fail on the ``ID`` read. The core-domain copy of ``TICK_DIV`` cannot be read, and is checked through the
 model's tick times in ``axi_reset`` and ``reset_min``; ``config`` writes ``TICK_DIV`` before the core leaves
 reset and does not see it.
 
-The change table is checked before layout. ``make eco13-gates-check`` applies ``eco/1.3/gates.tsv`` to the
-grade's routed netlist in memory and simulates the cone of each of the eleven target registers over every
-value of its leaves, against a synthesis of release 1.3's RTL. Each register must differ from that synthesis
+The change table is checked before layout. ``make eco13-gates-check`` applies ``eco/1.3/gates.tsv``, and
+release 1.3.1's ``eco/1.3.1/gates.tsv`` after it, to the grade's routed netlist in memory and simulates the cone
+of each target register over every value of its leaves, against a synthesis of the patched RTL: eleven for
+release 1.3 and the TAP's six for release 1.3.1. Each register must differ from that synthesis
 before the change and equal it after, and no other register may change. Its cases (``make
 eco13-gates-cases``) fail a table whose bit 4 keeps its reset term, one that uses a spare twice and one that
 names an instance the top does not have. ``make eco13-reach`` lists the spares within 60 um and 120 um of the
