@@ -4,9 +4,10 @@ r25: the TAP's reset mend and the scan outputs at the tester's strobe, signed of
 All eight levels were built in the project's checkout (``make all eco grade eco13 lp``) and signed off one
 configuration at a time with ``signoff run signoff/NAME.toml -j 5``, three tops side by side at most, then
 the project's checks, flat timing, the release bench and the pending comparison as ``make signoff`` runs them.
-This is not a release run: the figures are those of the checkout, on the sources of commit bc5482c for the
-slices and releases 1.0, 1.2 and 1.3.1, and of commit dcbb4d6 for release 1.1.1's ECO, whose delta changed
-there.
+This is not a release run, and it used sign-off's own bars rather than the release bars. The figures are
+those of the checkout; every level's sources are those of commit dcbb4d6 (release 1.1.1's ECO was made and
+signed off again there, after its delta changed, and the other levels' sources did not change since their
+runs).
 
 Verdicts
 --------
