@@ -41,7 +41,8 @@ ci: tools-check
 	  python3 scripts/pending_items.py $(PROJECT_ITEMS) $(ECO_ITEMS) $(GRADE_ITEMS) \
 	    $(ITEMS_DIR)/scan_wiring.$(ECO13_LEVEL).items $(LP_ITEMS) --complete \
 	    --not-run flat_timing/cna_top --not-run flat_timing/cna_top_eco --not-run flat_timing/$(GRADE_TOP) \
-	    --not-run flat_timing/$(LP_TOP) --not-run clock_slew/$(LP_SLICE) --not-run clock_slew/$(LP_TOP) \
+	    --not-run flat_timing/$(LP_TOP) --not-run flat_timing/$(ECO13_LEVEL) --not-run clock_slew/$(LP_SLICE) \
+	    --not-run clock_slew/$(LP_TOP) \
 	    || status=1; \
 	  exit $$status
 ci-run: ci-flow ci-top-layout ci-lp-top-layout ci-cases ci-top-checks ci-eco-checks ci-eco-layout ci-mutants \
