@@ -418,3 +418,13 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      - 0
      - ECO 349 cells added, 536 nets; metal change 53 nets, 15 spares; release 1.4 logic 9.61 mW
      - `r25 <r25_tap_mend_scan_out.rst>`_
+   * - r26
+     - CI alone, twice
+     - at 361486d every step passed and the comparison failed on release 1.3.1's flat timing rows, which CI does not run; at 8bc8002 passed in 1,685 s, memory peak 42.0 GB
+     -
+     -
+     -
+     -
+     -
+     - 217 items, 212 passed, 5 open
+     - `r26 <r26_ci.rst>`_
