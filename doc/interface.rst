@@ -179,7 +179,7 @@ leave in header order. The estimates in the echo are those after this header's u
      - trim estimate of the coolest path
    * - 62
      - ``path_range``
-     - the header's path was ``PATHS`` or above, and changed no estimate, bitmap or count
+     - the header's path was ``PATHS`` or above, so its Count step changed nothing (Operation)
    * - 63
      - ``notified``
      - this header raised a notification
@@ -539,18 +539,18 @@ BIST
 BIST runs March C- (up-write 0; up read 0 write 1; up read 1 write 0; down read 0 write 1; down read 1 write
 0; up read 0) over every row and bit of all 80 macros at the core clock, the ten macros of each slice in
 parallel. A change of the request is seen at the third ``clk`` edge after the rising ``tck`` edge that makes
-it, or at the fourth when the two edges nearly meet. A run starts at the edge that sees the rise. The top then
-stops steering, and headers sampled from the second edge after the start are dropped and counted. The flush
-stops from the slot before the first dropped header. The last write-back of the pipelines lands, and the top
-waits 16 cycles from the stop of steering before it hands the macros to the engines. When every engine has
-finished, the fail map is latched, done is set, every valid flag is cleared and traffic resumes while the
-request stays high. Done clears when the request falls. A fall of the request during a run aborts it: the
-engines stop and traffic resumes, with done clear. Every valid flag is cleared once the engines have taken the
-macros, and a fall seen by the 16th edge after the start leaves the connection state. Headers are processed
-again from the second edge after done is set, or after the edge that sees a fall, and the flush resumes from
-the slot of the last dropped header or the one after it. A run that is not aborted sets done 805 cycles after
-it starts, so with a header in every cycle it drops 805 headers in a row. No notification is raised while BIST
-holds the slices, and notifications already raised still leave.
+it or after ``trst_n`` falls, or at the fourth when the two edges nearly meet. A run starts at the edge that
+sees the rise. The top then stops steering, and headers sampled from the second edge after the start are
+dropped and counted. The flush stops from the slot before the first dropped header. The last write-back of the
+pipelines lands, and the top waits 16 cycles from the stop of steering before it hands the macros to the
+engines. When every engine has finished, the fail map is latched, done is set, every valid flag is cleared and
+traffic resumes while the request stays high. Done clears when the request falls. A fall of the request during
+a run aborts it: the engines stop and traffic resumes, with done clear. Every valid flag is cleared once the
+engines have taken the macros, and a fall seen by the 16th edge after the start leaves the connection state.
+Headers are processed again from the second edge after done is set, or after the edge that sees a fall, and
+the flush resumes from the slot of the last dropped header or the one after it. A run that is not aborted sets
+done 805 cycles after it starts, so with a header in every cycle it drops 805 headers in a row. No
+notification is raised while BIST holds the slices, and notifications already raised still leave.
 
 A read of ``STATUS`` whose address is taken at ``clk`` edge *n* returns running and done as they stood before
 edge *n* - 1, as the counters do: running from the start of a run to done or to the edge that sees a fall, and
