@@ -1,9 +1,9 @@
 # The level's own clock trunk. From the clock port, a root buffer on the west strip drives two spine
 # buffers, one for each half of the blocks, routed on the trunk layer; each spine drives one tap buffer
 # beside each block of its half, and the tap drives that block's clock pin alone. Every block's clock
-# thus passes the same three buffers. A core buffer beside the root drives the level's own registers,
-# on one tree that the tree builder balances as a whole, so that the registers on port paths share
-# one arrival.
+# thus passes the same buffers: these three, and the repeaters and branch buffers that a level adds below.
+# A core buffer beside the root drives the level's own registers, on one tree that the tree builder
+# balances as a whole, so that the registers on port paths share one arrival.
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -76,19 +76,55 @@ set root_net [make_buffer $block $trunk_master clk_root_buf $trunk_x $root_y $cl
 set core_net [make_buffer $block $trunk_master clk_core_buf [expr {$trunk_x + [$trunk_master getWidth]}] \
   $root_y $clock_net clk_core]
 
-# a spine for each half, its buffer at the middle of the half's clock pins
+# a spine for each half, its buffer at the middle of the half's clock pins. A level that sets
+# trunk_repeaters puts that many buffers, evenly spaced, on the trunk between the root and each spine,
+# so that no stretch of the trunk is longer than its share of the way. A level that sets
+# trunk_branch_taps has the spine drive branch buffers, one at the middle of each run of that many
+# blocks, and each branch drives its blocks' taps, so that no spine wire runs the length of a half.
 set half [expr {[llength $blocks] / 2}]
 set spine_nets {}
+set repeater_nets {}
+set branch_nets {}
+if {![info exists trunk_repeaters]} {
+  set trunk_repeaters 0
+}
+if {![info exists trunk_branch_taps]} {
+  set trunk_branch_taps 0
+}
 foreach side {south north} first [list 0 $half] last [list [expr {$half - 1}] [expr {[llength $blocks] - 1}]] {
   set ys [lmap pin [lrange $block_pins $first $last] {[$pin getBBox] yMin}]
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 - [$trunk_master getHeight] / 2}]
-  set spine [make_buffer $block $trunk_master clk_spine_buf_$side $trunk_x $y $root_net clk_spine_$side]
+  set feed $root_net
+  for {set index 0} {$index < $trunk_repeaters} {incr index} {
+    set repeater_y [expr {$root_y + ($y - $root_y) * ($index + 1) / double($trunk_repeaters + 1)}]
+    set feed [make_buffer $block $trunk_master clk_trunk_buf_${side}_$index $trunk_x $repeater_y $feed \
+      clk_trunk_${side}_$index]
+    lappend repeater_nets $feed
+  }
+  set spine [make_buffer $block $trunk_master clk_spine_buf_$side $trunk_x $y $feed clk_spine_$side]
   lappend spine_nets $spine
+  set tap_feeds {}
+  if {$trunk_branch_taps > 0} {
+    for {set start $first} {$start <= $last} {incr start $trunk_branch_taps} {
+      set end [expr {min($start + $trunk_branch_taps - 1, $last)}]
+      set ys [lmap pin [lrange $block_pins $start $end] {[$pin getBBox] yMin}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 - [$trunk_master getHeight] / 2}]
+      set branch [make_buffer $block $trunk_master clk_branch_buf_$start $trunk_x $y $spine clk_branch_$start]
+      lappend branch_nets $branch
+      for {set index $start} {$index <= $end} {incr index} {
+        lappend tap_feeds $branch
+      }
+    }
+  } else {
+    for {set index $first} {$index <= $last} {incr index} {
+      lappend tap_feeds $spine
+    }
+  }
   for {set index $first} {$index <= $last} {incr index} {
     set pin [lindex $block_pins $index]
     set y [expr {[[$pin getBBox] yMin] - [$tap_master getHeight] / 2}]
     set tap [make_buffer $block $tap_master clk_tap_buf_$index [expr {$trunk_x + [$trunk_master getWidth]}] $y \
-      $spine clk_tap_$index]
+      [lindex $tap_feeds [expr {$index - $first}]] clk_tap_$index]
     $pin connect $tap
   }
 }
@@ -103,7 +139,8 @@ foreach iterm $sinks {
   }
 }
 puts "clock core: $others sinks"
-set_net_routing -layers $trunk_layer [lmap net [concat [list $root_net] $spine_nets] {get_nets [$net getName]}]
+set trunk_nets [concat [list $root_net] $repeater_nets $spine_nets $branch_nets]
+set_net_routing -layers $trunk_layer [lmap net $trunk_nets {get_nets [$net getName]}]
 
 # trees below the core buffer, behind the branch roots' gates and muxes, and at the other clock ports
 set tree_nets [list [$core_net getName]]
@@ -127,8 +164,13 @@ set root_buffers [lindex $clock_buffers end]
 if {[info exists clock_root_buffers]} {
   set root_buffers $clock_root_buffers
 }
+# a level may give the tree builder more options, such as the longest way between two cells of a tree
+set tree_options {}
+if {[info exists clock_tree_options]} {
+  set tree_options $clock_tree_options
+}
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $root_buffers \
-  -max_slew $clock_max_slew -apply_ndr none
+  -max_slew $clock_max_slew -apply_ndr none {*}$tree_options
 
 # the forwarded clock's port buffer goes onto the nearest leaf of its branch
 set forward_buffer [[net_driver [[$block findBTerm $forwarded_port] getNet]] getInst]

@@ -8,14 +8,23 @@ set pin_table lp/cna_top.pins
 set gated_clock_trees 1
 set clock_root_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
+# clock trunk
+# The trunk runs on M7 through the west strip, beside the steering registers and the long wires that repair
+# buffers there, whose coupling sets the slew at the end of a long stretch: the 145 um from the root to the
+# south spine read 87.6 to 108.9 ps at SS from one layout to the next, and the 97 um from a spine to its
+# farthest tap 61 to 78 ps. A repeater halfway to each spine and a branch buffer for each pair of slices
+# keep every stretch under 75 um, so that each slice's clock passes five buffers. The taps drive the slices'
+# 12 fF clock pins alone, which a BUFx4 does.
+set trunk_repeaters   1
+set trunk_branch_taps 2
+set tap_buffer        BUFx4_ASAP7_75t_L
+# The tree builder sizes each tree for its register pins alone, so the inputs of the tree buffers at the far
+# end of a long upper wire, such as those along the steering registers in the west strip, took up to 91 ps.
+# At most 100 um between two cells of a tree keeps them under 70 ps.
+set clock_tree_options {-distance_between_buffers 100}
+
 # global routing
 # The counters' clock gates and their trees stand at the west end of the channel between slices 6 and 7,
 # where it meets the west strip, and global routing left edges there over their tracks. With the release's
 # 0.25 the detailed router took 12 minutes to close them; with 0.35 it took 2.5.
 set routing_adjustment 0.35
-
-# route repair
-# Sign-off's deck found M3 corner-to-corner spacing (M3.S.6) at (124.33, 194.38) um, where net3258's via
-# lands beside the slice's own M3, which the slice's abstract does not show to the router. The net is routed
-# again with the rest held.
-set repair_nets {net3258}
