@@ -480,8 +480,8 @@ the TAP's reset mend of release 1.1.1, and its top meets the slices' scan output
 strobes all 72 ``scan_out`` ports in the budget's window.
 
 The block draws 228.9 mW at the workload, against release 1.1's 237.8 mW: each slice 27.4 mW and the top's
-own cells 9.7 mW, with each regfile at the estimated 2.0 mW (run r23). The drop is 1.81 % at the top and
-0.24 % in a slice at the workload's power, which leaves the chip 0.44 % of the 3 % at 1.25 times that power,
+own cells 9.7 mW, with each regfile at the estimated 2.0 mW (run r27). The drop is 1.46 % at the top and
+0.24 % in a slice at the workload's power, which leaves the chip 0.88 % of the 3 % at 1.25 times that power,
 counted as under Drop budget. Every port budget, clock and mode is release 1.1's, and the timing views are
 those of release 1.4's layout (``make handoff-1.4``).
 
@@ -565,13 +565,9 @@ which is the reference, lists the items that stay open:
        the strobe windows given under Ports and budgets.
    * - ``scan_wiring``
      - every top
-     - 12.93 % to 13.5 % of the routed wire against 4 %. The 64 scan input feeds run from the north ports down
+     - 12.93 % to 13.45 % of the routed wire against 4 %. The 64 scan input feeds run from the north ports down
        the outline to the slices, 17.8 mm or 5.5 % alone, because no functional wire runs from the north band
        to one slice, so no arrangement that keeps 72 independent chains at the boundary meets the target.
    * - ``goals:logic_power_mw``
      - release 1.4's top
      - 9.61 mW against 9.2 (the Choiseul-CNA plan, section Power recovery at 1.25 GHz)
-   * - ``clock_slew``
-     - release 1.4's top
-     - the trunk's spine and tap inputs over the tree's 70 ps target at SS; every register and slice clock pin
-       under it

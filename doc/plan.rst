@@ -768,7 +768,7 @@ lp-sources``), and their constraints are those of releases 1.0 and 1.1 (``constr
 top's flow takes a constraint file of its own, ``constraints/cna_top_lp/flow.sdc``, which times the slices'
 scan outputs as the tester strobes them, 1 ns after the falling edge that launches them, as the second
 rising edge of the core clock less 200 ps, so that repair buffers their long wires from the slices to the
-north ports. The top meets them by +125.6 ps at SS in shift and capture (run r25). The ECO's chain-head exceptions of ``constraints/cna_top_eco`` name wires that the
+north ports. The top meets them by +159.0 ps at SS in shift and capture (run r27). The ECO's chain-head exceptions of ``constraints/cna_top_eco`` name wires that the
 ECO drew and do not apply to a top that is placed anew.
 
 Drop-in
@@ -869,9 +869,25 @@ minutes to close them, twice with one violation left. The top's settings raise t
 the route closes in 2.2 minutes. A build without the counters' gates closed in under a minute, but would
 give back 0.26 mW. The stage ``route_repair`` removes the wires of the nets that the router's last violations
 name and routes them again with the rest held, at most three times; it cleared the one violation of an
-earlier build in one round. The settings may name nets for it too: sign-off's deck found an M3 corner spacing
-(M3.S.6) where ``net3258``'s via lands beside the slice's own M3, which the slice's abstract does not show to
-the router, and the stage routes that net again.
+earlier build in one round. The settings may name nets for it too, for a violation that only sign-off's deck
+sees, such as a via beside the slice's own metal, which the slice's abstract does not show to the router.
+
+Clock trunk and trees
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's trunk (Clock and power structure) runs on M7 through the west strip, beside the steering registers
+and the repair buffers of long wires, and the slew at the end of a long stretch follows their coupling, which
+differs from one layout to the next: over the 145 um from the root to the south spine it reached 109 ps at
+SS, against the tree's 70 ps. Release 1.4's top puts a repeater halfway from the root to each spine and a
+branch buffer below each spine for each pair of slices, so that no stretch is longer than 75 um and every
+slice's clock passes the same five buffers; the delay buffers ahead of the core buffer follow the later
+slice clocks as before. The taps are BUFx4, as each drives only its slice's 12 fF clock pin.
+
+The tree builder sizes each tree for its register pins alone, and without a bound the inputs of the core
+clock's upper tree buffers at the far ends of long wires along the west strip reach up to 91 ps. The top's
+trees are built with at most 100 um between two of their cells. Every pin of each mode's clock network then
+reads at most 68.3 ps at SS, at a clock gate's clock pin, and the trunk's pins at most 54.9 ps (run r27).
+The trunk's stages and the bounded trees draw 0.04 mW and 0.09 mW of logic power.
 
 Releases and runs
 ~~~~~~~~~~~~~~~~~
@@ -888,7 +904,7 @@ and the project's checks, and estimates no power.
 Figures
 ~~~~~~~
 
-From the sign-off runs of run r23 on both levels, against release 1.1's of run r19. Logic power is sign-off's
+From the sign-off runs of run r23 (slice) and run r27 (top), against release 1.1's of run r19. Logic power is sign-off's
 figure less the macros, at the workload at TT.
 
 .. list-table::
@@ -903,76 +919,75 @@ figure less the macros, at the workload at TT.
      - 8.437 mW
      - 7.386 mW (7.6)
      - 10.237 mW
-     - 9.729 mW (9.2), listed
+     - 9.726 mW (9.2), listed
    * - clock tree and gates
      - 2.419
      - 2.491
      - 2.750
-     - 2.903
+     - 2.820
    * - flip-flops
      - 5.608
      - 4.456
      - 6.410
-     - 5.750
+     - 5.862
    * - hold buffers
      - 0.020
      - 0.015
      - 0.045
-     - 0.043
+     - 0.039
    * - repair and port buffers
      - 0.159
      - 0.166
      - 0.811
-     - 0.819
+     - 0.795
    * - other logic and lockup latches
      - 0.231
      - 0.259
      - 0.221
-     - 0.214
+     - 0.209
    * - leakage at TT, at SS 100 C
      - 0.023, 0.119 mW
      - 0.017, 0.105 mW
      - 0.041, 0.242 mW
-     - 0.036, 0.215 mW
+     - 0.048, 0.283 mW
    * - total with the macros
      - 28.450 mW
      - 27.399 mW
      - 237.838 mW
-     - 228.922 mW
+     - 228.920 mW
    * - setup at SS, hold at FF, worst mode
      - +37.5 ps, +9.5 ps
      - +37.7 ps, +12.1 ps
      - +18.0 ps, +11.7 ps
-     - +17.8 ps, +11.1 ps
+     - +22.9 ps, +15.8 ps
    * - flat timing, setup and hold
      -
      -
      - +22.2 ps, +3.8 ps
-     - +15.8 ps, +11.1 ps
+     - +24.2 ps, +13.7 ps
    * - static drop at the workload
      - 0.23 %
      - 0.24 %
      - 1.52 %
-     - 1.81 %
+     - 1.46 %
    * - slow-corner clock slew, 70 ps
      - 65.0 ps
      - 66.4 ps
      - 134.4 ps
-     - 87.6 ps, listed
+     - 68.3 ps
    * - SLVT share of the cells
      - 8.2 %
      - 5.6 %
      - 8.2 %
-     - 7.0 %
+     - 7.8 %
 
 The slice meets its goal by 0.21 mW. The top misses its own by 0.53 mW, after three attempts and the RTL
 patch's gated delay line (run r22), and stays listed. Its notification merge holds 2,250 flip-flops
-(3.45 mW) in skid buffers that load whenever they are not full, in 99.6 % of the workload's cycles, and gates
+(3.50 mW) in skid buffers that load whenever they are not full, in 99.6 % of the workload's cycles, and gates
 on exact data compares would take their enables from the slices' outputs, which arrive too late for a clock
-gate, so synthesis leaves their multiplexers. What is left beside them is the clock tree (2.90 mW) and the
-repair buffers on the long wires of the tall outline (0.77 mW). The slow-corner clock slew check was never met
-by release 1.1's top (134.4 ps on its trunk and upper tree); release 1.4's reads 87.6 ps on the trunk's spine
-and tap inputs and stays listed as well.
+gate, so synthesis leaves their multiplexers. What is left beside them is the clock tree (2.82 mW) and the
+repair buffers on the long wires of the tall outline (0.75 mW). Release 1.1's top never met the slow-corner
+clock slew check (134.4 ps on its trunk and upper tree); release 1.4's meets it (Clock trunk and trees).
 
 Risks
 -----

@@ -428,3 +428,13 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      -
      - 217 items, 212 passed, 5 open
      - `r26 <r26_ci.rst>`_
+   * - r27
+     - release 1.4's top laid out again for the slow-corner clock slew target
+     - top SIGNOFF OPEN on its power goal only (listed); clock slew 68.3 ps at SS in every mode, against 108.9 ps; the rise came with the west strip's wiring beside the trunk; the attempts and their costs are in the record
+     - +22.9
+     - 0
+     - +15.8
+     - 0
+     - 0
+     - 26,343 cells; logic 9.726 mW; scan wiring 13.11 %
+     - `r27 <r27_lp_clock_slew.rst>`_
