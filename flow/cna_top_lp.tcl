@@ -10,17 +10,17 @@ set clock_root_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # clock trunk
 # The trunk runs on M7 through the west strip, beside the steering registers and the long wires that repair
-# buffers there, whose coupling sets the slew at the end of a long stretch: the 145 um from the root to the
-# south spine read 87.6 to 108.9 ps at SS from one layout to the next, and the 97 um from a spine to its
-# farthest tap 61 to 78 ps. A repeater halfway to each spine and a branch buffer for each pair of slices
-# keep every stretch under 75 um, so that each slice's clock passes five buffers. The taps drive the slices'
-# 12 fF clock pins alone, which a BUFx4 does.
+# buffers there, whose coupling sets the slew at the end of a long stretch: over the 145 um from the root to
+# the south spine it reached 109 ps at SS, and over the 97 um from a spine to its farthest tap 78 ps. A
+# repeater halfway to each spine and a branch buffer for each pair of slices keep every stretch under 75 um,
+# so that each slice's clock passes five buffers. The taps drive the slices' 12 fF clock pins alone, which a
+# BUFx4 does.
 set trunk_repeaters   1
 set trunk_branch_taps 2
 set tap_buffer        BUFx4_ASAP7_75t_L
 # The tree builder sizes each tree for its register pins alone, so the inputs of the tree buffers at the far
-# end of a long upper wire, such as those along the steering registers in the west strip, took up to 91 ps.
-# At most 100 um between two cells of a tree keeps them under 70 ps.
+# end of a long upper wire, such as those along the steering registers in the west strip, reach 91 ps. At
+# most 100 um between two cells of a tree keeps them under 70 ps.
 set clock_tree_options {-distance_between_buffers 100}
 
 # global routing
