@@ -438,3 +438,13 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      - 0
      - 26,343 cells; logic 9.726 mW; scan wiring 13.11 %
      - `r27 <r27_lp_clock_slew.rst>`_
+   * - r28
+     - CI alone, after release 1.4's top was laid out again
+     - at e8ba8ed passed in 1,998 s, memory peak at least 41.8 GB; release 1.4's top built again as in run r27
+     -
+     -
+     -
+     -
+     -
+     - 217 items, 212 passed, 5 open
+     - `r28 <r28_ci.rst>`_

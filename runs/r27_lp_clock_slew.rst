@@ -2,8 +2,9 @@ r27: release 1.4's top laid out again for the slow-corner clock slew target
 ===========================================================================
 
 Release 1.4's top was laid out again with a five-buffer clock trunk and trees bounded to 100 um between
-cells (commit c31f5e7), and signed off in the project's checkout with ``signoff run -j 5 --record`` after its
-slice's run, then checked with ``make lp-checks``, ``make lp-flat-timing`` and ``make lp-clock-slew`` as
+cells (commit c31f5e7), and signed off in the project's checkout with ``signoff run --record`` after its
+slice's run (``-j 6`` for the slice, ``-j 8`` for the top, with the project's checks of release 1.4 beside
+the slice's run and nothing beside the top's), then checked with ``make lp-checks``, ``make lp-flat-timing`` and ``make lp-clock-slew`` as
 ``make signoff`` runs them. The sources are those of commit c31f5e7. This is not a release run, and it used
 sign-off's own bars.
 
@@ -30,7 +31,8 @@ spine. The slew at the end of that stretch follows the signal wiring that the ro
 it in the west strip, where the steering registers stand and the repair buffers of long wires run. Each
 layout below was built from the named sources with the release's flow, and measured with the project's clock
 slew check (``scripts/clock_slew.tcl``) on an extraction made in OpenROAD with sign-off's rules and via
-resistances, which gives sign-off's figures on run r25's layout (108.9 ps) and on run r23's (87.6 ps).
+resistances, which gives sign-off's figure on run r25's layout (108.9 ps) and, on run r23's sources
+rebuilt, the 87.6 ps that run r23's sign-off read.
 
 .. list-table::
    :header-rows: 1
