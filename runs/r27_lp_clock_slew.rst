@@ -131,11 +131,17 @@ inputs were slow and split the loads of those that spanned more than 100 um betw
 did not converge: each copy lengthened its parent's wire, and the worst pin rose to 102 ps in four rounds.
 It is not in the flow.
 
+Two more layouts of the released settings tried to win the power back with the placer's and repairs' own
+prices, set in every stage by a hook that is not in the flow: ``set_opt_config -spend_slack 1`` met the
+target (64.6 ps) but drew 9.97 mW, and ``-area_per_power 1`` left 69.8 ps at a clock gate's pin; both
+together left 79.0 ps.
+
 The released layout is the one with the repeater, the branch buffers, BUFx12f trunk buffers, BUFx4 taps and
 the 100 um bound. Its logic power is 0.114 mW over run r25's layout: the trunk's added stages 0.043 mW and the
 bounded upper trees 0.086 mW (85 cells against 61), with 0.015 mW fewer elsewhere. No attempt that met the
-target kept run r25's figure: without a bound, the trees' draw varied from 9.61 to 9.87 mW from one layout to
-the next, and every bound that met 70 ps added upper tree buffers.
+target kept run r25's figure, so the logic power figure of run r25 does not hold: without a bound, the trees'
+draw varied from 9.61 to 9.87 mW from one layout to the next, and every bound that met 70 ps added upper tree
+buffers.
 
 Results
 -------
