@@ -131,7 +131,7 @@ inputs were slow and split the loads of those that spanned more than 100 um betw
 did not converge: each copy lengthened its parent's wire, and the worst pin rose to 102 ps in four rounds.
 It is not in the flow.
 
-Two more layouts of the released settings tried to win the power back with the placer's and repairs' own
+Three more layouts of the released settings tried to win the power back with the placer's and repairs' own
 prices, set in every stage by a hook that is not in the flow: ``set_opt_config -spend_slack 1`` met the
 target (64.6 ps) but drew 9.97 mW, and ``-area_per_power 1`` left 69.8 ps at a clock gate's pin; both
 together left 79.0 ps.
