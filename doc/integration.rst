@@ -570,4 +570,4 @@ which is the reference, lists the items that stay open:
        to one slice, so no arrangement that keeps 72 independent chains at the boundary meets the target.
    * - ``goals:logic_power_mw``
      - release 1.4's top
-     - 9.61 mW against 9.2 (the Choiseul-CNA plan, section Power recovery at 1.25 GHz)
+     - 9.73 mW against 9.2 (the Choiseul-CNA plan, section Power recovery at 1.25 GHz; run r27)
