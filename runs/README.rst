@@ -440,7 +440,7 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      - `r27 <r27_lp_clock_slew.rst>`_
    * - r28
      - CI alone, after release 1.4's top was laid out again
-     - at e8ba8ed passed in 1,998 s, memory peak at least 41.8 GB; release 1.4's top built again as in run r27
+     - at e8ba8ed passed in 1,998 s, memory peak at least 41.8 GB, and at 8ca6128 in 1,924 s, peak 40.3 GB; release 1.4's top built again as in run r27
      -
      -
      -
