@@ -22,8 +22,8 @@ $(WORKLOAD_DIR)/$(1).vcd: $(call design_files,$(WORKLOAD_DESIGN_$(1))) $(call be
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	  print("\n".join(d["files"] + d["bench"]["files"] + ["--top", d["bench"]["top"]]))' \
 	  $(WORKLOAD_DESIGN_$(1)) > $$(@D)/$(1).f
-	for file in $(WORKLOAD_MODELS); do echo $$$$file; done >> $$(@D)/$(1).f
-	$(SIMULATOR) -f $$(@D)/$(1).f $(WORKLOAD_RUN) +period_ns=$(WORKLOAD_PERIOD) +vcd_arrays -vcd $$@.part \
+	for file in $$(WORKLOAD_MODELS); do echo $$$$file; done >> $$(@D)/$(1).f
+	$$(SIMULATOR) -f $$(@D)/$(1).f $(WORKLOAD_RUN) +period_ns=$(WORKLOAD_PERIOD) +vcd_arrays -vcd $$@.part \
 	  > $$(@D)/$(1).log 2>&1 || { tail -20 $$(@D)/$(1).log; rm -f $$@.part; exit 1; }
 	@grep -q "^BENCH PASS" $$(@D)/$(1).log || { echo "$(1): the workload run does not pass"; rm -f $$@.part; exit 1; }
 	mv $$@.part $$@
