@@ -12,3 +12,6 @@ tools-check:
 
 # the router's extraction for the flow's power estimate (power_parasitics.tcl)
 POWER_PARASITICS_HOOK := $(TOOLS_DIR)/power_parasitics.tcl
+
+# the place-and-route tool's own settings for release 1.4's top (lp.mk passes it to the top's stages)
+LP_LAYOUT_HOOK_top := $(TOOLS_DIR)/lp_top_layout.tcl
