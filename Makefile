@@ -137,8 +137,9 @@ $(foreach s,$(filter-out floorplan,$(STAGES)),$(BUILD_DIR)/$(DESIGN_$(1))/$(s).o
 )
 $(BUILD_DIR)/$(DESIGN_$(1))/cts.odb: $(FLOW_DIR)/clock_trunk.tcl
 $(BUILD_DIR)/$(DESIGN_$(1))/%.odb: $(FLOW_DIR)/%.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/$(DESIGN_$(1)).tcl $(SDC_DEPS_$(1)) \
-                                   $(FLOW_SETTINGS_$(1))
+                                   $(FLOW_SETTINGS_$(1)) $(LAYOUT_HOOK_$(1))
 	DESIGN=$(DESIGN_$(1)) OUT_DIR=$$(@D) STAGE=$$* SDC=$(SDC_$(1)) FLOW_SETTINGS="$(FLOW_SETTINGS_$(1))" \
+	  LAYOUT_HOOK="$(LAYOUT_HOOK_$(1))" \
 	  IN_DB=$$(if $$(PREVIOUS_$$*),$$(@D)/$$(PREVIOUS_$$*).odb) \
 	  MACRO_LIBS="$(MACRO_LIBS_$(1))" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	  $$(if $$(filter $$*,$(TWO_CORNER_STAGES)),FAST_LIBS="$(LIBS_ff)" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST_$(1))") \

@@ -61,6 +61,7 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(LP_BUILD) ITEMS_DIR=$(ITEMS_D
   ITEM_slice=$(LP_SLICE) ITEM_top=$(LP_TOP) \
   RTL_FILES_slice="$(call design_files,$(LP_DESIGN_slice))" RTL_FILES_top="$(call design_files,$(LP_DESIGN_top))" \
   FLOW_SETTINGS_slice=$(FLOW_DIR)/$(LP_SLICE).tcl FLOW_SETTINGS_top="$(LP_SETTINGS_top)" SDC_top=$(LP_SDC_top) \
+  LAYOUT_HOOK_top=$(LP_LAYOUT_HOOK_top) \
   CLOCK_GATE_CELL=$(LP_CLOCK_GATE) CLOCK_GATE_BITS=$(LP_GATE_BITS) \
   CLOCK_GATE_REGISTERS_slice="$(LP_GATED_slice)" CLOCK_GATE_REGISTERS_top="$(LP_GATED_top)" \
   STAGES="$(LP_STAGES)" PREVIOUS_gate_test=scan_swap PREVIOUS_place_global=gate_test \

@@ -172,6 +172,82 @@ if {[info exists clock_tree_options]} {
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $root_buffers \
   -max_slew $clock_max_slew -apply_ndr none {*}$tree_options
 
+# The tree builder aims at the slew target at register pins alone, and a net of its upper tree can run
+# from the middle of the die to loads at both edges. A level that sets clock_net_split has every tree net
+# whose loads see more than the target on the placement's estimate split in rounds: a copy of its driver,
+# fed by the driver's own input, takes the loads on the slowest load's side of the driver. The copy
+# stands in the driver's row, halfway to those loads, and the legalisation after the repairs places it.
+proc pin_slew {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+}
+if {[info exists clock_net_split] && $clock_net_split} {
+  set tree_masters [lmap name $clock_buffers {$db findMaster $name}]
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set split {}
+    foreach inst [$block getInsts] {
+      if {[$inst getMaster] ni $tree_masters || [$inst isDoNotTouch]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {[$output getSigType] ne "CLOCK"} {
+        continue
+      }
+      set worst 0
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set slew [pin_slew $iterm]
+        lappend loads $iterm
+        if {$slew > $worst} {
+          set worst $slew
+          set slowest $iterm
+        }
+      }
+      if {$worst > $clock_max_slew && [llength $loads] > 1} {
+        lappend split [list $inst $slowest $loads $worst]
+      }
+    }
+    if {![llength $split]} {
+      break
+    }
+    foreach item $split {
+      lassign $item inst slowest loads worst
+      lassign [$inst getLocation] x y
+      set side [expr {[lindex [[$slowest getInst] getLocation] 0] > $x ? 1 : -1}]
+      set moved {}
+      set sum 0
+      foreach iterm $loads {
+        set load_x [lindex [[$iterm getInst] getLocation] 0]
+        if {($load_x - $x) * $side > 0} {
+          lappend moved $iterm
+          incr sum $load_x
+        }
+      }
+      if {[llength $moved] == [llength $loads]} {
+        puts "clock net [[[$inst findITerm Y] getNet] getName]: all loads on one side, not split"
+        continue
+      }
+      set name [$inst getName]_split$round
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      $copy setLocation [expr {($x + $sum / [llength $moved]) / 2}] $y
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect [[$inst findITerm A] getNet]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$copy findITerm Y] connect $net
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      puts [format "clock net split, round %d: %s (%.1f ps), %d of %d loads to %s" $round \
+        [[[$inst findITerm Y] getNet] getName] $worst [llength $moved] [llength $loads] $name]
+    }
+  }
+}
+
 # the forwarded clock's port buffer goes onto the nearest leaf of its branch
 set forward_buffer [[net_driver [[$block findBTerm $forwarded_port] getNet]] getInst]
 set forward_root [[$block findITerm $forwarded_root] getNet]

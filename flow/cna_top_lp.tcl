@@ -22,6 +22,10 @@ set tap_buffer        BUFx4_ASAP7_75t_L
 # end of a long upper wire, such as those along the steering registers in the west strip, reach 91 ps. At
 # most 100 um between two cells of a tree keeps them under 70 ps.
 set clock_tree_options {-distance_between_buffers 100}
+# The bound leaves a net of the upper tree free to reach from the middle of the die to leaves at both
+# edges, as one from a BUFx12f over 268 um to six leaf buffers did (78 ps at the far leaf's input): such
+# nets are split after the tree (flow/clock_trunk.tcl).
+set clock_net_split 1
 
 # global routing
 # The counters' clock gates and their trees stand at the west end of the channel between slices 6 and 7,

@@ -60,3 +60,8 @@ if {[info exists ::clock_tree_built]} {
 }
 source $platform_dir/setRC.tcl
 set_dont_use $::env(LAYOUT_DONT_USE)
+
+# a level's own settings of the place-and-route tool, which the design holds from here on
+if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+  source $::env(LAYOUT_HOOK)
+}
