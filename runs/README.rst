@@ -448,3 +448,13 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      -
      - 217 items, 212 passed, 5 open
      - `r28 <r28_ci.rst>`_
+   * - r29
+     - release 1.4's top laid out again for its logic power, with the place-and-route tool's cures of nets that neighbours may throw turned off, power priced in placement and repair, and slow tree nets split after the tree
+     - top SIGNOFF OPEN on its power goal only (listed), 9.272 mW against run r27's 9.726 and run r25's 9.612; clock slew 64.2 ps at SS in every mode; flat timing +37.7 ps, +13.7 ps; the attempts are in the record
+     - +43.0
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 18,545 cells, 2,576 of them repair buffers; logic 9.272 mW; scan wiring 12.57 %
+     - `r29 <r29_lp_power_back.rst>`_
