@@ -477,10 +477,13 @@ placement, described in ``doc/chains/cna_top_lp.scandef`` and ``doc/chains/cna_s
 Release 1.4 gates the clocks of registers that hold their value for most of the workload, so its power falls
 and its clock arrivals differ from release 1.1's inside the block; its timing views are its own. It carries
 the TAP's reset mend of release 1.1.1, and its top meets the slices' scan output budget, so the tester
-strobes all 72 ``scan_out`` ports in the budget's window.
+strobes all 72 ``scan_out`` ports in the budget's window. Its top is laid out without the place-and-route
+tool's cures of nets that switching neighbours may throw: the top's nets over and into the slices carry no
+buffers for sharper edges, and no noise analysis was made of them, by sign-off or by the project (the
+Choiseul-CNA plan, section The cures of the place-and-route tool).
 
-The block draws 228.9 mW at the workload, against release 1.1's 237.8 mW: each slice 27.4 mW and the top's
-own cells 9.7 mW, with each regfile at the estimated 2.0 mW (run r27). The drop is 1.46 % at the top and
+The block draws 228.5 mW at the workload, against release 1.1's 237.8 mW: each slice 27.4 mW and the top's
+own cells 9.3 mW, with each regfile at the estimated 2.0 mW (run r29). The drop is 1.46 % at the top and
 0.24 % in a slice at the workload's power, which leaves the chip 0.88 % of the 3 % at 1.25 times that power,
 counted as under Drop budget. Every port budget, clock and mode is release 1.1's, and the timing views are
 those of release 1.4's layout (``make handoff-1.4``).
@@ -570,4 +573,4 @@ which is the reference, lists the items that stay open:
        to one slice, so no arrangement that keeps 72 independent chains at the boundary meets the target.
    * - ``goals:logic_power_mw``
      - release 1.4's top
-     - 9.73 mW against 9.2 (the Choiseul-CNA plan, section Power recovery at 1.25 GHz; run r27)
+     - 9.27 mW against 9.2 (the Choiseul-CNA plan, section Power recovery at 1.25 GHz; run r29)

@@ -768,7 +768,7 @@ lp-sources``), and their constraints are those of releases 1.0 and 1.1 (``constr
 top's flow takes a constraint file of its own, ``constraints/cna_top_lp/flow.sdc``, which times the slices'
 scan outputs as the tester strobes them, 1 ns after the falling edge that launches them, as the second
 rising edge of the core clock less 200 ps, so that repair buffers their long wires from the slices to the
-north ports. The top meets them by +159.0 ps at SS in shift and capture (run r27). The ECO's chain-head exceptions of ``constraints/cna_top_eco`` name wires that the
+north ports. The top meets them by +156.5 ps at SS in shift and capture (run r29). The ECO's chain-head exceptions of ``constraints/cna_top_eco`` name wires that the
 ECO drew and do not apply to a top that is placed anew.
 
 Drop-in
@@ -885,9 +885,30 @@ slice clocks as before. The taps are BUFx4, as each drives only its slice's 12 f
 
 The tree builder sizes each tree for its register pins alone, and without a bound the inputs of the core
 clock's upper tree buffers at the far ends of long wires along the west strip reach up to 91 ps. The top's
-trees are built with at most 100 um between two of their cells. Every pin of each mode's clock network then
-reads at most 68.3 ps at SS, at a clock gate's clock pin, and the trunk's pins at most 54.9 ps (run r27).
-The trunk's stages and the bounded trees draw 0.04 mW and 0.09 mW of logic power.
+trees are built with at most 100 um between two of their cells. The bound holds for each wire, not for a net:
+one net of the upper tree ran from a BUFx12f in the middle of the die over 268 um to six leaf buffers out to
+both edge strips, and its far leaf's input read 78 ps. So the flow splits, after the tree, each tree net
+whose loads read over the target on the placement's estimate (``clock_net_split``): a copy of the net's
+driver, fed from the driver's input, takes the loads on the slowest load's side of the driver, and stands in
+the driver's row halfway to them. It split that one net, in one round. Every pin of each mode's clock
+network then reads at most 64.2 ps at SS, at a register's clock pin, and the inputs of the tree's and the
+trunk's buffers at most 54.7 ps (run r29). The trunk's stages and the bounded trees drew 0.04 mW and 0.09 mW
+of logic power in run r27.
+
+The cures of the place-and-route tool
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+By default the place-and-route tool's repairs cure nets that switching neighbours may throw: from global
+placement on they cut long wires and buffer the nets into or over hardened blocks for sharper edges. No limit
+of the specification asks for these cures, and sign-off judges none of them; it times the extracted wires
+and runs no noise analysis. At this top, whose wires run over and between the slices, run r27's layout
+carried 10,102 repair buffers (0.748 mW) and its global placement added 27 % of cell area for buffers and
+sizes. Release 1.4's top turns the cures off in every stage and has placement and repairs price power beside
+area and time (``tools/lp_top_layout.tcl``). Its layout of run r29 carries 2,576 repair buffers (0.368 mW),
+18,545 cells against 26,343, and its logic power is 9.272 mW against run r27's 9.726 mW, with setup at SS
++43.0 ps against +22.9 ps. Without the cures, a net that runs over a slice or into one has no guard against a
+glitch from its neighbours beyond its driver, and no check of the project or of sign-off looks for one. The
+other levels keep the cures, as laid out. The attempts are in run r29's record.
 
 Releases and runs
 ~~~~~~~~~~~~~~~~~
@@ -904,7 +925,7 @@ and the project's checks, and estimates no power.
 Figures
 ~~~~~~~
 
-From the sign-off runs of run r23 (slice) and run r27 (top), against release 1.1's of run r19. Logic power is sign-off's
+From the sign-off runs of run r23 (slice) and run r29 (top), against release 1.1's of run r19. Logic power is sign-off's
 figure less the macros, at the workload at TT.
 
 .. list-table::
@@ -919,52 +940,52 @@ figure less the macros, at the workload at TT.
      - 8.437 mW
      - 7.386 mW (7.6)
      - 10.237 mW
-     - 9.726 mW (9.2), listed
+     - 9.272 mW (9.2), listed
    * - clock tree and gates
      - 2.419
      - 2.491
      - 2.750
-     - 2.820
+     - 2.755
    * - flip-flops
      - 5.608
      - 4.456
      - 6.410
-     - 5.862
+     - 5.781
    * - hold buffers
      - 0.020
      - 0.015
      - 0.045
-     - 0.039
+     - 0.036
    * - repair and port buffers
      - 0.159
      - 0.166
      - 0.811
-     - 0.795
+     - 0.415
    * - other logic and lockup latches
      - 0.231
      - 0.259
      - 0.221
-     - 0.209
+     - 0.284
    * - leakage at TT, at SS 100 C
      - 0.023, 0.119 mW
      - 0.017, 0.105 mW
      - 0.041, 0.242 mW
-     - 0.048, 0.283 mW
+     - 0.014, 0.096 mW
    * - total with the macros
      - 28.450 mW
      - 27.399 mW
      - 237.838 mW
-     - 228.920 mW
+     - 228.465 mW
    * - setup at SS, hold at FF, worst mode
      - +37.5 ps, +9.5 ps
      - +37.7 ps, +12.1 ps
      - +18.0 ps, +11.7 ps
-     - +22.9 ps, +15.8 ps
+     - +43.0 ps, +11.6 ps
    * - flat timing, setup and hold
      -
      -
      - +22.2 ps, +3.8 ps
-     - +24.2 ps, +13.7 ps
+     - +37.7 ps, +13.7 ps
    * - static drop at the workload
      - 0.23 %
      - 0.24 %
@@ -974,20 +995,21 @@ figure less the macros, at the workload at TT.
      - 65.0 ps
      - 66.4 ps
      - 134.4 ps
-     - 68.3 ps
+     - 64.2 ps
    * - SLVT share of the cells
      - 8.2 %
      - 5.6 %
      - 8.2 %
-     - 7.8 %
+     - 3.5 %
 
-The slice meets its goal by 0.21 mW. The top misses its own by 0.53 mW, after three attempts and the RTL
-patch's gated delay line (run r22), and stays listed. Its notification merge holds 2,250 flip-flops
-(3.50 mW) in skid buffers that load whenever they are not full, in 99.6 % of the workload's cycles, and gates
-on exact data compares would take their enables from the slices' outputs, which arrive too late for a clock
-gate, so synthesis leaves their multiplexers. What is left beside them is the clock tree (2.82 mW) and the
-repair buffers on the long wires of the tall outline (0.75 mW). Release 1.1's top never met the slow-corner
-clock slew check (134.4 ps on its trunk and upper tree); release 1.4's meets it (Clock trunk and trees).
+The slice meets its goal by 0.21 mW. The top misses its own by 0.07 mW, after three attempts, the RTL
+patch's gated delay line (run r22) and the tool's settings (The cures of the place-and-route tool, run r29),
+and stays listed. Its notification merge holds 2,250 flip-flops (3.46 mW) in skid buffers that load whenever
+they are not full, in 99.6 % of the workload's cycles, and gates on exact data compares would take their
+enables from the slices' outputs, which arrive too late for a clock gate, so synthesis leaves their
+multiplexers. What is left beside them is mostly the clock tree (2.76 mW). Release 1.1's top never met the
+slow-corner clock slew check (134.4 ps on its trunk and upper tree); release 1.4's meets it (Clock trunk and
+trees).
 
 Risks
 -----
@@ -997,5 +1019,8 @@ Risks
 - Hold in shift across the slice boundary, and BIST wiring to every macro.
 - The top's drop depends mainly on the upper grid's strap width and the bump feed, and the macro power is an
   estimate.
+- Release 1.4's top is laid out without the place-and-route tool's cures of nets that neighbours may throw
+  (The cures of the place-and-route tool): a glitch from a slice's own wires on a top net over it is
+  neither guarded nor analysed by any check.
 - Both levels' scan wiring shares, as noted under Test. Chains stitched in placement order run longer than
   the least Steiner length of their flops, which the slice's scan-enable tree already nearly reaches at 4.4 %.

@@ -1419,9 +1419,9 @@ DEF whose standard cells and signal wires alone differ.
    :header-rows: 1
 
    * - Check
-     - Result (run r23 for the slice, run r27 for the top)
+     - Result (run r23 for the slice, run r29 for the top)
    * - floorplan check, aspect ratio, channels, SLVT share
-     - pass; SLVT 5.6 % of the slice's cells and 7.8 % of the top's
+     - pass; SLVT 5.6 % of the slice's cells and 3.5 % of the top's
    * - drop-in against release 1.1's routed DEFs
      - pass at both levels: outline, 310 and 506 signal pins and their order, 10 regfiles and 8 slices, the
        grid's 28,073 and 70,518 shapes, the supply pins
@@ -1438,6 +1438,6 @@ DEF whose standard cells and signal wires alone differ.
    * - chain descriptions
      - ``doc/chains/cna_slice_lp`` and ``cna_top_lp``, as routed
    * - slow-corner clock slew, 70 ps
-     - slice 66.4 ps and top 68.3 ps in every mode
+     - slice 66.4 ps and top 64.2 ps in every mode
    * - scan wiring
-     - slice 1.43 %; top 13.11 %, listed like the other tops (12.93 % to 13.45 %)
+     - slice 1.43 %; top 12.57 %, listed like the other tops (12.93 % to 13.45 %)
