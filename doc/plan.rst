@@ -1022,5 +1022,8 @@ Risks
 - Release 1.4's top is laid out without the place-and-route tool's cures of nets that neighbours may throw
   (The cures of the place-and-route tool): a glitch from a slice's own wires on a top net over it is
   neither guarded nor analysed by any check.
+- At release 1.4's top the flow's worst hold reads 4.7 to 9.1 ps more than sign-off's, whose worst ends are
+  the top's configuration feeds into the slices at FF (run r29): sign-off reads +11.6 ps against the flow's
+  20 ps margin, and a larger margin bought little.
 - Both levels' scan wiring shares, as noted under Test. Chains stitched in placement order run longer than
   the least Steiner length of their flops, which the slice's scan-enable tree already nearly reaches at 4.4 %.

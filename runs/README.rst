@@ -458,3 +458,13 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      - 0
      - 18,545 cells, 2,576 of them repair buffers; logic 9.272 mW; scan wiring 12.57 %
      - `r29 <r29_lp_power_back.rst>`_
+   * - r30
+     - CI alone, after release 1.4's top was laid out again for its logic power
+     - at d95ee42 passed in 1,281 s, memory peak 43.5 GB; release 1.4's top built again as in run r29
+     -
+     -
+     -
+     -
+     -
+     - 217 items, 212 passed, 5 open
+     - `r30 <r30_ci.rst>`_

@@ -191,9 +191,44 @@ Results
 
 Other logic draws 0.075 mW more (0.284 against 0.209 mW), as the merges' gates and flip-flops now drive the
 wires that the cures buffered, and the repair and port buffers 0.380 mW less. ``scan_out[71:8]`` meets the
-tester's strobe by +156.5 ps at SS in shift and capture (run r27: +159.0 ps). Hold at FF is 4.2 ps under run r27's: the worst hold end is met by 11.6 ps
-under sign-off's bars. ``make lp-chain-description`` wrote the chain tables again from this layout, and
-``make lp-checks`` then passed every item but the listed scan wiring.
+tester's strobe by +156.5 ps at SS in shift and capture (run r27: +159.0 ps).
+
+Hold at FF is 4.2 ps under run r27's and 7.0 ps under run r25's +18.6 ps; it is met, by 11.6 ps, under
+sign-off's bars. The worst hold end is a configuration feed of the top into a slice (``g_feed[2]`` into
+``u_slice_2/cfg_decay_shift[3]``), and the flow's own worst hold, after a repair that keeps 20 ps of margin,
+reads 16.3 ps on the same layout. Three layouts tried to buy the difference back, each judged as the attempts
+above; in each the worst end at sign-off was again a feed into a slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change from the released settings
+     - Flow's worst hold
+     - Sign-off's hold at FF
+     - Logic power
+   * - none (released)
+     - +16.3 ps
+     - +11.6 ps
+     - 9.272 mW
+   * - hold margin 25 ps in repair
+     - +18.9 ps
+     - +9.8 ps
+     - 9.321 mW
+   * - hold margin 28 ps in repair
+     - +22.2 ps
+     - +15.7 ps
+     - 9.320 mW
+   * - 10 ps more hold uncertainty at the slices' clock pins, in the flow's constraints alone
+     - +9.3 ps, with the 10 ps counted
+     - +8.6 ps
+     - 9.283 mW
+
+Without the added uncertainty, the flow's worst hold reads 4.7 to 9.1 ps more than sign-off's, and a larger
+margin bought little and unevenly. None reached run r25's figure, so the released layout keeps the 20 ps
+margin, and the gap is listed in the plan, section Risks.
+
+``make lp-chain-description`` wrote the chain tables again from this layout, and ``make lp-checks`` then passed
+every item but the listed scan wiring.
 
 Not checked here
 ----------------
