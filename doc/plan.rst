@@ -892,8 +892,7 @@ whose loads read over the target on the placement's estimate (``clock_net_split`
 driver, fed from the driver's input, takes the loads on the slowest load's side of the driver, and stands in
 the driver's row halfway to them. It split that one net, in one round. Every pin of each mode's clock
 network then reads at most 64.2 ps at SS, at a register's clock pin, and the inputs of the tree's and the
-trunk's buffers at most 54.7 ps (run r29). The trunk's stages and the bounded trees drew 0.04 mW and 0.09 mW
-of logic power in run r27.
+trunk's buffers at most 54.7 ps (run r29).
 
 The cures of the place-and-route tool
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -901,12 +900,11 @@ The cures of the place-and-route tool
 By default the place-and-route tool's repairs cure nets that switching neighbours may throw: from global
 placement on they cut long wires and buffer the nets into or over hardened blocks for sharper edges. No limit
 of the specification asks for these cures, and sign-off judges none of them; it times the extracted wires
-and runs no noise analysis. At this top, whose wires run over and between the slices, run r27's layout
-carried 10,102 repair buffers (0.748 mW) and its global placement added 27 % of cell area for buffers and
-sizes. Release 1.4's top turns the cures off in every stage and has placement and repairs price power beside
-area and time (``tools/lp_top_layout.tcl``). Its layout of run r29 carries 2,576 repair buffers (0.368 mW),
-18,545 cells against 26,343, and its logic power is 9.272 mW against run r27's 9.726 mW, with setup at SS
-+43.0 ps against +22.9 ps. Without the cures, a net that runs over a slice or into one has no guard against a
+and runs no noise analysis. At this top, whose wires run over and between the slices, a layout with the
+cures carried 10,102 repair buffers (0.748 mW, run r27). Release 1.4's top turns the cures off in every stage
+and has placement and repairs price power beside area and time (``tools/lp_top_layout.tcl``): its layout
+carries 2,576 repair buffers (0.368 mW) among 18,545 cells, draws 9.272 mW of logic and meets setup at SS by
++43.0 ps (run r29). Without the cures, a net that runs over a slice or into one has no guard against a
 glitch from its neighbours beyond its driver, and no check of the project or of sign-off looks for one. The
 other levels keep the cures, as laid out. The attempts are in run r29's record.
 
