@@ -460,7 +460,7 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      - `r29 <r29_lp_power_back.rst>`_
    * - r30
      - CI alone, after release 1.4's top was laid out again for its logic power
-     - at d95ee42 passed in 1,281 s, memory peak 43.5 GB; release 1.4's top built again as in run r29
+     - at d95ee42 passed in 1,281 s, memory peak 43.5 GB, and at b589cf3 in 1,116 s, peak 43.8 GB; release 1.4's top built again as in run r29
      -
      -
      -
