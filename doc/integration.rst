@@ -134,16 +134,16 @@ edge after ``scan_en`` rises.
    :header-rows: 1
 
    * - Release
-     - ``scan_out[71:8]`` at SS (run r25)
+     - ``scan_out[71:8]`` at SS
      - Strobe window for ``scan_out[71:8]``
    * - 1.0, 1.1.1
-     - 636 ps late at a 4 ns budget outside (117 ps at TT)
+     - 636 ps late at a 4 ns budget outside (117 ps at TT) (run r25)
      - from 3.3 ns before the rising edge to the next falling edge
    * - 1.2, 1.3.1
-     - 381 ps and 380 ps late
+     - 381 ps and 380 ps late (run r25)
      - from 3.6 ns before the rising edge to the next falling edge
    * - 1.4
-     - met, +126 ps
+     - met, +156.5 ps (run r29)
      - from 4 ns before the rising edge to the next falling edge
 
 Clocks
@@ -568,7 +568,7 @@ which is the reference, lists the items that stay open:
        the strobe windows given under Ports and budgets.
    * - ``scan_wiring``
      - every top
-     - 12.93 % to 13.45 % of the routed wire against 4 %. The 64 scan input feeds run from the north ports down
+     - 12.57 % to 13.45 % of the routed wire against 4 %. The 64 scan input feeds run from the north ports down
        the outline to the slices, 17.8 mm or 5.5 % alone, because no functional wire runs from the north band
        to one slice, so no arrangement that keeps 72 independent chains at the boundary meets the target.
    * - ``goals:logic_power_mw``

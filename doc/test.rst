@@ -376,9 +376,9 @@ Shift and capture timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Worst slack in each test mode in ps, from the sign-off command at each level and from flat timing across
-both levels (run r25, releases 1.0 and 1.4). At each level the two modes share their worst paths. Every
-``scan_out`` is timed against the rising edge at which the tester strobes, with 40 % of the 10 ns period
-outside.
+both levels (run r25, releases 1.0 and 1.4; run r29 for release 1.4's top). At each level the two modes share
+their worst paths. Every ``scan_out`` is timed against the rising edge at which the tester strobes, with 40 %
+of the 10 ns period outside.
 
 .. list-table::
    :header-rows: 1
@@ -421,10 +421,10 @@ outside.
      - +12.1
    * - top (release 1.4)
      - shift, capture
-     - +125.6
-     - +494.1
-     - +45.0
-     - +18.6
+     - +156.5
+     - +513.7
+     - +45.7
+     - +11.6
 
 The slice's worst setup paths in both modes run from the last lockup latch of a chain, which opens on the
 falling edge, through its ``scan_en`` gate to ``scan_out``: 323 ps of the 500 ps that the slice's constraints
@@ -432,8 +432,9 @@ leave after the falling edge. At release 1.0's top the same outputs continue fro
 the scan select and the port gate to the north ports, 1.26 ns of wire and buffers, and miss the tester's
 strobe by 636 ps at SS; the layout is frozen as released, and the integration notes give the window in which
 the tester strobes those pins. Release 1.4's top, whose flow times these paths as the tester strobes them,
-meets them. The slice's worst hold paths are shift paths into ``SI`` pins, and at the top the worst hold paths
-are port inputs, which the test modes time too.
+meets them. The slice's worst hold paths are shift paths into ``SI`` pins. At release 1.0's top the worst
+hold paths are port inputs, which the test modes time too; at release 1.4's top the worst at FF is the
+functional mode's, a configuration feed into slice 2 (``g_feed[2]`` into ``u_slice_2/cfg_decay_shift[3]``).
 
 Scan wiring
 ~~~~~~~~~~~

@@ -191,7 +191,8 @@ Results
 
 Other logic draws 0.075 mW more (0.284 against 0.209 mW), as the merges' gates and flip-flops now drive the
 wires that the cures buffered, and the repair and port buffers 0.380 mW less. ``scan_out[71:8]`` meets the
-tester's strobe by +156.5 ps at SS in shift and capture (run r27: +159.0 ps).
+tester's strobe by +156.5 ps at SS in shift and capture (run r27: +159.0 ps). In both test modes sign-off's
+report gives setup +156.5 ps at SS and +513.7 ps at FF, and hold +45.7 ps at SS and +11.6 ps at FF.
 
 Hold at FF is 4.2 ps under run r27's and 7.0 ps under run r25's +18.6 ps; it is met, by 11.6 ps, under
 sign-off's bars. The worst hold end is a configuration feed of the top into a slice (``g_feed[2]`` into
