@@ -41,14 +41,14 @@ $(LP_DESIGN_top): design.json $(LP_DESIGN) scripts/grade_design.py
 # behind one gate, in the units whose enables are low for most of the workload: in the slice the
 # notification FIFO's slots and the input's time counters (1.2 % and 9 % of the cycles), and the valid flags'
 # groups and the configuration copies, whose enables the RTL patch gives (3.6 % and under 3 %); at the top
-# the counters (26 %), the TAP and the configuration delay line (RTL patch, in reset only). Elsewhere the
-# enables are high for 85 % to 100 % of the cycles, and a gate would cost more than it saves. The AXI read
-# value (50 %) stays ungated, because its registers take the core clock behind the AXI clock's, and a
-# gate's later clock left that crossing 11 ps short.
+# the counters (26 %), the TAP, the configuration delay line and the configuration copies at each slice's
+# north edge (RTL patch, in reset only). Elsewhere the enables are high for 85 % to 100 % of the cycles, and
+# a gate would cost more than it saves. The AXI read value (50 %) stays ungated, because its registers take
+# the core clock behind the AXI clock's, and a gate's later clock left that crossing 11 ps short.
 LP_CLOCK_GATE := ICGx1_ASAP7_75t_R
 LP_GATE_BITS  := 4:16
 LP_GATED_slice := u_ntf_fifo u_input u_flags u_control g_column* decay_shift interval mark_weight trim_weight
-LP_GATED_top   := u_counters u_tap u_config_pipe
+LP_GATED_top   := u_counters u_tap u_config_pipe g_feed*
 LP_SETTINGS_top := $(FLOW_DIR)/$(LP_TOP).tcl
 
 # The top's flow times the slices' scan outputs as the tester strobes them, so that repair closes them.

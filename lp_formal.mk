@@ -14,9 +14,9 @@ LP_PROOF_ITEM_slice = $(LP_SLICE)
 LP_PROOF_ITEM_top   = $(LP_TOP)
 
 LP_ENABLE_TASKS_slice  := valid_flags slice op_control column
-LP_ENABLE_TASKS_top    := config_pipe
+LP_ENABLE_TASKS_top    := config_pipe feed
 LP_EQUIV_MODULES_slice := cna_valid_flags cna_slice cna_op_control cna_column
-LP_EQUIV_MODULES_top   := cna_config_pipe cna_top
+LP_EQUIV_MODULES_top   := cna_config_pipe cna_feed cna_top
 
 # each level's items
 LP_ENABLE_ITEMS_slice = $(ITEMS_DIR)/enable_proof.$(LP_SLICE).items
@@ -28,6 +28,7 @@ LP_PROOF_ITEMS        = $(foreach level,$(LP_PROOF_LEVELS),$(LP_ENABLE_ITEMS_$(l
 LP_UNITS_cna_slice := $(LP_FORMAL_DIR)/slice_units.f
 LP_UNITS_cna_top   := $(LP_FORMAL_DIR)/top_units.f
 LP_BOXES_cna_top   := $(LP_FORMAL_DIR)/top_cells.v
+LP_BOXES_cna_feed  := $(LP_FORMAL_DIR)/top_cells.v
 # the column's reset, which release 1.1's column does not have, and its pins in the slice
 LP_NEW_PORTS_cna_column := reset
 LP_NEW_PORTS_cna_slice  := $(foreach column,0 1 2 3,g_column[$(column)].u_column.reset)
@@ -43,6 +44,7 @@ LP_ENABLE_TEXT_slice       := decay_shift, interval, mark_weight and trim_weight
 LP_ENABLE_TEXT_op_control  := shift_amount, epoch_mask and rd_epoch_mask hold while equal to their source
 LP_ENABLE_TEXT_column      := prep_mark_weight and prep_trim_weight hold while equal to their source
 LP_ENABLE_TEXT_config_pipe := each stage of the configuration delay line holds while equal to its source
+LP_ENABLE_TEXT_feed        := each slice's copies of decay_shift, interval, mark_weight and trim_weight hold while equal to their source
 
 # $(call LP_ENABLE_PROOF,TASK,HARNESS_DIR,OUT): the sby task on release 1.1's RTL, in OUT with its log beside it
 LP_ENABLE_PROOF = RELEASE_RTL=$(ECO_SOURCES)/rtl ENABLE_HARNESSES=$(2) TMPDIR=/tmp \
@@ -75,13 +77,14 @@ lp-enable-proofs: $(ECO_DESIGN) $(LP_DESIGN)
 
 # Each proof on a wrong enable, which must fail: the flags' group decode off by one, and a compare that misses
 # one bit of interval, epoch_mask, prep_mark_weight or a delay line stage (flush_enable in the first stage,
-# the last bit of trim_weight in the later ones). The proof_ cases change a copy of the harnesses, the rtl_
-# cases a copy of the patched RTL. The top's case drops the delay line's flush_enable input beside the new
-# reset pin.
+# the last bit of trim_weight in the later ones) or a slice's copy (the top bit of mark_weight in the proof,
+# of decay_shift in the RTL). The proof_ cases change a copy of the harnesses, the rtl_ cases a copy of the
+# patched RTL. The top's case drops the delay line's flush_enable input beside the new reset pin.
 LP_ENABLE_CASES := valid_flags:proof_flags_decode slice:proof_interval_bit op_control:proof_epoch_mask_bit \
-  column:proof_mark_weight_bit config_pipe:proof_stage_flush_bit
+  column:proof_mark_weight_bit config_pipe:proof_stage_flush_bit feed:proof_feed_mark_bit
 LP_EQUIV_CASES  := cna_valid_flags:rtl_flags_decode cna_slice:rtl_interval_bit cna_op_control:rtl_epoch_mask_bit \
-  cna_column:rtl_mark_weight_bit cna_config_pipe:rtl_stage_trim_bit cna_top:rtl_top_flush_unconnected
+  cna_column:rtl_mark_weight_bit cna_config_pipe:rtl_stage_trim_bit cna_feed:rtl_feed_decay_bit \
+  cna_top:rtl_top_flush_unconnected
 lp_proof = $(word 1,$(subst :, ,$(1)))
 lp_case  = $(word 2,$(subst :, ,$(1)))
 

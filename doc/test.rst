@@ -1400,10 +1400,11 @@ read alone (run r22).
 The RTL patch gives register groups new enables. ``make lp-enable-proofs`` proves with SBY (``abc pdr``, so the
 proof is unbounded) on release 1.1's RTL that each register keeps its value in every cycle in which its new
 enable is low: the valid flags' 16 groups, the slice's configuration copies, the decay masks, each column's
-weights and each stage of the top's configuration delay line. It then proves each patched module equivalent
-to release 1.1's, with registers and ports paired by name (Yosys' equivalence passes; the slice and the top
-with their units as boxes, the new reset pins left unpaired, so that the proofs hold for any value on them).
-``ID`` lives in the register file, which the top's proof leaves as a box, and the bench checks it.
+weights, each stage of the top's configuration delay line and the top's copies of the configuration at each
+slice's north edge. It then proves each patched module equivalent to release 1.1's, with registers and ports
+paired by name (Yosys' equivalence passes; the slice and the top with their units as boxes, the new reset pins
+left unpaired, so that the proofs hold for any value on them). ``ID`` lives in the register file, which the
+top's proof leaves as a box, and the bench checks it.
 ``make lp-enable-proof-cases`` runs each proof on a wrong enable (a group decode off by one, a compare that
 misses one bit) and on patched RTL carrying the same faults, and every one fails.
 

@@ -20,8 +20,11 @@ set_multicycle_path -setup 2 -to [get_ports {scan_out[71:8]}]
 set_multicycle_path -hold 1 -to [get_ports {scan_out[71:8]}]
 
 # A slice chain's output reaches the BIST controller's fail registers through the fail-wire select only
-# while scan_en is high, at the tester's clock. Hold stays here too.
-set_false_path -setup -through [get_pins {u_slice_*/scan_out[*]}] -to [all_registers]
+# while scan_en is high, at the tester's clock. Hold stays here too. The select's scan input is the only
+# load of a slice's scan output, so the paths through it are those through the slice's scan_out pins.
+# Named at the slice's pins, the exception also covers, for synthesis, which sees the slice as a box,
+# every path from the registers that feed the slice, and synthesis then gates none of their clocks.
+set_false_path -setup -through [get_pins {g_feed*.u_feed.g_select*.u_select.u_cell/A1}] -to [all_registers]
 
 # placement and repair time functional clocking, with the AXI registers on the divided clock alone;
 # the test-mode clock mux is timed by the shift and capture modes at sign-off
