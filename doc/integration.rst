@@ -143,7 +143,7 @@ edge after ``scan_en`` rises.
      - 381 ps and 380 ps late (run r25)
      - from 3.6 ns before the rising edge to the next falling edge
    * - 1.4
-     - met, +156.5 ps (run r29)
+     - met, +174.9 ps (run r31)
      - from 4 ns before the rising edge to the next falling edge
 
 Clocks
@@ -482,8 +482,8 @@ tool's cures of nets that switching neighbours may throw: the top's nets over an
 buffers for sharper edges, and no noise analysis was made of them, by sign-off or by the project (the
 Choiseul-CNA plan, section The cures of the place-and-route tool).
 
-The block draws 228.5 mW at the workload, against release 1.1's 237.8 mW: each slice 27.4 mW and the top's
-own cells 9.3 mW, with each regfile at the estimated 2.0 mW (run r29). The drop is 1.46 % at the top and
+The block draws 228.2 mW at the workload, against release 1.1's 237.8 mW: each slice 27.4 mW and the top's
+own cells 9.0 mW, with each regfile at the estimated 2.0 mW (run r31). The drop is 1.46 % at the top and
 0.24 % in a slice at the workload's power, which leaves the chip 0.88 % of the 3 % at 1.25 times that power,
 counted as under Drop budget. Every port budget, clock and mode is release 1.1's, and the timing views are
 those of release 1.4's layout (``make handoff-1.4``).
@@ -547,9 +547,9 @@ on its typical view, so they are estimates until the regfile has views of its ow
 Open items
 ----------
 
-The sign-off command passes every check of every slice, every check but release 1.4's power goal at release
-1.4's top, and every check but slack at the four frozen tops, where ``scan_out[71:8]`` misses the tester's
-strobe at SS as the table under Ports and budgets gives (run r25). The project's own checks on the routed levels (floorplan,
+The sign-off command passes every check of every slice and of release 1.4's top (run r31), and every check
+but slack at the four frozen tops, where ``scan_out[71:8]`` misses the tester's strobe at SS as the table
+under Ports and budgets gives (run r25). The project's own checks on the routed levels (floorplan,
 chains, shift, equivalence, reset, scan wiring, SLVT share, aspect ratio, channels, chain descriptions, the
 scan select proof, the gate-level BIST and flat timing) each print a keyed item, and ``signoff/pending``,
 which is the reference, lists the items that stay open:
@@ -568,9 +568,6 @@ which is the reference, lists the items that stay open:
        the strobe windows given under Ports and budgets.
    * - ``scan_wiring``
      - every top
-     - 12.57 % to 13.45 % of the routed wire against 4 %. The 64 scan input feeds run from the north ports down
+     - 12.56 % to 13.45 % of the routed wire against 4 %. The 64 scan input feeds run from the north ports down
        the outline to the slices, 17.8 mm or 5.5 % alone, because no functional wire runs from the north band
        to one slice, so no arrangement that keeps 72 independent chains at the boundary meets the target.
-   * - ``goals:logic_power_mw``
-     - release 1.4's top
-     - 9.27 mW against 9.2 (the Choiseul-CNA plan, section Power recovery at 1.25 GHz; run r29)

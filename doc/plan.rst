@@ -768,8 +768,12 @@ lp-sources``), and their constraints are those of releases 1.0 and 1.1 (``constr
 top's flow takes a constraint file of its own, ``constraints/cna_top_lp/flow.sdc``, which times the slices'
 scan outputs as the tester strobes them, 1 ns after the falling edge that launches them, as the second
 rising edge of the core clock less 200 ps, so that repair buffers their long wires from the slices to the
-north ports. The top meets them by +156.5 ps at SS in shift and capture (run r29). The ECO's chain-head exceptions of ``constraints/cna_top_eco`` name wires that the
-ECO drew and do not apply to a top that is placed anew.
+north ports. The top meets them by +174.9 ps at SS in shift and capture (run r31). Its setup exception for
+the slices' chain outputs into the BIST controller is named at the fail-wire select's scan input, the only
+load of those outputs, rather than at the slices' pins: synthesis sees a slice as a box, and with the
+exception at its pins took every register that feeds a slice to start an excepted path and gated none of
+their clocks. The ECO's chain-head exceptions of ``constraints/cna_top_eco`` name wires that the ECO drew and
+do not apply to a top that is placed anew.
 
 Drop-in
 ~~~~~~~
@@ -813,7 +817,7 @@ A first build gated every enable (run r22): 33 gates for 463 bits in the slice a
 at the top. The slice dropped to 7.51 to 7.72 mW, depending on the tree, but the top rose to 10.91 mW. Its
 enables are high in 85 % of the cycles (the notification merge's skid buffers load whenever they are not
 full), so the flip-flops saved only 0.25 mW, and the 132 trees drew 1.0 mW more. Gates are therefore put
-only where the workload leaves the enable low, 61 gates for 823 bits in the slice and 38 for 426 bits at
+only where the workload leaves the enable low, 61 gates for 823 bits in the slice and 70 for 714 bits at
 the top:
 
 .. list-table::
@@ -835,7 +839,7 @@ the top:
      - the counters, the TAP
      - 26 %, 2 %
    * - top
-     - the configuration delay line (RTL patch)
+     - the configuration delay line, the configuration copies at each slice's north edge (RTL patch)
      - in reset
 
 The AXI read value (50 %) stays ungated at the top: its registers take the core clock behind the AXI clock's,
@@ -849,7 +853,9 @@ configuration copies (``decay_shift``, ``interval``, ``mark_weight``, ``trim_wei
 each column's weights) loaded every cycle. ``lp/rtl.patch`` writes the flags in 16 groups of 16, each loading
 on a clear or on a set in its group, and the copies with an enable that is high in reset and where the copy
 differs from its source. The top's configuration delay line (``cna_config_pipe``, five stages of 37 bits)
-takes the same enable, with the core reset as a new input. The next state of every register is release 1.1's.
+takes the same enable, with the core reset as a new input, and so do the top's copies of the configuration at
+each slice's north edge (``cna_feed``, 36 bits for each slice), on the core reset that they already had. The
+next state of every register is release 1.1's.
 The reset term starts the copies known in four-state simulation, where an unknown copy never compares unequal
 to its source; without it the synthesized netlist failed four bench runs. The patch also makes ``ID`` read
 0x434E_0104, and ``lp/tb.patch`` makes the bench expect it.
@@ -890,9 +896,10 @@ one net of the upper tree ran from a BUFx12f in the middle of the die over 268 u
 both edge strips, and its far leaf's input read 78 ps. So the flow splits, after the tree, each tree net
 whose loads read over the target on the placement's estimate (``clock_net_split``): a copy of the net's
 driver, fed from the driver's input, takes the loads on the slowest load's side of the driver, and stands in
-the driver's row halfway to them. It split that one net, in one round. Every pin of each mode's clock
-network then reads at most 64.2 ps at SS, at a register's clock pin, and the inputs of the tree's and the
-trunk's buffers at most 54.7 ps (run r29).
+the driver's row halfway to them. It split that one net, in one round, in run r29's layout; in the present
+one no net reads over the target on the estimate, and none is split. Every pin of each mode's clock network
+reads at most 66.2 ps at SS, at the input of a tree buffer, and the registers' clock pins at most 58.3 ps
+(run r31).
 
 The cures of the place-and-route tool
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -903,8 +910,8 @@ of the specification asks for these cures, and sign-off judges none of them; it 
 and runs no noise analysis. At this top, whose wires run over and between the slices, a layout with the
 cures carried 10,102 repair buffers (0.748 mW, run r27). Release 1.4's top turns the cures off in every stage
 and has placement and repairs price power beside area and time (``tools/lp_top_layout.tcl``): its layout
-carries 2,576 repair buffers (0.368 mW) among 18,545 cells, draws 9.272 mW of logic and meets setup at SS by
-+43.0 ps (run r29). Without the cures, a net that runs over a slice or into one has no guard against a
+carries 2,835 repair buffers (0.327 mW) among 19,139 cells and draws 8.991 mW of logic (run r31). Without the
+cures, a net that runs over a slice or into one has no guard against a
 glitch from its neighbours beyond its driver, and no check of the project or of sign-off looks for one. The
 other levels keep the cures, as laid out. The attempts are in run r29's record.
 
@@ -923,8 +930,8 @@ and the project's checks, and estimates no power.
 Figures
 ~~~~~~~
 
-From the sign-off runs of run r23 (slice) and run r29 (top), against release 1.1's of run r19. Logic power is sign-off's
-figure less the macros, at the workload at TT.
+From the sign-off runs of run r23 (slice) and run r31 (top), against release 1.1's of run r19. Logic power is
+sign-off's figure less the macros, at the workload at TT.
 
 .. list-table::
    :header-rows: 1
@@ -938,52 +945,52 @@ figure less the macros, at the workload at TT.
      - 8.437 mW
      - 7.386 mW (7.6)
      - 10.237 mW
-     - 9.272 mW (9.2), listed
+     - 8.991 mW (9.2)
    * - clock tree and gates
      - 2.419
      - 2.491
      - 2.750
-     - 2.755
+     - 2.918
    * - flip-flops
      - 5.608
      - 4.456
      - 6.410
-     - 5.781
+     - 5.363
    * - hold buffers
      - 0.020
      - 0.015
      - 0.045
-     - 0.036
+     - 0.038
    * - repair and port buffers
      - 0.159
      - 0.166
      - 0.811
-     - 0.415
+     - 0.374
    * - other logic and lockup latches
      - 0.231
      - 0.259
      - 0.221
-     - 0.284
+     - 0.297
    * - leakage at TT, at SS 100 C
      - 0.023, 0.119 mW
      - 0.017, 0.105 mW
      - 0.041, 0.242 mW
-     - 0.014, 0.096 mW
+     - 0.017, 0.101 mW
    * - total with the macros
      - 28.450 mW
      - 27.399 mW
      - 237.838 mW
-     - 228.465 mW
+     - 228.184 mW
    * - setup at SS, hold at FF, worst mode
      - +37.5 ps, +9.5 ps
      - +37.7 ps, +12.1 ps
      - +18.0 ps, +11.7 ps
-     - +43.0 ps, +11.6 ps
+     - +6.7 ps, +17.5 ps
    * - flat timing, setup and hold
      -
      -
      - +22.2 ps, +3.8 ps
-     - +37.7 ps, +13.7 ps
+     - +8.5 ps, +13.7 ps
    * - static drop at the workload
      - 0.23 %
      - 0.24 %
@@ -993,19 +1000,21 @@ figure less the macros, at the workload at TT.
      - 65.0 ps
      - 66.4 ps
      - 134.4 ps
-     - 64.2 ps
+     - 66.2 ps
    * - SLVT share of the cells
      - 8.2 %
      - 5.6 %
      - 8.2 %
-     - 3.5 %
+     - 4.5 %
 
-The slice meets its goal by 0.21 mW. The top misses its own by 0.07 mW, after three attempts, the RTL
-patch's gated delay line (run r22) and the tool's settings (The cures of the place-and-route tool, run r29),
-and stays listed. Its notification merge holds 2,250 flip-flops (3.46 mW) in skid buffers that load whenever
-they are not full, in 99.6 % of the workload's cycles, and gates on exact data compares would take their
-enables from the slices' outputs, which arrive too late for a clock gate, so synthesis leaves their
-multiplexers. What is left beside them is mostly the clock tree (2.76 mW). Release 1.1's top never met the
+The slice meets its goal by 0.21 mW and the top its own by 0.21 mW. The top's last step was the gated
+configuration copies at the slices' north edges (RTL patch), which took its flip-flops from 5.781 to
+5.363 mW for 0.163 mW more in the clock tree and gates (run r31, against run r29's layout). Its notification
+merge holds 2,250 flip-flops (3.47 mW) in skid buffers that load whenever they are not full, in 99.6 % of the
+workload's cycles, and gates on exact data compares would take their enables from the slices' outputs, which
+arrive too late for a clock gate, so synthesis leaves their multiplexers. The top's worst setup path at SS,
++6.7 ps, runs from the port ``ntf_ready`` through three hold buffers, which the port's input budget at FF
+asks for, to that merge's output skid buffer. Release 1.1's top never met the
 slow-corner clock slew check (134.4 ps on its trunk and upper tree); release 1.4's meets it (Clock trunk and
 trees).
 
@@ -1020,8 +1029,11 @@ Risks
 - Release 1.4's top is laid out without the place-and-route tool's cures of nets that neighbours may throw
   (The cures of the place-and-route tool): a glitch from a slice's own wires on a top net over it is
   neither guarded nor analysed by any check.
-- At release 1.4's top the flow's worst hold reads 4.7 to 9.1 ps more than sign-off's, whose worst ends are
-  the top's configuration feeds into the slices at FF (run r29): sign-off reads +11.6 ps against the flow's
-  20 ps margin, and a larger margin bought little.
+- At release 1.4's top the flow's worst hold read 4.7 to 9.1 ps more than sign-off's in run r29's layouts,
+  whose worst ends were the top's configuration feeds into the slices at FF: sign-off read +11.6 ps against
+  the flow's 20 ps margin, and a larger margin bought little. In run r31's layout, where those feeds take a
+  gated clock, sign-off reads +17.5 ps.
+- Release 1.4's top meets setup at SS by +6.7 ps (run r31), on the port input ``ntf_ready`` behind hold
+  buffers; the flow's own estimate read +10.6 ps.
 - Both levels' scan wiring shares, as noted under Test. Chains stitched in placement order run longer than
   the least Steiner length of their flops, which the slice's scan-enable tree already nearly reaches at 4.4 %.

@@ -376,7 +376,7 @@ Shift and capture timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Worst slack in each test mode in ps, from the sign-off command at each level and from flat timing across
-both levels (run r25, releases 1.0 and 1.4; run r29 for release 1.4's top). At each level the two modes share
+both levels (run r25, releases 1.0 and 1.4; run r31 for release 1.4's top). At each level the two modes share
 their worst paths. Every ``scan_out`` is timed against the rising edge at which the tester strobes, with 40 %
 of the 10 ns period outside.
 
@@ -421,10 +421,10 @@ of the 10 ns period outside.
      - +12.1
    * - top (release 1.4)
      - shift, capture
-     - +156.5
-     - +513.7
-     - +45.7
-     - +11.6
+     - +174.9
+     - +527.5
+     - +44.7
+     - +17.5
 
 The slice's worst setup paths in both modes run from the last lockup latch of a chain, which opens on the
 falling edge, through its ``scan_en`` gate to ``scan_out``: 323 ps of the 500 ps that the slice's constraints
@@ -434,7 +434,8 @@ strobe by 636 ps at SS; the layout is frozen as released, and the integration no
 the tester strobes those pins. Release 1.4's top, whose flow times these paths as the tester strobes them,
 meets them. The slice's worst hold paths are shift paths into ``SI`` pins. At release 1.0's top the worst
 hold paths are port inputs, which the test modes time too; at release 1.4's top the worst at FF is the
-functional mode's, a configuration feed into slice 2 (``g_feed[2]`` into ``u_slice_2/cfg_decay_shift[3]``).
+functional mode's, from a slice's BIST run register to a counter (``g_feed[7].u_feed.bist_run_q`` into
+``u_counters.count_q[196]``).
 
 Scan wiring
 ~~~~~~~~~~~
@@ -1421,9 +1422,9 @@ DEF whose standard cells and signal wires alone differ.
    :header-rows: 1
 
    * - Check
-     - Result (run r23 for the slice, run r29 for the top)
+     - Result (run r23 for the slice, run r31 for the top)
    * - floorplan check, aspect ratio, channels, SLVT share
-     - pass; SLVT 5.6 % of the slice's cells and 3.5 % of the top's
+     - pass; SLVT 5.6 % of the slice's cells and 4.5 % of the top's
    * - drop-in against release 1.1's routed DEFs
      - pass at both levels: outline, 310 and 506 signal pins and their order, 10 regfiles and 8 slices, the
        grid's 28,073 and 70,518 shapes, the supply pins
@@ -1434,12 +1435,12 @@ DEF whose standard cells and signal wires alone differ.
    * - equivalence of each routed netlist with release 1.4's RTL
      - pass at both levels
    * - enable proofs and module equivalence with release 1.1's RTL
-     - 5 enable proofs and 6 module proofs pass, 11 cases fail
+     - 6 enable proofs and 7 module proofs pass, 13 cases fail
    * - BIST through the TAP on both routed netlists, and a planted failing macro
      - pass, and the run with one more failing macro fails
    * - chain descriptions
      - ``doc/chains/cna_slice_lp`` and ``cna_top_lp``, as routed
    * - slow-corner clock slew, 70 ps
-     - slice 66.4 ps and top 64.2 ps in every mode
+     - slice 66.4 ps and top 66.2 ps in every mode
    * - scan wiring
-     - slice 1.43 %; top 12.57 %, listed like the other tops (12.93 % to 13.45 %)
+     - slice 1.43 %; top 12.56 %, listed like the other tops (12.93 % to 13.45 %)

@@ -468,3 +468,13 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      -
      - 217 items, 212 passed, 5 open
      - `r30 <r30_ci.rst>`_
+   * - r31
+     - release 1.4's top with the configuration copies at each slice's north edge gated, and its flow's setup exception for the slices' chain outputs named at the fail-wire select, so that synthesis gates them
+     - top SIGNOFF PASS, 8.991 mW against the 9.2 mW goal (run r29 9.272); slice SIGNOFF PASS again on the same layout; clock slew 66.2 ps at SS in every mode; flat timing +8.5 ps, +13.7 ps
+     - +6.7
+     - 0
+     - +17.5
+     - 0
+     - 0
+     - 19,139 cells, 2,835 of them repair buffers, 70 clock gates; logic 8.991 mW; scan wiring 12.56 %
+     - `r31 <r31_lp_feed_gates.rst>`_

@@ -119,18 +119,18 @@ cna_top_eco,wire_length_um,327459
 cna_top_lp,bench_cycles,4811
 cna_top_lp,bench_echo_latency_cycles,11
 cna_top_lp,bench_headers_per_kcycle,1000
-cna_top_lp,cell_area_um2,2850.11
+cna_top_lp,cell_area_um2,2914.54
 cna_top_lp,core_area_um2,74383.9
 cna_top_lp,die_area_um2,74383.9
 cna_top_lp,excepted_endpoints,1024
 cna_top_lp,exceptions,19
-cna_top_lp,hold_slack_ns,0.011603
-cna_top_lp,logic_power_mw,9.27171
+cna_top_lp,hold_slack_ns,0.017505
+cna_top_lp,logic_power_mw,8.99106
 cna_top_lp,max_delays_ns,0.8
 cna_top_lp,multicycles,3
 cna_top_lp,period_ns,0.8
-cna_top_lp,power_mw,228.465
-cna_top_lp,setup_slack_ns,0.043044
-cna_top_lp,synth_cells,14093
-cna_top_lp,timed_endpoints,41620
-cna_top_lp,wire_length_um,319793
+cna_top_lp,power_mw,228.184
+cna_top_lp,setup_slack_ns,0.006726
+cna_top_lp,synth_cells,14587
+cna_top_lp,timed_endpoints,41780
+cna_top_lp,wire_length_um,322157
