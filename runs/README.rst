@@ -478,3 +478,13 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      - 0
      - 19,139 cells, 2,835 of them repair buffers, 70 clock gates; logic 8.991 mW; scan wiring 12.56 %
      - `r31 <r31_lp_feed_gates.rst>`_
+   * - r32
+     - CI alone, after release 1.4's top was signed off with gated configuration copies
+     - at 27e97bc passed in 1,159 s, memory peak 41.8 GB; release 1.4's top built again as in run r31
+     -
+     -
+     -
+     -
+     -
+     - 219 items, 214 passed, 5 open
+     - `r32 <r32_ci.rst>`_

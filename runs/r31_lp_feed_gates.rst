@@ -33,7 +33,8 @@ through those pins, and it keeps the multiplexer of an enable on an excepted pat
 out the top got 70 gates for 714 bits; narrowed to the BIST controller's input registers it still got 38.
 The exception is now named at the fail-wire select's scan input (``g_feed*.u_feed.g_select*.u_select.u_cell/A1``),
 which is the only load of each slice chain's output, so the paths that it covers are the same for the
-layout's timing; synthesis then puts 70 gates on 714 bits. Sign-off reads the mode constraints of
+layout's timing; synthesis then puts 70 gates on 714 bits. In the routed netlist the pattern names 64 pins,
+as many as the slices have chain outputs. Sign-off reads the mode constraints of
 ``constraints/cna_top``, which this does not change.
 
 Verdicts
