@@ -120,9 +120,10 @@ eco-start-cases:
 	  test $$status -eq $${entry#*:} || exit 1; \
 	done
 
-# the ECO's top through GDS; the final stage also writes the placed layout before fill, for the floorplan check
+# the ECO's top through GDS, and the synthesis of the mended RTL that sign-off's equivalence and gate-level
+# simulation read; the final stage also writes the placed layout before fill, for the floorplan check
 .PHONY: eco
-eco: $(ECO_TOP)/final.gds
+eco: $(ECO_TOP)/final.gds $(ECO_TOP)/synth.v
 
 # The project's checks on the ECO's top are the top's own rules, run on the ECO's build folder under the name
 # cna_top_eco. That folder links the release's slice files, so that the slice's traces and items of these
