@@ -72,6 +72,10 @@ MACRO_LIBS_top   := $(REGFILE_LIB) $(SLICE_VIEWS)/cna_slice_ss.lib
 MACRO_LEFS_top   := $(REGFILE_LEF) $(SLICE_VIEWS)/cna_slice.lef
 MACRO_LIBS_FAST_slice := $(REGFILE_LIB)
 MACRO_LIBS_FAST_top   := $(REGFILE_LIB) $(SLICE_VIEWS)/cna_slice_ff.lib
+# The slice's rails and the via stacks on them lie half outside its outline, where its abstract has no
+# obstruction: the top's route mend reads the metal that the slice's GDS holds beyond the outline.
+BLOCK_OVERHANG_slice :=
+BLOCK_OVERHANG_top   := $(SLICE_VIEWS)/cna_slice_overhang.tcl
 
 # Sign-off counts each regfile at the specification's 2.0 mW, so it reads a run-time copy of the kit's
 # view whose power groups are removed; timing and pins are the kit's. The flow uses the kit's view.
@@ -92,8 +96,9 @@ export PLATFORM_DIR THREADS TECH_LEF CELL_LEFS DONT_USE LAYOUT_DONT_USE SDC_HELP
 export CELL_LIBS := $(LIBS_ss)
 
 # stages, each from the checkpoint of the one before; from the tree on, hold is repaired at the
-# fast corner too, and the stages after it read the constraints of a built tree
-STAGES            := floorplan pdn scan_swap place_global scan_stitch place cts grt route final
+# fast corner too, and the stages after it read the constraints of a built tree; the route mend reroutes
+# the nets that come too close to a hardened block's metal beyond its outline (flow/route_mend.tcl)
+STAGES            := floorplan pdn scan_swap place_global scan_stitch place cts grt route route_mend final
 PREVIOUS_pdn          := floorplan
 PREVIOUS_scan_swap    := pdn
 PREVIOUS_place_global := scan_swap
@@ -102,9 +107,10 @@ PREVIOUS_place        := scan_stitch
 PREVIOUS_cts          := place
 PREVIOUS_grt          := cts
 PREVIOUS_route        := grt
-PREVIOUS_final        := route
-TWO_CORNER_STAGES := cts grt route final
-TREE_STAGES       := grt route final
+PREVIOUS_route_mend   := route
+PREVIOUS_final        := route_mend
+TWO_CORNER_STAGES := cts grt route route_mend final
+TREE_STAGES       := grt route route_mend final
 
 .PHONY: all clean images check slice-abstract top-drop slice-layers top-layers regfile-view \
         $(foreach l,$(LEVELS),$(l)-synth $(l)-floorplan $(l)-place $(l)-cts $(l)-grt $(l)-route $(l)-gds \
@@ -136,10 +142,11 @@ $(BUILD_DIR)/$(DESIGN_$(1))/floorplan.odb: $(BUILD_DIR)/$(DESIGN_$(1))/synth.v
 $(foreach s,$(filter-out floorplan,$(STAGES)),$(BUILD_DIR)/$(DESIGN_$(1))/$(s).odb: $(BUILD_DIR)/$(DESIGN_$(1))/$(PREVIOUS_$(s)).odb
 )
 $(BUILD_DIR)/$(DESIGN_$(1))/cts.odb: $(FLOW_DIR)/clock_trunk.tcl
+$(BUILD_DIR)/$(DESIGN_$(1))/route_mend.odb: $(BLOCK_OVERHANG_$(1))
 $(BUILD_DIR)/$(DESIGN_$(1))/%.odb: $(FLOW_DIR)/%.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/$(DESIGN_$(1)).tcl $(SDC_DEPS_$(1)) \
                                    $(FLOW_SETTINGS_$(1)) $(LAYOUT_HOOK_$(1))
 	DESIGN=$(DESIGN_$(1)) OUT_DIR=$$(@D) STAGE=$$* SDC=$(SDC_$(1)) FLOW_SETTINGS="$(FLOW_SETTINGS_$(1))" \
-	  LAYOUT_HOOK="$(LAYOUT_HOOK_$(1))" \
+	  LAYOUT_HOOK="$(LAYOUT_HOOK_$(1))" BLOCK_OVERHANG="$(BLOCK_OVERHANG_$(1))" \
 	  IN_DB=$$(if $$(PREVIOUS_$$*),$$(@D)/$$(PREVIOUS_$$*).odb) \
 	  MACRO_LIBS="$(MACRO_LIBS_$(1))" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	  $$(if $$(filter $$*,$(TWO_CORNER_STAGES)),FAST_LIBS="$(LIBS_ff)" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST_$(1))") \
@@ -173,6 +180,12 @@ $(SLICE_VIEWS)/cna_slice_%.lib: $(BUILD_DIR)/cna_slice/final.odb $(BUILD_DIR)/cn
 	  IN_DB=$< MACRO_LIBS="$(MACRO_LIBS_slice)" MACRO_LEFS="$(MACRO_LEFS_slice)" \
 	  $(call layout,$(FLOW_DIR)/abstract.tcl,$(BUILD_DIR)/cna_slice/abstract_$*.log) || { tail -30 $(BUILD_DIR)/cna_slice/abstract_$*.log; exit 1; }
 $(SLICE_VIEWS)/cna_slice.lef: $(SLICE_VIEWS)/cna_slice_ss.lib
+
+# the metal of the slice's GDS beyond its outline, for the top's route mend
+$(SLICE_VIEWS)/cna_slice_overhang.tcl: $(BUILD_DIR)/cna_slice/final.gds $(SLICE_VIEWS)/cna_slice.lef \
+                                       scripts/block_overhang.py
+	python3 scripts/block_overhang.py $(BUILD_DIR)/cna_slice/final.gds --lef $(SLICE_VIEWS)/cna_slice.lef \
+	  --cell cna_slice --out $@
 $(BUILD_DIR)/cna_top/floorplan.odb: $(SLICE_VIEWS)/cna_slice.lef
 $(BUILD_DIR)/cna_top/cts.odb: $(SLICE_VIEWS)/cna_slice_ff.lib
 

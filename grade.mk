@@ -24,9 +24,11 @@ GRADE_DESIGNS := $(GRADE_DESIGN_slice) $(GRADE_DESIGN_top)
 GRADE_SETTINGS_slice ?= $(FLOW_DIR)/$(GRADE_SLICE).tcl
 GRADE_SETTINGS_top   ?= $(FLOW_DIR)/$(GRADE_TOP).tcl
 
-# spare cells join after the power grid, ahead of the scan swap
+# spare cells join after the power grid, ahead of the scan swap; the route mend finds no net of the grade's
+# top too close to its slices' metal beyond their outlines, and writes the routed database as it reads it
 GRADE_SPARES := spares
-GRADE_STAGES := floorplan pdn $(GRADE_SPARES) scan_swap place_global scan_stitch place cts grt route final
+GRADE_STAGES := floorplan pdn $(GRADE_SPARES) scan_swap place_global scan_stitch place cts grt route route_mend \
+  final
 
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_BUILD) GRADE_BUILD=$(GRADE_BUILD) ITEMS_DIR=$(ITEMS_DIR) \
   ITEM_slice=$(GRADE_SLICE) ITEM_top=$(GRADE_TOP) \

@@ -169,11 +169,12 @@ ci-lp-checks: ci-lp-flow $(BUILD_DIR)/cna_slice/final.gds $(ECO_TOP)/final.gds
 
 # Releases 1.0 and 1.2 stay as released, and so does release 1.1's patched copy, which the grade implements:
 # those sources, their design files and the four routed DEFs are checked against committed sums written from
-# release 1.3's release run. Releases 1.1.1 and 1.3.1 replace releases 1.1 and 1.3, whose layouts are made
-# at the commit that the README names. Each case writes sums of a copy and checks the copy: as it is, with
+# release 1.3's release run, but release 1.0's top, whose route mend routes two nets again, from run r33.
+# Releases 1.1.1 and 1.3.1 replace releases 1.1 and 1.3, whose layouts are made at the commit that the README
+# names. Each case writes sums of a copy and checks the copy: as it is, with
 # one source changed, with one source added and with one DEF missing.
 RELEASE_SUMS     := $(LP_DIR)/released.sha256
-RELEASE_SUMS_RUN := run r19, the release run of release 1.3
+RELEASE_SUMS_RUN := run r19, the release run of release 1.3, but release 1.0's top's DEF from run r33, after its route mend
 RELEASED_TREES   := $(ECO_SOURCES)
 RELEASED_DESIGNS := $(ECO_DESIGN) $(GRADE_DESIGNS)
 RELEASED_DEFS    := $(BUILD_DIR)/cna_slice/final.def $(BUILD_DIR)/cna_top/final.def \
