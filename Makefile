@@ -232,6 +232,37 @@ scan-wiring-cases:
 	done
 .PHONY: scan-wiring slice-scan-wiring top-scan-wiring scan-wiring-cases
 
+# Gaps under 18 nm on M2 and M3, the router's lower layers, on each level's whole GDS: the kit's deck drops a
+# marker there that touches an edge of 36 nm or less, such as a wire's end or a via's landing, and sign-off
+# reads only some windows of a large die (the README, section Checks that stand in for sign-off).
+METAL_SPACING_LAYERS := M2 M3
+define metal_spacing_rules
+$(1)-metal-spacing: $(BUILD_DIR)/$(DESIGN_$(1))/final.gds scripts/metal_spacing.py
+	@mkdir -p $(ITEMS_DIR) && rm -f $(ITEMS_DIR)/metal_spacing.$(ITEM_$(1)).items
+	python3 scripts/metal_spacing.py $(BUILD_DIR)/$(DESIGN_$(1))/final.gds --top $(DESIGN_$(1)) \
+	  $(addprefix --layer ,$(METAL_SPACING_LAYERS)) --threads $(THREADS) --key metal_spacing/$(ITEM_$(1)) \
+	  --items $(ITEMS_DIR)/metal_spacing.$(ITEM_$(1)).items | tee $(BUILD_DIR)/$(DESIGN_$(1))/metal_spacing.log; \
+	  exit $$$${PIPESTATUS[0]}
+endef
+$(foreach l,$(LEVELS),$(eval $(call metal_spacing_rules,$(l))))
+metal-spacing: $(foreach l,$(LEVELS),$(l)-metal-spacing)
+
+# The measurement on small layouts that tests/cases/metal_spacing/make_cases.py writes, each with its exit
+# status: gaps at 18 nm and more, a wire's end 12 nm from another's side, two sides 14 nm apart (the kit's
+# deck reports neither, since each marker touches a wire's 18 nm end), two corners 12 nm apart, and inputs
+# that it cannot read.
+METAL_SPACING_CASES := good:0 short_edge:1 long_edge:1 corner:1 no_layer:2 truncated:2 missing:2
+METAL_SPACING_CASE_DIR := $(BUILD_DIR)/metal-spacing-cases
+metal-spacing-cases:
+	@rm -rf $(METAL_SPACING_CASE_DIR) && mkdir -p $(METAL_SPACING_CASE_DIR)
+	python3 tests/cases/metal_spacing/make_cases.py $(METAL_SPACING_CASE_DIR)
+	@for entry in $(METAL_SPACING_CASES); do \
+	  result=$$(python3 scripts/metal_spacing.py $(METAL_SPACING_CASE_DIR)/$${entry%:*}.gds --layer M2 --layer M3 \
+	    2>&1); status=$$?; echo "$${entry%:*}: exit $$status, expected $${entry#*:}: $${result##*$$'\n'}"; \
+	  test $$status -eq $${entry#*:} || exit 1; \
+	done
+.PHONY: metal-spacing metal-spacing-cases slice-metal-spacing top-metal-spacing
+
 # targets that sign-off does not measure, on each routed level
 LAYOUT_TARGETS_slice := slvt_share
 LAYOUT_TARGETS_top   := slvt_share aspect_ratio slice_channels

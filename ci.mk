@@ -39,7 +39,8 @@ ci: tools-check
 	    echo "$$step: exit $$result"; test "$$result" = 0 || status=1; \
 	  done; \
 	  python3 scripts/pending_items.py $(PROJECT_ITEMS) $(ECO_ITEMS) $(GRADE_ITEMS) \
-	    $(ITEMS_DIR)/scan_wiring.$(ECO13_LEVEL).items $(LP_ITEMS) --complete \
+	    $(ITEMS_DIR)/scan_wiring.$(ECO13_LEVEL).items \
+	    $(ITEMS_DIR)/metal_spacing.$(ECO13_LEVEL).items $(LP_ITEMS) --complete \
 	    --not-run flat_timing/cna_top --not-run flat_timing/cna_top_eco --not-run flat_timing/$(GRADE_TOP) \
 	    --not-run flat_timing/$(LP_TOP) --not-run flat_timing/$(ECO13_LEVEL) --not-run clock_slew/$(LP_SLICE) \
 	    --not-run clock_slew/$(LP_TOP) \
@@ -75,10 +76,10 @@ ci-eco-early: $(ECO_TOP)/final.gds ci-eco-function
 	  --out $(CI_OUT)/cna_top_eco.early; $(ci_status)
 
 # The project's own checks of each level, one after the other in a make of their own: the floorplan
-# check, scan wiring and layout targets, then chains, shift, reset and equivalence on the last netlist.
-# The top's chain check traces the slice's chains again, so it waits for the slice's checks.
-LEVEL_CHECKS = $(1)-check $(1)-scan-wiring $(addprefix $(1)-,$(subst _,-,$(LAYOUT_TARGETS_$(1)))) \
-  $(1)-chains $(1)-shift $(1)-xcheck $(1)-xdata $(1)-equiv
+# check, scan wiring, metal spacing and layout targets, then chains, shift, reset and equivalence on the last
+# netlist. The top's chain check traces the slice's chains again, so it waits for the slice's checks.
+LEVEL_CHECKS = $(1)-check $(1)-scan-wiring $(1)-metal-spacing \
+  $(addprefix $(1)-,$(subst _,-,$(LAYOUT_TARGETS_$(1)))) $(1)-chains $(1)-shift $(1)-xcheck $(1)-xdata $(1)-equiv
 ci-slice-checks: $(BUILD_DIR)/cna_slice/final.gds ci-slice-early
 	-$(MAKE) -k -j 1 $(call LEVEL_CHECKS,slice)
 ci-top-checks: $(BUILD_DIR)/cna_top/final.gds ci-top-early ci-slice-checks
@@ -110,9 +111,9 @@ ci-mutant-cases:
 
 # each project check seen to fail on its bad inputs, at the end of the slice's lane
 ci-cases: ci-slice-layout ci-top-checks
-	$(MAKE) scan-wiring-cases layout-target-cases pending-items-cases chain-description-cases scan-select-cases handoff-cases \
-	  eco-start-cases scan-input-cases eco-stall-proof-cases grade-spare-cells-cases bench-cases \
-	  slice-shift-early-strobe top-shift-early-strobe; $(ci_status)
+	$(MAKE) scan-wiring-cases metal-spacing-cases layout-target-cases pending-items-cases chain-description-cases \
+	  scan-select-cases handoff-cases eco-start-cases scan-input-cases eco-stall-proof-cases grade-spare-cells-cases \
+	  bench-cases slice-shift-early-strobe top-shift-early-strobe; $(ci_status)
 
 # The comparison on small cases: a listed failure passes; an unlisted one fails, and so do a row for an
 # item that passes or is never printed, a row for a check that cannot run, and a check that left its
@@ -128,13 +129,14 @@ pending-items-cases:
 	done
 
 # every project check and its items, as CI and the whole sign-off run them
-PROJECT_ITEM_CHECKS = check_floorplan scan_wiring $(LAYOUT_TARGETS_$(1)) scan_chains scan_shift xcheck_control \
-  xcheck_data equivalence chain_description $(PROOFS_$(1))
+PROJECT_ITEM_CHECKS = check_floorplan scan_wiring metal_spacing $(LAYOUT_TARGETS_$(1)) scan_chains scan_shift \
+  xcheck_control xcheck_data equivalence chain_description $(PROOFS_$(1))
 PROJECT_ITEMS = $(foreach l,$(LEVELS),$(foreach check,$(call PROJECT_ITEM_CHECKS,$(l)),\
   $(ITEMS_DIR)/$(check).$(ITEM_$(l)).items))
 # the ECO's top under its own name, and its own checks
-ECO_ITEM_CHECKS = check_floorplan scan_wiring $(LAYOUT_TARGETS_top) scan_chains scan_shift xcheck_control xcheck_data \
-  equivalence chain_description eco_start scan_input_proof stall_counter_proof mutant_proofs
+ECO_ITEM_CHECKS = check_floorplan scan_wiring metal_spacing $(LAYOUT_TARGETS_top) scan_chains scan_shift \
+  xcheck_control xcheck_data equivalence chain_description eco_start scan_input_proof stall_counter_proof \
+  mutant_proofs
 ECO_ITEMS = $(foreach check,$(ECO_ITEM_CHECKS),$(ITEMS_DIR)/$(check).cna_top_eco.items)
 .PHONY: project-checks
 PROOFS_slice := mutant_proofs slice_bench
@@ -278,7 +280,8 @@ ci-grade-checks: ci-grade-flow
 # Release 1.3 once the grade's top is built: the change on its routed top and the router's, slack and frozen
 # checks of the result; then the change table against the patched RTL's synthesis, the released sources and
 # DEFs against their sums, the bench's reset runs of releases 1.1 and 1.3, and the bad inputs of those
-# checks and of the used-spare lists; then the top's scan wiring share, which signoff/pending lists
+# checks and of the used-spare lists; then the top's scan wiring share, which signoff/pending lists, and its
+# metal spacing
 ECO13_CI_CHECKS := $(LAYOUT_CHECKS),frozen
 .PHONY: ci-eco13-layout ci-eco13-checks
 ci-eco13-layout: ci-grade-flow $(MENDED_DESIGN)
@@ -288,4 +291,4 @@ ci-eco13-layout: ci-grade-flow $(MENDED_DESIGN)
 ci-eco13-checks: ci-eco13-layout $(BUILD_DIR)/cna_top/final.gds $(ECO_TOP)/final.gds
 	$(MAKE) eco13-gates-check eco13-gates-cases release-unchanged-check release-unchanged-cases \
 	  release-bench release-bench-cases eco13-spare-cells-cases eco13-drop-cases; $(ci_status)
-	$(MAKE) eco13-scan-wiring
+	$(MAKE) eco13-scan-wiring eco13-metal-spacing

@@ -143,8 +143,8 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) ITEMS_DIR=$(ITEMS
   $(foreach file,synth.v final.odb final.def final.v final.gds place.odb place.def,-o $(ECO_TOP)/$(file)) \
   $(foreach file,synth.v final.odb final.def final.v final.gds,-o $(ECO_LINK)/$(file)) \
   $(foreach corner,$(CORNERS),-o $(ECO_LINK)/abstract/cna_slice_$(corner).lib) -o $(ECO_LINK)/abstract/cna_slice.lef
-ECO_CHECKS := top-check top-scan-wiring top-slvt-share top-aspect-ratio top-slice-channels top-chains top-shift \
-  top-xcheck top-xdata top-equiv top-chain-description-check
+ECO_CHECKS := top-check top-scan-wiring top-metal-spacing top-slvt-share top-aspect-ratio top-slice-channels \
+  top-chains top-shift top-xcheck top-xdata top-equiv top-chain-description-check
 .PHONY: eco-checks eco-flat-timing eco-chain-description
 eco-checks: $(ECO_TOP)/final.gds $(ECO_LINK) $(ECO_PLACED) $(MENDED_DESIGN)
 	-$(ECO_MAKE) -k -j 1 $(ECO_CHECKS)

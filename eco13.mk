@@ -217,8 +217,8 @@ ECO13_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO13_CHECK_BUILD) GRADE_B
 
 # The top's checks, then the chain comparison and the spare check, which reads the chains traced here. The
 # drop log is removed first, since its placed layout is one that the sub-make must not remake.
-ECO13_CHECKS := top-check top-scan-wiring top-slvt-share top-aspect-ratio top-slice-channels top-chains top-shift \
-  top-xcheck top-xdata top-equiv top-drop bist-gatesim-check
+ECO13_CHECKS := top-check top-scan-wiring top-metal-spacing top-slvt-share top-aspect-ratio top-slice-channels \
+  top-chains top-shift top-xcheck top-xdata top-equiv top-drop bist-gatesim-check
 eco13-checks: eco13-placed $(ECO13_LINK) $(ECO13_USED) $(ECO13_KEPT)
 	@rm -f $(ECO13_CHECK_TOP)/power_drop.log
 	-$(ECO13_MAKE) -k -j 1 $(ECO13_CHECKS)
@@ -226,10 +226,12 @@ eco13-checks: eco13-placed $(ECO13_LINK) $(ECO13_USED) $(ECO13_KEPT)
 eco13-flat-timing: eco13-inputs $(ECO13_LINK)
 	$(ECO13_MAKE) flat-timing
 
-# the scan wiring share alone, for CI, which lists it with the other tops'
-.PHONY: eco13-scan-wiring
+# the scan wiring share and the metal spacing alone, for CI, which lists them with the other tops'
+.PHONY: eco13-scan-wiring eco13-metal-spacing
 eco13-scan-wiring: eco13-inputs $(ECO13_LINK)
 	-$(ECO13_MAKE) top-scan-wiring
+eco13-metal-spacing: eco13-inputs $(ECO13_LINK)
+	-$(ECO13_MAKE) top-metal-spacing
 
 # the change leaves the scan wiring alone, so the ECO's chains must be those described for the grade's top
 ECO13_CHAIN_REFERENCE := $(CHAIN_DOCS)/$(GRADE_TOP)
@@ -292,8 +294,8 @@ eco13-equiv-unkept: eco13-inputs $(ECO13_LINK)
 	@tail -n 2 $(ECO13_UNKEPT)/equiv/run.log | head -n 1
 
 # every item of the ECO's checks but flat timing, for the pending check
-ECO13_ITEM_CHECKS = check_floorplan scan_wiring $(LAYOUT_TARGETS_top) scan_chains scan_shift xcheck_control \
-  xcheck_data equivalence chain_description bist_gatesim spare_cells
+ECO13_ITEM_CHECKS = check_floorplan scan_wiring metal_spacing $(LAYOUT_TARGETS_top) scan_chains scan_shift \
+  xcheck_control xcheck_data equivalence chain_description bist_gatesim spare_cells
 ECO13_ITEMS = $(foreach check,$(ECO13_ITEM_CHECKS),$(ITEMS_DIR)/$(check).$(ECO13_LEVEL).items)
 
 # Hand-off of release 1.3.1: the grade's slice and the changed top, each mode's constraints from the grade's

@@ -110,7 +110,7 @@ handoff-$(GRADE): $(GRADE_DESIGNS)
 	$(GRADE_MAKE) release-handoff RELEASE=1.2
 
 # every item of the grade's checks
-GRADE_ITEM_CHECKS = check_floorplan scan_wiring $(LAYOUT_TARGETS_$(1)) scan_chains scan_shift xcheck_control \
-  xcheck_data equivalence chain_description spare_cells
+GRADE_ITEM_CHECKS = check_floorplan scan_wiring metal_spacing $(LAYOUT_TARGETS_$(1)) scan_chains scan_shift \
+  xcheck_control xcheck_data equivalence chain_description spare_cells
 GRADE_ITEMS = $(foreach l,$(LEVELS),$(foreach check,$(call GRADE_ITEM_CHECKS,$(l)),\
   $(ITEMS_DIR)/$(check).cna_$(l)_$(GRADE).items)) $(ITEMS_DIR)/bist_gatesim.$(GRADE_TOP).items

@@ -135,8 +135,8 @@ lp-clock-slew: $(LP_DESIGNS)
 LP_SLEW_ITEMS = $(foreach l,$(LEVELS),$(ITEMS_DIR)/clock_slew.cna_$(l)_lp.items)
 
 # every item of this release's checks
-LP_ITEM_CHECKS = check_floorplan scan_wiring $(LAYOUT_TARGETS_$(1)) scan_chains scan_shift xcheck_control \
-  xcheck_data equivalence chain_description dropin
+LP_ITEM_CHECKS = check_floorplan scan_wiring metal_spacing $(LAYOUT_TARGETS_$(1)) scan_chains scan_shift \
+  xcheck_control xcheck_data equivalence chain_description dropin
 LP_ITEMS = $(foreach l,$(LEVELS),$(foreach check,$(call LP_ITEM_CHECKS,$(l)),\
   $(ITEMS_DIR)/$(check).cna_$(l)_lp.items)) $(ITEMS_DIR)/bist_gatesim.$(LP_TOP).items \
   $(LP_PROOF_ITEMS)
