@@ -279,6 +279,13 @@ west edge, ``echo_`` and ``ntf_`` on the east edge, configuration, BIST and scan
 and M5. The top's signals cross the slices only on M7, which is vertical, and cross the die from west to east
 only in the channels. Every row segment of the strips and channels has a tap.
 
+The slice's south and north rails and the 90 via stacks on them lie half outside its outline, by 9 nm on M1
+and M2, 17 nm on M3 and 12 nm on M4 and M5, and its abstract's obstructions stop at the outline, which keeps
+them off the pins on its edges. After detailed routing, the top's route mend stage places that metal, read
+from the slice's GDS, as obstructions for the router's own check, and routes again each net that comes too
+close to it (the README, section Checks that stand in for sign-off). Release 1.4's flow has its own repair
+stage instead (Routing).
+
 Port budgets
 ------------
 
@@ -920,7 +927,9 @@ Releases and runs
 
 Releases 1.0 and 1.2 stay buildable exactly, and so do release 1.1's patched sources, which the grade
 implements. ``make release-unchanged-check`` compares those sources and design files and the four routed
-DEFs of releases 1.0 and 1.2 with ``lp/released.sha256``, written from run r19's build. Releases 1.1.1 and 1.3.1
+DEFs of releases 1.0 and 1.2 with ``lp/released.sha256``, written from run r19's build, but release 1.0's top's
+DEF from run r33's, since the route mend routes two of its nets again (the README, section Checks that stand
+in for sign-off). Releases 1.1.1 and 1.3.1
 replace releases 1.1 and 1.3, whose layouts are built at commit e71ace1. ``make signoff`` runs release 1.4's
 pair after the other six configurations: the slice beside release 1.4's project checks, then the top, then
 flat timing and the clock slew check, so that the memory peak of the three tops side by side does not grow.

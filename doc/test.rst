@@ -626,6 +626,44 @@ rail therefore stands, and neither the abstract nor the top's grid needs a chang
 The open analyzer's run counts the top's cells at a default activity, not the workload's, so only its
 comparison with and without the squares carries meaning.
 
+Metal spacing and the slices' metal beyond their outlines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``drc`` runs the kit's deck on some windows of a large die, and the deck drops each M1 to M3 spacing
+marker that touches an edge of 36 nm or less. ``make metal-spacing`` (``scripts/metal_spacing.py``) reads each
+routed level's whole GDS with KLayout and reports every gap under 18 nm on M2 and M3 with its place and the
+lengths of its two edges. Its cases (``make metal-spacing-cases``) pass gaps of 18 nm and 20 nm and fail a
+wire's end 12 nm from another wire's side, two sides 14 nm apart and two corners 12 nm apart, each on its own
+small layout, and an input without M3, a truncated GDS and a missing file; the kit's deck, run on the first
+two of those failing layouts, gave no marker.
+
+On release 1.0's top as routed before, and on release 1.1.1's, it measured two gaps of 14.0 nm on M3, at
+(6.156, 315.384) and (6.156, 380.184) um, each between the 18 nm end of a top via's landing and the 198 nm
+edge of a via stack on the north rail of slices 4 and 5. The slice's GDS holds metal beyond its outline on
+its south and north rails: the M1 and M2 rails by 9 nm, and 90 via stacks by 17 nm on M3 and 12 nm on M4 and M5
+(``scripts/block_overhang.py``). The slice's abstract has obstructions on M1 to M6 over its whole outline but
+not beyond it, because at 23 nm beyond it they covered the pins on its edges, so the router did not see that
+metal.
+
+The route mend stage (``flow/route_mend.tcl``) reads the routed top, places the metal of each slice beyond its
+outline as obstructions, and runs the router's own check, which found three violations on ``net2720`` and
+``net13197`` in release 1.0's top. Those two nets lose their wires and are routed again with the rest held;
+the check then finds none, the obstructions are taken out and the database is written. Every other net of the
+top keeps its wires. In the grade's top the check finds no violation, and its routed DEF is byte for byte the
+one before (``make release-unchanged-check``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gaps under 18 nm on M2 and M3 (run r33)
+   * - slices of releases 1.0, 1.2 and 1.4
+     - none
+   * - tops of releases 1.0 and 1.1.1, before the route mend
+     - two on M3, 14.0 nm each
+   * - tops of releases 1.0, 1.1.1, 1.2, 1.3.1 and 1.4
+     - none
+
 Release 1.1 bench
 -----------------
 
@@ -809,8 +847,8 @@ Checks of the ECO's top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The project's checks of the top run on release 1.1's top by the same rules, under the name ``cna_top_eco``:
-the floorplan check, scan wiring, SLVT share, aspect ratio and channels, chain tracing and the shift
-simulation of all 72 chains, the four-state reset check and equivalence with the patched RTL, the chain
+the floorplan check, scan wiring, metal spacing, SLVT share, aspect ratio and channels, chain tracing and the
+shift simulation of all 72 chains, the four-state reset check and equivalence with the patched RTL, the chain
 description, and flat timing with release 1.0's slices in every mode at SS and FF (``make eco-checks``,
 ``make eco-flat-timing``). Two checks are the ECO's own.
 
@@ -1287,8 +1325,9 @@ module of the slice uses, so the proofs at the slice's ports on ``rtl/`` hold fo
 90's proofs of the top's facts are run on the patched sources (``--both=eco/rtl.patch``).
 
 The project's checks run on both grade levels by the same rules, under the names ``cna_slice_1333`` and
-``cna_top_1333`` (``make grade-checks``, ``make grade-flat-timing``): the floorplan check, scan wiring, SLVT
-share, aspect ratio and channels, chain tracing and the shift simulation of all 72 chains, the four-state
+``cna_top_1333`` (``make grade-checks``, ``make grade-flat-timing``): the floorplan check, scan wiring, metal
+spacing, SLVT share, aspect ratio and channels, chain tracing and the shift simulation of all 72 chains, the
+four-state
 reset check, equivalence of each routed netlist with the patched RTL, the chain description, the gate-level
 BIST through the TAP, and flat timing of the grade's top with its slices in every mode at SS and FF. Spare
 flip-flops stand in no chain, so the chain trace takes ``--spare 'spare_*'``, which counts them apart and
@@ -1444,3 +1483,5 @@ DEF whose standard cells and signal wires alone differ.
      - slice 66.4 ps and top 66.2 ps in every mode
    * - scan wiring
      - slice 1.43 %; top 12.56 %, listed like the other tops (12.93 % to 13.45 %)
+   * - metal spacing, M2 and M3
+     - no gap under 18 nm at either level (run r33)
