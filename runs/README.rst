@@ -490,7 +490,7 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      - `r32 <r32_ci.rst>`_
    * - r33
      - releases 1.0 and 1.1.1 with the route mend, which routes again the two nets of release 1.0's top that stood 14 nm from a slice's rail via stack on M3; the metal spacing check; ``make signoff`` on a clean clone, stopped at release 1.4's pair
-     - tops of releases 1.0, 1.1.1 and 1.2 SIGNOFF OPEN on the listed ``scan_out[71:8]`` slack alone, slices SIGNOFF PASS; no gap under 18 nm on M2 and M3 at any level
+     - tops of releases 1.0, 1.1.1, 1.2 and 1.3.1 SIGNOFF OPEN on the listed ``scan_out[71:8]`` slack alone, slices SIGNOFF PASS; no gap under 18 nm on M2 and M3 at any level
      - +18.0
      - 0
      - +11.8
@@ -498,3 +498,13 @@ corner. Slack is in ps. The records beside this table give the paths, the diagno
      - 0
      - release 1.0's top 322,710 um of wire; scan wiring 12.93 %
      - `r33 <r33_route_mend.rst>`_
+   * - r34
+     - CI alone, after the route mend and the metal spacing check
+     - at 0b08e20 passed in 3,269 s, memory peak 41.1 GB; release 1.0's top built again as in run r33
+     -
+     -
+     -
+     -
+     -
+     - 235 items, 230 passed, 5 open
+     - `r34 <r34_ci.rst>`_
